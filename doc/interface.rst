@@ -2,9 +2,9 @@
 .. interface.rst : ports, packets, registers and numerics of the cluster
 .. ============================================================================
 
-=====================================
+======================================
 SpGEMM Cluster Interface Specification
-=====================================
+======================================
 
 1. Overview
 ===========
@@ -82,13 +82,13 @@ placement, so the scan outputs are driven low in the RTL.
 The clocks are listed below. There are no asynchronous clocks and no
 synchronizers on data.
 
-===========  =================================================  ======  ======
-Clock        Source                                             Period  Mode
-===========  =================================================  ======  ======
-``clk``      port ``clk``                                       1.25 ns func
-``axi_clk``  clock gate on ``clk``, enabled by ``axi_phase``    2.5 ns  func
-``clk``      port ``clk``, driven by the tester                 10 ns   shift
-===========  =================================================  ======  ======
+===========  =================================================  =======  ======
+Clock        Source                                             Period   Mode
+===========  =================================================  =======  ======
+``clk``      port ``clk``                                       1.25 ns  func
+``axi_clk``  clock gate on ``clk``, enabled by ``axi_phase``    2.5 ns   func
+``clk``      port ``clk``, driven by the tester                 10 ns    shift
+===========  =================================================  =======  ======
 
 3.2 AXI clock phase
 -------------------
@@ -341,8 +341,8 @@ format are exact, as listed below.
 ================================  ====================================================
 From                              To
 ================================  ====================================================
-Product, ``P[15] = 1``            ``M = P << 16``, ``E = ea + eb + 79``
-Product, ``P[15] = 0``            ``M = P << 17``, ``E = ea + eb + 78``
+Product, ``P[15] = 1``            ``M = P << 16``, ``E = ea + eb + 47``
+Product, ``P[15] = 0``            ``M = P << 17``, ``E = ea + eb + 46``
 FP32 normal (exponent ``e``)      ``M = {1, fraction, 8'b0}``, ``E = e + 173``
 FP32 subnormal, leading one at    ``M = fraction << (31 - q)``, ``E = 151 + q``
 fraction bit ``q``
@@ -519,28 +519,28 @@ write and one read at a time. Write address and data may arrive in either
 order. The registers are listed below. Registers marked core are held in the
 ``clk`` domain and read as levels.
 
-========  =================  ======  =====  ====================================================
-Offset    Name               Access  Domain Fields
-========  =================  ======  =====  ====================================================
-0x000     ``ID``             RO      none   ``0x53504731``
-0x004     ``CONFIG``         RO      none   [3:0] engines (4), [7:4] lanes (4), [15:8] command
-                                            queue entries (4), [23:16] egress FIFO entries
-0x008     ``ENGINE_STATUS``  RO      core   [8e+7:8e] status port of engine ``e``
-0x00C     ``SLOT_A``         RO      core   [8e+2s+1:8e+2s] state of A slot ``s`` of engine
-                                            ``e``: 0 Empty, 1 Loaded, 2 Release pending
-0x010     ``SLOT_B``         RO      core   The same for B slots
-0x014     ``DISPATCH``       RO      core   [4e+2:4e] free command entries of engine ``e``;
-                                            [16+e] tile open in engine ``e``; [20] ``in_ready``;
-                                            [21] waiting for a slot; [22] waiting for a command
-                                            entry; [23] dropping a packet
-0x018     ``ERRORS``         RO      core   [7:0] opcode, [15:8] length, [23:16] slot,
-                                            [31:24] sequence: packets dropped, each count
-                                            saturating at 255
-0x01C     ``PACKETS``        RO      core   [15:0] packets taken without error, [31:16] output
-                                            packets sent, each wrapping
-0x020     ``CONTROL``        WO      core   [0] write 1: clear ``ERRORS`` and ``PACKETS``
-0x024     ``SCRATCH``        RW      AXI    Any value, reset to 0 by ``axi_rst_n``
-========  =================  ======  =====  ====================================================
+========  =================  ======  ======  ====================================================
+Offset    Name               Access  Domain  Fields
+========  =================  ======  ======  ====================================================
+0x000     ``ID``             RO      none    ``0x53504731``
+0x004     ``CONFIG``         RO      none    [3:0] engines (4), [7:4] lanes (4), [15:8] command
+                                             queue entries (4), [23:16] egress FIFO entries
+0x008     ``ENGINE_STATUS``  RO      core    [8e+7:8e] status port of engine ``e``
+0x00C     ``SLOT_A``         RO      core    [8e+2s+1:8e+2s] state of A slot ``s`` of engine
+                                             ``e``: 0 Empty, 1 Loaded, 2 Release pending
+0x010     ``SLOT_B``         RO      core    The same for B slots
+0x014     ``DISPATCH``       RO      core    [4e+2:4e] free command entries of engine ``e``;
+                                             [16+e] tile open in engine ``e``; [20] ``in_ready``;
+                                             [21] waiting for a slot; [22] waiting for a command
+                                             entry; [23] dropping a packet
+0x018     ``ERRORS``         RO      core    [7:0] opcode, [15:8] length, [23:16] slot,
+                                             [31:24] sequence: packets dropped, each count
+                                             saturating at 255
+0x01C     ``PACKETS``        RO      core    [15:0] packets taken without error, [31:16] output
+                                             packets sent, each wrapping
+0x020     ``CONTROL``        WO      core    [0] write 1: clear ``ERRORS`` and ``PACKETS``
+0x024     ``SCRATCH``        RW      AXI     Any value, reset to 0 by ``axi_rst_n``
+========  =================  ======  ======  ====================================================
 
 A write to ``CONTROL`` produces a strobe of exactly one ``clk`` cycle in the
 core domain. ``wstrb`` selects the bytes written to ``SCRATCH``, and bit 0 of

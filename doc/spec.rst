@@ -1,0 +1,897 @@
+.. ============================================================================
+.. spec.rst : design specification of the SpGEMM cluster
+.. ============================================================================
+
+============================
+SpGEMM Cluster Specification
+============================
+
+1. Design
+=========
+
+The cluster ``spgemm_cluster`` multiplies sparse BF16 matrices held as 16x16
+bitmap tiles and returns FP32 output tiles. The chip carries 32 identical
+clusters in ASAP7. Each cluster contains a dispatcher and a result collector on
+a central spine, an AXI4-Lite register block, and four identical engines
+``spgemm_engine``. The engine is hardened once and placed four times as
+``u_engine0`` to ``u_engine3``. It holds eight SRAM macros, so the cluster
+holds 32. All logic runs from the core clock ``clk`` at 800 MHz, and the
+register block runs from ``axi_clk`` at 400 MHz, divided from it.
+
+What is seen at the ports and registers is specified in the SpGEMM Cluster
+Interface Specification (called the Interface Specification below). This
+document gives the structure that implements it, with its floorplan, power,
+timing and test.
+
+The main figures of the design are listed below.
+
+===============================  ==============================================
+Item                             Value
+===============================  ==============================================
+Core clock                       800 MHz (1.25 ns), 100 MHz in scan shift
+Register clock                   400 MHz, divided and synchronous
+Engines                          4
+Lanes per engine                 4
+SRAM macros                      32 (8 per engine)
+Dense tile pair                  1,024 cycles per engine
+Cells (estimate)                 about 128,000
+Engine die (first floorplan)     92.8 x 129.8 um
+Cluster die (first floorplan)    209.6 x 289.6 um
+Metal layers                     engine M1 to M6, cluster signals to M7,
+                                 power on M7 to M9
+===============================  ==============================================
+
+2. Function
+===========
+
+2.1 Tiles and packets
+---------------------
+
+Work arrives in-band on the 256-bit ingress stream as packets. A LOAD_A or
+LOAD_B packet writes one tile into a slot of one engine, and a COMPUTE packet
+multiplies an A slot by a B slot into the engine's open output tile. B tiles
+are sent column-major. Each value beat holds the packed nonzeros of one row
+(A) or column (B) and, for a row with 15 or fewer nonzeros, its 16-bit mask in
+bits 255:240. A vector in the LOAD header marks the rows with 16 nonzeros.
+Each value beat therefore writes one value word and one mask word into the
+engine's SRAMs in the same cycle. The packet formats are given in the
+Interface Specification, section 4.
+
+An engine sends an output packet of 33 beats (a header and 32 beats of eight
+FP32 values) when a COMPUTE with the Last flag has finished. The format is in
+the Interface Specification, section 5.
+
+2.2 Computation
+---------------
+
+One COMPUTE performs ``C += A x B`` for one tile pair. The First flag starts
+the output tile at zero, later COMPUTEs add further k-tiles into it, and the
+Last flag closes it. Each engine holds two output tiles, so a new tile can open
+while the previous one waits to be sent.
+
+Products of two BF16 operands are exact. They are added into two interleaved
+partial sums held in an extended format, which is normalized after every
+addition. At the end of each element the two partial sums and the stored
+value of the previous k-tile are added and rounded once to FP32. The exact
+rules, widths and rounding are in the Interface Specification, section 7, and
+the reference model in ``model/`` matches them bit for bit.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+The cluster has one clock input ``clk`` and one divided clock ``axi_clk``
+(Interface Specification, section 3.1). The divider is a flop without reset
+that registers the ``axi_phase`` input, followed by the project's clock gate
+wrapper ``spgemm_clock_gate`` on ``clk``. The gate is enabled by the
+registered phase or by ``test_mode``. The AXI registers therefore sit on a
+branch of the core tree and are balanced with it. Because the flop has no
+reset, ``axi_clk`` keeps running through a core reset, and its edges stay on
+the fabric's rising edges.
+
+Note that ``axi_clk`` is high for 625 ps of its 2.5 ns period (a 25% duty
+cycle), because the gate passes one high phase of ``clk`` in every two
+cycles. The AXI logic uses rising edges only.
+
+Transfers between ``clk`` and ``axi_clk`` are synchronous and are timed as
+single-cycle paths of the faster clock, which is what the timer does without
+an exception. Event counters and sticky flags live in the ``clk`` domain and
+are read by the register block as levels. A write to ``CONTROL`` becomes a
+``clk``-domain strobe qualified by the registered phase, so it lasts one
+``clk`` cycle. There are no asynchronous clocks and no synchronizers on data.
+
+3.2 Resets
+----------
+
+The core reset ``rst_n`` and the AXI reset ``axi_rst_n`` each enter a reset
+synchronizer ``spgemm_reset_sync`` (two ``DFFASRHQNx1_ASAP7_75t_L`` flops,
+asynchronous assertion, synchronous deassertion). The core synchronizer runs
+on ``clk`` and the AXI synchronizer on ``axi_clk``. Every other flop has a
+synchronous reset and a scan twin, except the divider's phase flop, which has
+no reset. The engines receive a registered copy of
+the core reset, which each engine registers once more at its pin.
+
+Every handshake output (``in_ready``, ``out_valid`` and the AXI ready and
+valid outputs) is ANDed with its domain's synchronized reset after its flop.
+A transfer therefore cannot complete at the edge at which its domain enters
+reset.
+
+The minimum reset lengths are given in the Interface Specification, section
+3.3. They follow from the deepest register behind each reset. The deepest
+flop behind ``rst_n`` is inside an engine, behind the top's registered copy
+and the engine's pin register, and is reset at the third ``clk`` edge of the
+reset. At deassertion the engines leave reset at the fourth ``clk`` edge after
+``rst_n`` rises (two synchronizer stages, the copy and the pin register), and
+``in_ready`` rises no earlier. An AXI-domain flop is reset at the first
+``axi_clk`` edge of the reset, which comes within two ``clk`` cycles. The
+eight ``clk`` cycles of each minimum length cover these chains with margin.
+
+3.3 Modes
+---------
+
+The design has two modes, ``func`` and ``shift``. In shift mode ``scan_en``
+and ``test_mode`` are 1. ``scan_en`` selects the scan input of every flop and
+drives the test enable of every clock gate. ``test_mode`` holds the divider's
+gate open, so ``axi_clk`` follows ``clk``, and bypasses both reset
+synchronizers, so the reset ports act on the flops directly. In functional
+mode both inputs are 0.
+
+4. Engine
+=========
+
+4.1 Memories
+------------
+
+The engine computes one tile pair at a time from tiles held in its SRAMs. Its
+memories are listed below. The value and mask SRAMs are single-port, with read
+data one cycle after ``ce_in``. The accumulators are 1R1W register files with
+a bit write mask.
+
+==================  =================  ==============  =================================
+Instance            Macro              Size (um)       Contents
+==================  =================  ==============  =================================
+``u_a_values``      fakeram7_64x256    33.25 x 46.80   A rows at ``{slot, row}``,
+                                                       16 BF16 each
+``u_b_values``      fakeram7_64x256    33.25 x 46.80   B columns at ``{slot, column}``
+``u_a_masks``       fakeram7_64x21     5.51 x 11.20    ``{count[4:0], mask[15:0]}``
+                                                       per A row
+``u_b_masks``       fakeram7_64x21     5.51 x 11.20    The same per B column
+``u_acc``, one per  fakeregfile_64x64  8.36 x 28.00    Two output tiles of the lane,
+lane's merge                                           two FP32 values per word
+==================  =================  ==============  =================================
+
+The accumulator word address is ``{tile, row[3:0], column_slot[1]}`` and
+``column_slot[0]`` selects the half (bits 31:0 or 63:32), which is written
+under the write mask. Each memory sits behind its project wrapper
+(``spgemm_sram_64x256``, ``spgemm_sram_64x21``, ``spgemm_regfile_64x64``).
+
+4.2 Lanes and column map
+------------------------
+
+Each lane owns a set of output columns and computes one of them at a time.
+The columns of a lane are taken in turn as column slots. With the planned four
+lanes, lane ``L`` owns columns ``2L``, ``2L+1``, ``2L+8`` and ``2L+9``, in
+that order of column slot. One read of the four accumulators at address
+``{tile, r, h}`` then returns columns ``8h`` to ``8h+7`` of row ``r`` in
+natural order, which is one output beat.
+
+Lane counts of three to five are accepted after trial synthesis. The table
+below gives the column of lane ``L`` in column slot ``cs`` for each
+count and what the count costs.
+
+===========================  ==================  =======================  ==================
+Item                         3 lanes             4 lanes                  5 lanes
+===========================  ==================  =======================  ==================
+Column in slot ``cs``        ``3cs + L``,        ``2L + cs[0] + 8cs[1]``  ``5cs + L``,
+                             below 16                                     below 16
+Column slots                 6                   4                        4
+Row steps per tile pair      96                  64                       64
+Dense tile pair (cycles)     1,536               1,024                    1,024
+Accumulator words per lane   96                  64                       64
+for two tiles
+Accumulator reads per        3                   2                        2
+output row (two beats)
+Lane use on dense tiles      89%                 100%                     80%
+===========================  ==================  =======================  ==================
+
+With five lanes a dense pair still needs four column slots, because one lane
+holds four of the 16 columns, so the fifth lane adds area and no throughput.
+Its drain also has to hold two columns of the first read of a row for the
+second beat. With three lanes a dense pair takes 1,536 cycles, above the
+throughput goal of section 11, and two output tiles need 96 words per lane,
+more than the 64 words of ``fakeregfile_64x64``. The design is therefore
+specified for four lanes (parameter ``LANES = 4``), and the rest of this
+document assumes it.
+
+4.3 Lane pipeline
+-----------------
+
+The stages of a lane are listed below. Stage 1 is a loop that must close in
+one cycle, and stages 5 and 6 form a loop that must close in two.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+1      Find the lowest set bit of the remaining AND mask and clear it, and flag
+       the last product of the element (the one-cycle loop)
+2      Prefix popcounts of the A row mask and of the B column mask below that
+       bit, which give both operand offsets
+3      Gather the two BF16 operands with 16:1 selects of 16 bits, from the A
+       ring entry and the lane's B buffer
+4      BF16 multiply (sign, exponent sum, exact 8x8 significand product)
+5      Align and add into one of two interleaved partial sums
+6      Normalize the sum back into the partial sum (two-cycle loop with 5)
+=====  ========================================================================
+
+Each product carries its A ring entry number and its B buffer select through
+stages 1 to 3. Products alternate between the two partial sums, so each sum
+receives a product every second cycle and its two-cycle loop keeps up with one
+product per cycle.
+
+One cycle leaves about 1,095 ps of logic and wire at the slow corner
+(1,250 ps less 40 ps of uncertainty and about 60 ps of flop overhead, divided
+by the 1.05 derate). That is about 44 simple gates at 25 ps, or about 20
+levels of full adders or 2:1 selects at 55 ps. These are estimates from
+typical gate delays, to be replaced by the placed timing.
+
+4.4 Row sequencing
+------------------
+
+Work on a tile pair runs in 64 row steps. The outer loop takes the column
+slots 0 to 3 and the inner loop the A rows 0 to 15. In row step ``(cs, r)``
+lane ``L`` computes element ``(r, c)`` of its column ``c`` in slot ``cs``. It
+ANDs the A row mask with its B column mask and steps through the set bits,
+one product a cycle. A row step lasts as many cycles as the largest count of
+products among the lanes, and at least one cycle, since a lane with no
+products still sends one token so that its merge can write or skip the
+element.
+
+The row sequencer starts the next row step in the cycle after every lane has
+issued its last product. The next row step's AND masks are formed a cycle
+ahead from the next ring entry and each lane's B column mask. The single-cycle
+loop then holds only the last-product detection, an AND across the four lanes
+and the load of the new masks. Column slots and tile pairs follow each other
+in the same way, so a dense pair takes 64 x 16 = 1,024 cycles and an empty
+row step one cycle.
+
+COMPUTE commands wait in a command queue of four entries. A command beat is
+made visible to the sequencer only once every earlier write has reached its
+SRAM, so a COMPUTE sees every LOAD taken before it. When a COMPUTE finishes
+its last row step, its slots are no longer read and the engine pulses
+``status[1]`` (retire). The sequencer holds a row step back when a lane's
+merge queue could overflow, and holds a COMPUTE with First back while both
+output tiles are full (``status[3]``).
+
+4.5 A row ring
+--------------
+
+The A row buffer is a ring of three entries, each holding a 256-bit value row
+and its mask word. It is read two rows ahead and is fanned out to the four
+lanes' A gathers beside the value SRAMs. While row step ``r`` uses entry
+``r mod 3``, the next entry already holds row ``r+1`` and the third is
+refilled with row ``r+2`` once the last gather of its previous row has passed
+stage 3.
+
+A row is therefore read from SRAM at least one row step before it is needed.
+In a dense pair this leaves a read window of about 32 cycles (two row steps),
+which absorbs a 16-cycle LOAD burst that takes the SRAM ports with write
+priority. With two entries, one-product row steps would run at two in three
+cycles. The ring entries sit behind a clock gate, because they are wide and
+loaded at most once a row step.
+
+4.6 B column buffers
+--------------------
+
+Each lane holds its current B column and prefetches its next one (2 x 256
+bits and their masks). The next column is read from ``u_b_values`` and
+``u_b_masks`` while the current column slot runs, which takes four reads of
+each SRAM per column slot for the four lanes. A column slot of a dense pair
+lasts 256 cycles. The buffers sit behind a clock gate.
+
+4.7 Merge
+---------
+
+At the end of each row step a lane hands its element to its merge through a
+short queue. The merge reads the element's stored value, adds it to the two
+partial sums, rounds once to FP32 and writes the word half back under the
+write mask. On a pair with First the previous value is zero and the read can
+be skipped. On a later pair an element with no products keeps its stored
+value and is not merged.
+
+The queue is deep enough that a dense row step never stalls for a drain. At
+one element a lane every 16 cycles, a drain of 32 read cycles lets about two
+elements a lane arrive, on top of the elements in flight between stage 1 and
+the queue. With one-cycle row steps the queue fills during a drain and the
+sequencer waits, which the throughput goal allows.
+
+A queued merge is held while a merge of the same element (same address and
+half) is between its read and its write. Two merges of one element are
+normally a tile pair apart, but a long drain can queue them back to back, and
+without the hold the second would read the value before the first has written
+it. An assertion in the merge checks that no read of an address issues while a
+write of the same element is pending.
+
+A merge that stores a NaN sets the engine's sticky ``status[4]``.
+
+4.8 Drain
+---------
+
+Once the collector grants an engine its output packet, the engine's drain
+sends the header beat against the first credit and one value beat against
+each later credit. Value beat ``2r + h`` is one read of the four accumulators
+at ``{tile, r, h}``, placed side by side. The drain reads only in cycles in
+which it holds a credit, and it then has priority over merges, which wait in
+their queues. ``res_last`` marks value beat 31. A tile is free once its last
+word has been read. With credits arriving every cycle the drain holds the
+read ports for 32 consecutive cycles.
+
+4.9 Ingress write path
+----------------------
+
+Every engine input is registered at the pin. A value beat writes its value
+word (the 256 bits as received) and its mask word in the same cycle. The mask
+word is ``{count, mask}``, with the mask from bits 255:240 and its popcount,
+or all ones and 16 for a full row. Ingress writes take priority over reads on
+the single-port SRAMs, and a read that loses retries in a later cycle. The
+write reaches the SRAM at the edge given in section 5.2.
+
+4.10 Status
+-----------
+
+The status port is a plain vector of flops at the engine pins, with the bits
+of the Interface Specification, section 8.3. The top registers it on the spine
+and reads all eight bits into ``ENGINE_STATUS``. Bits 7 and 6 are spare and
+driven low until the change of section 14.
+
+5. Top Level
+============
+
+5.1 Dispatcher
+--------------
+
+The dispatcher registers every ingress input at the north edge, decodes the
+header and steers each beat to its engine through one spine register set per
+engine. It keeps the state of every slot of every engine (Empty, Loaded,
+Release pending), the free command entries of each engine, and whether each
+engine has a tile open. A small in-order list of the COMPUTEs sent to each
+engine tells the dispatcher which slots a retire releases. Malformed packets are dropped
+up to ``in_last`` and counted, as the Interface Specification, section 4.6
+gives.
+
+The decision for the beat after a header is made from the header while it is
+on the port, into the ``in_ready`` flop. That path has 530 ps at the slow
+corner (1,250 ps less the 680 ps outside budget and 40 ps of uncertainty),
+for the input buffers, the decode against the slot and credit state, and the
+flop's setup. ``in_ready`` and every egress output come from flops, gated only
+by the reset.
+
+5.2 Ingress latency
+-------------------
+
+A value beat passes the registers below on its way to the SRAMs of its engine.
+The edges are counted from the edge at which the beat is taken.
+
+=====  ==========================================================
+Edge   Stage
+=====  ==========================================================
+0      Cluster port register at the north edge
+1      Decode register
+2      Spine register of the engine
+3      Engine pin register
+4      Engine write stage (mask word formed)
+5      SRAM write
+=====  ==========================================================
+
+The bound is six cycles, so one cycle is left as margin.
+
+5.3 Collector and credits
+-------------------------
+
+There is no ready signal between the spine and an engine. The collector holds
+the only credit count for its egress FIFO, which is the free entries less the
+credits outstanding. It grants one engine at a time, in turn after the engine
+granted last, and sends the granted engine one credit per beat, 33 for a
+packet, while the count allows. It inserts the engine number into the header
+and grants the next engine only once the current packet's last beat has
+arrived.
+
+The FIFO holds at least as many beats as the credit round trip, so a packet
+streams at one beat a cycle while ``out_ready`` is high. The round trip runs
+through the collector's credit register, the spine register, the engine's pin
+register, the accumulator read, the engine's output register and the spine
+register back into the FIFO. ``CONFIG`` reports the depth. The FIFO feeds the
+registered egress port at the south edge.
+
+5.4 AXI block
+-------------
+
+The AXI4-Lite block holds the registers of the Interface Specification,
+section 10, in the ``axi_clk`` domain. It serves one write and one read at a
+time. Registers of the core domain are read as levels at ``axi_clk`` edges,
+which are ``clk`` edges, so these are synchronous paths. A write to
+``CONTROL`` produces the one-cycle strobe of section 3.1.
+
+5.5 Clock divider and reset synchronizers
+-----------------------------------------
+
+The divider of section 3.1 and the two reset synchronizers of section 3.2 sit
+in the north band, where ``clk``, ``axi_phase`` and the resets enter. The
+clock then runs down the spine to the engines' ``clk`` pins.
+
+6. Ports
+========
+
+The port groups are summarized below. Every port is defined in the Interface
+Specification, in the section named.
+
+====================  ================================================  ===========  =======
+Group                 Ports                                             Clock        Section
+====================  ================================================  ===========  =======
+Ingress               ``in_valid``, ``in_ready``, ``in_data[255:0]``,   ``clk``      2, 4
+                      ``in_last``
+Egress                ``out_valid``, ``out_ready``,                     ``clk``      2, 5
+                      ``out_data[255:0]``, ``out_last``
+AXI4-Lite             ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``,        ``axi_clk``  2, 10
+                      ``s_axi_ar*``, ``s_axi_r*``
+Clock, phase, resets  ``clk``, ``axi_phase``, ``rst_n``, ``axi_rst_n``                3
+Test                  ``scan_en``, ``test_mode``, ``scan_in[19:0]``,    ``clk``      2
+                      ``scan_out[19:0]``
+Engine                ``wr_*``, ``res_*``, ``status[7:0]``, ``clk``,    ``clk``      8
+                      ``rst_n`` and the test ports
+====================  ================================================  ===========  =======
+
+7. Floorplan
+============
+
+7.1 Engine core and die
+-----------------------
+
+The engine is a rectangle of about 1.4:1, tall along the spine. Its
+utilization is standard-cell area after scan replacement over core area less
+macro area, at floorplan, and starts at 56%. The first estimate is 4,300 um2
+of cells, about 0.154 um2 a cell for the 28,000 cells of section 10. The macro
+area is summed below.
+
+=================  =====  ===============  ===========
+Macro              Count  Size (um)        Area (um2)
+=================  =====  ===============  ===========
+fakeram7_64x256    2      33.25 x 46.80    3,112.2
+fakeram7_64x21     2      5.51 x 11.20     123.4
+fakeregfile_64x64  4      8.36 x 28.00     936.3
+Total              8                       4,171.9
+=================  =====  ===============  ===========
+
+The core follows from these figures in three steps.
+
+* The free area is 4,300 / 0.56 = 7,678.6 um2, so the core area is
+  7,678.6 + 4,171.9 = 11,850.5 um2.
+* At 1.4:1 the width is sqrt(11,850.5 / 1.4) = 92.0 um and the height
+  1.4 x 92.0 = 128.8 um, taken as 92 x 129 um.
+* The rounded core leaves 92 x 129 - 4,172 = 7,696 um2 free, and
+  4,300 / 7,696 = 55.9%.
+
+The die adds about 0.4 um a side for the block ring, which gives 92.8 x
+129.8 um. The flow rounds the core to whole rows (0.27 um) and sites
+(0.054 um). The outline is set again from the first synthesized netlist and
+is frozen at RTL freeze (section 13).
+
+The cell estimate includes the hold repair at the macro inputs. The macros'
+typical views ask 50 ps of hold on each input, 55 ps with the 10% derate, and
+65 ps with the 10 ps of hold uncertainty. A driving scan flop gives about
+30 ps at the fast corner, which leaves about 35 ps plus any clock skew between
+the flop and the macro. At 12 to 17 ps a delay cell that is three cells with
+no skew and up to five with 20 ps of skew. The engine has 1,154 macro inputs
+(2 x 264 + 2 x 29 + 4 x 142), so five cells an input is 5,770 cells of
+0.058 um2 (HB1xp67), 337 um2 or 4.4 points of utilization.
+
+7.2 Engine arrangement
+----------------------
+
+The engine in R0 stands left of the spine with its pins on its east edge. The
+value SRAMs are stacked against the west edge and mirrored (MY), so that their
+pins, which are on the left edge of the LEF on M4, face east. The mask SRAMs
+stand on the west edge at the ends of the stack, A masks next to A values and
+B masks next to B values, also facing east. The stack is 2 x 11.2 + 2 x 46.8
+= 116.0 um of the 129 um height.
+
+The A row ring, the B column buffers and the gathers sit in a band along the
+value SRAMs' pin edge. The hold cells of the value SRAM inputs take part of
+that band. Five cells for each of the 264 inputs of one value SRAM are 77 um2
+along its 46.8 um edge, which is 1.6 um of depth at full density and about
+3.3 um at 50%. The lanes lie east of the band, lanes 0 and 1 in the north half
+and lanes 2 and 3 in the south half. Each lane's accumulator stands on the
+north or south edge next to its lane, with its pins toward it. A band about
+8 um deep along the east edge holds the port registers.
+
+The macros are placed by these rules:
+
+* Every macro is flush with a core edge, to avoid strips of rows between a
+  macro and the edge that are too short for a tap cell.
+* Macros lie on the placement grid, do not overlap, and keep a halo free of
+  cells except the hold cells at their pin edges.
+* No macro enters the port band.
+* Every macro is oriented with its pin edge toward the logic it serves.
+
+The SRAMs are clocked from the register tree, not from a separate macro tree,
+so that their clock arrival matches the flops that drive them. The first
+placement and its congestion map settle the positions within these rules.
+
+7.3 Engine pins
+---------------
+
+Every engine signal pin is on the spine-facing edge, on M4 and M6, which are
+horizontal layers. The pin groups are listed below, with their position along
+the edge. The mirrored engines keep the same order from north to south,
+because MY changes only the x coordinate.
+
+========================================  =====  ==========================
+Group                                     Pins   Position on the edge
+========================================  =====  ==========================
+``wr_valid``, ``wr_op``, ``wr_addr``,     266    Upper half
+``wr_full``, ``wr_data``
+``res_credit``, ``res_valid``,            259    Lower half
+``res_last``, ``res_data``
+``status``                                8      Middle
+``clk``, ``rst_n``                        2      Middle, ``clk`` at the centre
+``scan_en``, ``test_mode``, ``scan_in``,  10     Middle
+``scan_out``
+Total                                     545
+========================================  =====  ==========================
+
+The 266 ``wr_`` pins on about 65 um of edge, split over the two layers, are
+about 0.49 um apart on each layer, which is about ten M4 tracks or eight M6
+tracks.
+
+7.4 Cluster outline
+-------------------
+
+The cluster places the engines as two mirrored pairs on either side of a
+vertical spine. The engines on the west side are in R0 and those on the east
+side are mirrored about the vertical axis (MY). Between the north and the
+south engine of a side runs a plain channel of 6 um (at most 10 um is
+allowed). A band along the north edge holds the ingress decoder, the AXI
+block, the clock divider and the reset synchronizers, and a band along the
+south edge holds the collector and the egress FIFO.
+
+The outline follows from the engine die, a spine of 24 um and bands of
+12 um.
+
+* The width is 2 x 92.8 + 24 = 209.6 um.
+* The height is 2 x 129.8 + 6 + 2 x 12 = 289.6 um.
+* The ratio is 289.6 / 209.6 = 1.38, tall along the spine, and the area is
+  60,700 um2.
+
+The engines are placed as follows, with the origin at the south-west corner of
+the cluster.
+
+=============  ==========  ===========  ========================
+Instance       Position    Orientation  Lower-left corner (um)
+=============  ==========  ===========  ========================
+``u_engine0``  north-west  R0           (0.0, 147.8)
+``u_engine1``  south-west  R0           (0.0, 12.0)
+``u_engine2``  north-east  MY           (116.8, 147.8)
+``u_engine3``  south-east  MY           (116.8, 12.0)
+=============  ==========  ===========  ========================
+
+The spine runs from x = 92.8 to 116.8 um and the channels from y = 141.8 to
+147.8 um. The cluster outline is frozen with the engine's.
+
+7.5 Cluster pins and spine
+--------------------------
+
+The ingress, AXI, clock, phase, reset and test inputs enter on the north edge,
+and the egress and ``scan_out`` leave on the south edge, both over the spine.
+The pins are on M5 and M7, the vertical layers. The north edge has 397 pins
+(259 ingress, 112 AXI, four clock, phase and reset pins and 22 test inputs)
+and the south edge 279 (259 egress and 20 scan outputs). Every second track
+of M5 and M7 over the 24 um spine gives 437 places, so the north pins are
+spread over about 48 um centred on the spine, at every fourth track.
+
+The spine carries the ingress buses down to the engines and the result buses
+down to the collector. The 24 um spine offers about 875 vertical tracks (500
+on M5 and 375 on M7) before the M7 power straps. The decode register feeds
+all four spine register sets, so each of its 266 ingress nets is one net with
+four loads. The result buses are four sets of 259 nets. Beside the south
+engines all four result buses pass, which is about 1,040 nets, more than the
+spine's tracks. The cluster therefore routes part of them on M7 over the
+engines' spine-side edges, which the engines leave free, or selects the two
+north engines' buses onto one bus in the spine beside the channel (the
+collector grants one engine at a time), which brings the largest cut to about
+780 nets. The cluster floorplan run decides between the two. These track
+counts are estimates from the layer pitches.
+
+8. Power
+========
+
+8.1 Grid
+--------
+
+The engine uses M1 to M6. Its standard-cell rails are on M1, its straps on M5
+and M6, and its supply pins are its M6 straps. The macros' M4 supply pins are
+joined by the M5 straps that cross them. The top builds its grid on M7, M8
+and M9. Its M7 straps join the engines' M6 pins where they cross, and reach
+down to the rails of the top's own rows in the spine and the bands. The bumps
+land on the M9 straps.
+
+8.2 Drop budget
+---------------
+
+The static IR-drop limit is 3% per rail, 21 mV at the typical corner of
+0.7 V. Because the drops of the two levels add, it is shared out as below.
+
+=======  ======  ========  ========================================================
+Level    Share   At 0.7 V  Current it carries
+=======  ======  ========  ========================================================
+Engine   0.75%   5.25 mV   Its own, from its M6 pins down to its cells and macros
+Cluster  2.25%   15.75 mV  All of the cluster's, from the bumps to the engine pins
+                           and the top's cells
+=======  ======  ========  ========================================================
+
+The top takes the larger share because it carries four engines' current over
+the longer path. Reference figures for an ASAP7 mesh up to M9 at 1.6 W/mm2,
+with each rail's bumps 50 um apart, give 2.7% of drop with one feed point a
+bump and 1.3% with feed points spread over the straps under a 16 um pad, and
+a hardened block's own drop near 0.2% (the sign-off tool's closing notes for
+ASAP7). The cluster's macros alone draw 1.0 W/mm2 (section 8.3). Scaled
+linearly, one feed point a bump gives at least 1.7% before any cell power,
+too close to a 2% share, and spread feed points give at least 0.8%. These are
+estimates until the power runs of the verification plan exist.
+
+8.3 Macro power and bumps
+-------------------------
+
+For IR analysis each macro adds the power below.
+
+=================  =============  ==========  ===========
+Macro              Power (mW)     Per engine  Per cluster
+=================  =============  ==========  ===========
+fakeram7_64x256    4.0            8.0         32.0
+fakeram7_64x21     0.6            1.2         4.8
+fakeregfile_64x64  1.5            6.0         24.0
+Total                             15.2        60.8
+=================  =============  ==========  ===========
+
+Over the cluster's 0.0607 mm2 the macros give 1.0 W/mm2. The top is fed from
+the chip's bumps, VDD and VSS each on a 50 um pitch, about 24 bumps a rail
+over the cluster. Each bump stands as feed points spread over the M9 straps
+under its 16 um pad. This is an assumption about the chip, and the integration
+notes state it.
+
+8.4 Engine power in the cluster analysis
+----------------------------------------
+
+The cluster's IR analysis must carry the engines' power, drawn at their M6
+supply pins. The cluster's sign-off configuration therefore has a macro power
+entry for ``spgemm_engine`` equal to the engine's signed-off SRAM and cell
+power (15.2 mW of SRAM and the cell power of the engine's power run). Until
+that run exists the entry is an estimate, and so is the cluster's drop.
+
+9. Timing
+=========
+
+9.1 Corners and derates
+-----------------------
+
+Timing is closed at the corners below, in both modes, with extracted
+parasitics and flat across both levels.
+
+======  ======  ===========  ========================================
+Corner  Supply  Temperature  Checks
+======  ======  ===========  ========================================
+SS      0.63 V  100 C        Setup and hold
+FF      0.77 V  0 C          Hold
+TT      0.7 V   25 C         Power and IR drop
+======  ======  ===========  ========================================
+
+Cells and nets carry 5% of on-chip variation, early and late. Setup
+uncertainty is 40 ps and hold uncertainty 10 ps. The cell flavours are LVT
+first, so that flops and clock buffers are LVT, with SLVT at most 35% of
+cells.
+
+The fakeram and fakeregfile views are typical only, so they carry a 10%
+derate at every corner. Their clock-to-output becomes 218 x 1.1 = 240 ps and
+their setup and hold 55 ps. Every figure that rests on these views (SRAM read
+and write paths, hold repair at the macros, macro power) is an estimate. Long
+paths are fixed in the RTL until placed timing at the slow corner is within
+about 5% of the period.
+
+9.2 Clocks and exceptions
+-------------------------
+
+In functional mode ``clk`` has a period of 1.25 ns and ``axi_clk`` is a
+generated clock on the output of the divider's clock gate, with ``clk`` as
+master and a period of 2.5 ns. In shift mode ``clk`` has a period of 10 ns and
+the gate is open.
+
+The design needs the exceptions below. Each carries its reason in the
+constraints. No multicycle path or false path inside one clock is used. One
+added later needs a proof or a testbench assertion.
+
+==========================================  ======  ==========================================
+Exception                                   Mode    Reason
+==========================================  ======  ==========================================
+``scan_en`` and ``test_mode`` held at 0     func    Both are static in functional operation
+``scan_en`` and ``test_mode`` held at 1     shift   Shift selects scan inputs, opens the clock
+                                                    gates and bypasses the reset synchronizers
+``rst_n`` and ``axi_rst_n`` bounded by      func    Assertion is asynchronous and deassertion
+``set_max_delay`` to the synchronizers,             is resynchronized by two flops, so the
+without a hold check                                path needs only a bound on its delay
+==========================================  ======  ==========================================
+
+9.3 Port reference
+------------------
+
+Every port delay of the cluster, the AXI ports included, is referenced to the
+mean clock arrival at the registers of its clock (``at_mean_arrival clk`` or
+``at_mean_arrival axi_clk``, which adds a reference pin once the tree is
+built). The chip's balanced tree delivers the fabric's clock at the same time
+as the cluster's register clocks, so the fabric launches at the mean register
+arrival. For the AXI ports this is the arrival at the ``axi_clk`` registers,
+not the generated clock's source latency at the gate. The constraints derive
+the delays this way and the run "constraints (signoff --early)" holds them to
+the budgets. A timing report excerpt from the cluster's placement will show
+that the launch at a port equals the mean register arrival. The cluster has
+not yet been placed, so that excerpt does not exist yet.
+
+9.4 Cluster port budgets
+------------------------
+
+The budgets of the cluster ports are listed below. The outside share belongs
+to the fabric and the inside share to the cluster. Every minimum delay is 0.
+
+=============  ==============================  ===========  =======  ======  ===============
+Interface      Ports                           Clock        Outside  Inside  Inside less
+                                                            (ps)     (ps)    uncertainty (ps)
+=============  ==============================  ===========  =======  ======  ===============
+Ingress        ``in_*``                        ``clk``      680      570     530
+Egress         ``out_*``                       ``clk``      625      625     585
+AXI4-Lite      ``s_axi_*``                     ``axi_clk``  1,000    1,500   1,460
+Phase          ``axi_phase``                   ``clk``      625      625     585
+Test (shift)   every port                      ``clk``      4,000    6,000   5,960
+=============  ==============================  ===========  =======  ======  ===============
+
+Inputs see a ``BUFx2_ASAP7_75t_L`` driver and outputs a 10 fF load. In the
+wrong ``axi_clk`` phase an AXI input launched at 1.25 ns would arrive at
+2.25 ns and leave 210 ps inside, which is why the phase is fixed by
+``axi_phase``.
+
+9.5 Engine port budgets
+-----------------------
+
+The engine's budget is the same at every pin, so that it holds in R0 and in
+MY. Every engine input is captured by a pin register and every output is
+driven by one, all in the 8 um port band, so the inside part of a port path
+is at most a flop, one buffer and 8 um of wire.
+
+===========================================  =====  =======  ======
+Ports                                        Mode   Outside  Inside
+                                                    (ps)     (ps)
+===========================================  =====  =======  ======
+``wr_*``, ``res_credit``, ``rst_n``,         func   1,000    250
+``res_valid``, ``res_last``, ``res_data``,
+``status``, ``scan_in``, ``scan_out``
+Every port                                   shift  4,000    6,000
+===========================================  =====  =======  ======
+
+The inside share of 250 ps less 40 ps of uncertainty leaves 210 ps for an
+input buffer, the wire and the pin register's setup, or for the register's
+clock-to-output, a buffer and the wire. Either takes under 100 ps at the
+slow corner with derates, an estimate from typical cell delays. The outside share of 1,000 ps covers the spine
+register's clock-to-output, its wire to the pin and the skew between the
+top's and the engine's registers. Mirroring changes neither, because the pins
+face the spine in both orientations, keep their order along the edge, and the
+spine registers sit beside them. ``scan_en`` and ``test_mode`` are static in
+functional mode and carry a delay of 0.
+
+10. Sizes
+=========
+
+The planned sizes are below. The ``cells`` limit of each level is twice its
+estimate, so it bounds the count without setting it.
+
+==================  ====================  ===========  ======  =========
+Level               Own cells (estimate)  Cells limit  Macros  Instances
+==================  ====================  ===========  ======  =========
+``spgemm_engine``   28,000                56,000       8       4
+``spgemm_cluster``  16,000                32,000       0       1
+Cluster total       128,000                            32
+==================  ====================  ===========  ======  =========
+
+The cluster total is 4 x 28,000 + 16,000 = 128,000 cells. The engine's
+estimate includes up to about 5,800 hold delay cells (section 7.1). At the
+engine's average cell size the top's 16,000 cells need about 2,500 um2, in
+the spine and bands of about 11,400 um2.
+
+11. Throughput
+==============
+
+A dense tile pair has 16 nonzeros in every row and column, so each of the 64
+row steps lasts 16 cycles and a pair takes 64 x 16 = 1,024 cycles per engine,
+one product per lane per cycle. Loads into free slots during a pair cost no
+cycle (section 4.5), and a dense row step never stalls for a drain (section
+4.7). With K = 1 each engine sends 33 egress beats per 1,024 cycles, and the
+four engines use 4 x 33 / 1,024 = 13% of the egress stream. A pair with two
+fresh tiles takes 2 x 17 + 1 = 35 ingress beats, 14% of the ingress stream
+for four engines.
+
+The top-level testbench runs a sustained dense workload with every engine
+busy (run ``+test=workload``) and prints ``FIGURE dense_pair_cycles X``. The
+figure is the steady-state interval between successive output packets of one
+engine divided by the tile pairs between them, for the worst engine. The
+sign-off reads it as ``bench_dense_pair_cycles``, and the goal is at most
+1,024. No such run has been made yet.
+
+12. Scan
+========
+
+Every flop except the reset synchronizers' is a scan flop (``SDFHx1``), and
+every clock gate is an ICG with its test enable on ``scan_en``. The scan ports
+are declared in the RTL with the outputs tied low, and the chains are stitched
+by location after placement. The chains are listed below.
+
+===============  ========================  ==================================
+Chains           Owner                     Ports
+===============  ========================  ==================================
+0 to 3           Top                       ``scan_in[3:0]``, ``scan_out[3:0]``
+4e+4 to 4e+7     Engine ``e`` (0 to 3)     Engine ``scan_in[3:0]``,
+                                           ``scan_out[3:0]``
+===============  ========================  ==================================
+
+``SDFHx1`` has only a QN output, so each stage inverts and a chain's output is
+its input inverted once per stage. The shift simulation expects that parity.
+Each engine's flops are split into four chains of equal length, within one
+flop. The reset synchronizers' flops have an asynchronous reset and no scan
+twin, so they are left out of the chains, and no chain ends on a
+synchronizer's first stage. A chain does not pass between the ``axi_clk``
+branch and the ``clk`` branch without a lockup latch (``DLLx1``). Shift runs
+at 100 MHz with the budgets of section 9.4.
+
+13. RTL Freeze
+==============
+
+RTL freeze has not been declared. It needs the RTL complete with the
+testbench passing on it, and the first synthesis of the engine, which confirms
+the lane count and sets the outline. At freeze the engine outline and pin
+positions and the cluster outline join the locked limits. After freeze the
+engine's RTL, outline, pin positions and SRAM placement change only as the
+late change of section 14.
+
+14. Late Change (ECO)
+=====================
+
+14.1 Function
+-------------
+
+After closure the frozen engine takes one late change in its merge path. It
+has not been applied. The change is the following.
+
+* Flush to zero. A merge result whose FP32 encoding is subnormal (exponent
+  field 0, fraction not 0) after the rounding of the Interface Specification,
+  section 7.5, is stored as ``0x00000000``. A carry into bit 23 still gives the
+  smallest normal number, which is kept. BF16 subnormal inputs are already
+  read as zero. After the change no stored value is subnormal, so the
+  conversion of a subnormal stored value is no longer reached and is left as
+  it is.
+* Overflow flag. ``status[6]`` becomes a sticky overflow flag, cleared only by
+  core reset. It is set when a merge stores an infinity that came from
+  rounding a finite result (exponent of 255 or more after rounding).
+  Infinities from infinite products or stored values do not set it.
+
+``status[7]`` stays spare. The top already reads bit 6 of each engine into
+``ENGINE_STATUS``, so the top is unchanged. The Interface Specification,
+sections 7.5 and 8.3, changes with the ECO.
+
+14.2 Implementation
+-------------------
+
+The frozen design's RTL and scripts stay as they are, so that make rebuilds
+the frozen database. The RTL and test changes are a patch in ``eco/`` that
+make applies to a copy. The ECO itself is a script on the frozen engine
+database. The engine's outline, pin positions and SRAM placement must stay as
+frozen, and all four instances must close flat again with the top. The ECO
+has its own sign-off configuration, with the same limits, a table of what is
+frozen (outline, pins and macro placement) and its own targets. The reference
+model and the numerics cases gain the flushed results and the overflow flag
+with the same patch.

@@ -1,0 +1,246 @@
+.. ============================================================================
+.. verification.rst : test plan of the SpGEMM cluster
+.. ============================================================================
+
+=================================
+SpGEMM Cluster Verification Plan
+=================================
+
+1. Approach
+===========
+
+The cluster is verified against the SpGEMM Cluster Interface Specification by
+a self-checking top-level testbench, a bit-exact reference model in Python,
+and unit tests of the numerics, the engine and the cluster. The model and the
+test cases are written from the specification before and apart from the RTL.
+The testbench sees the design only at its ports. The installed ``signoff``
+command is the sign-off. It runs the testbench on the RTL and on the
+netlists, with coverage and mutants, and its checks are not repeated here.
+The project's own scripts of section 6 cover the targets that the command
+does not measure.
+
+This plan lists the tests and what each covers. Results are recorded in the
+run log and in the sign-off reports, and none is quoted here. A check that
+the project writes is seen to fail once on a bad input before it is relied
+on, and a check that cannot run counts as failed. A test that fails stays in
+and is listed in ``tb/pending`` or ``signoff/pending`` with its reason. A
+mutant that survives gets a better test.
+
+2. Top-Level Testbench
+======================
+
+2.1 Structure
+-------------
+
+The testbench ``spgemm_cluster_tb`` instantiates the cluster as ``dut`` with
+no parameter override. It replays the ingress beats of a case from
+``tests/cases/`` and compares the egress packets and the final ``ERRORS``,
+``PACKETS``, ``SLOT_A`` and ``SLOT_B`` registers with the case's expected
+files. Packets are compared per engine, in order, with the engine number
+taken from the header. The AXI side is driven from a fabric clock of 2.5 ns
+generated in the testbench and aligned to ``clk`` as the Interface
+Specification, section 3.2, requires, and ``axi_phase`` is driven from
+``clk`` edges. A wrong phase inside the design therefore fails the AXI
+checks.
+
+In every run the testbench also checks the stream rules of the Interface
+Specification, section 5: the beats of a packet are contiguous, and
+``out_valid`` does not fall while ``out_ready`` is low. No output is judged
+before reset has acted. Each run has a watchdog, ends with ``BENCH PASS`` or
+``BENCH FAIL``, and the twelve runs together stay under 40 seconds.
+
+2.2 Runs
+--------
+
+The runs are listed below with the findings of the SpGEMM Cluster Design
+Review that each covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Checks
+     - Findings
+   * - ``+test=directed``
+     - One complete tile of one k-tile on each engine with simple values, then
+       a tile of three k-tiles with releases and slot reuse. A stall on a
+       Release pending slot, with ``in_ready`` low in the cycle after the
+       header.
+     - R1, R7, R9
+   * - ``+test=random``
+     - Random sparse tiles on every engine, random slots, one to four
+       k-tiles, with releases and full rows.
+     - R1, R9
+   * - ``+test=hypersparse``
+     - Tiles of about 3% density with empty rows and columns and up to four
+       k-tiles, so that row steps of one cycle run back to back and merges of
+       elements without products are skipped.
+     - R2, R3
+   * - ``+test=malformed``
+     - Every malformed class at least twice, mixed with good packets. The
+       stream does not hang, and ``ERRORS`` and ``PACKETS`` read over AXI
+       match the case.
+     - R7, R8
+   * - ``+test=numerics``
+     - NaN, infinities, zero times infinity, flushed subnormal inputs,
+       overflow to infinity, subnormal results, rounding ties, and the
+       cancellation example of the Interface Specification, section 7.6.
+     - S1
+   * - ``+test=backpressure``
+     - ``out_ready`` low for hundreds of cycles and random stalls. Every
+       engine's packets arrive intact and contiguous.
+     - R3, R4
+   * - ``+test=hazard``
+     - One engine whose first drain is held by about 100 cycles of low
+       ``out_ready`` while the next tile computes two k-tiles, each with one
+       product for element C[0,0] and the other elements empty.
+     - S2
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic. ``in_ready`` is 0 during the reset and
+       no transfer completes at the asserting edge. A beat in the first cycle
+       in which ``in_ready`` is 1 reaches its SRAM, and the case
+       ``reset_post`` then matches. AXI keeps working during the reset and
+       reads the reset values of the core registers.
+     - R5, R6
+   * - ``+test=reset_axi``
+     - ``axi_rst_n`` alone in the middle of an AXI transfer, then an AXI
+       access in the first ``axi_clk`` cycle after it ends. Core traffic
+       continues undisturbed.
+     - R5, R6
+   * - ``+test=reset_both``
+     - Both resets together at their minimum length from a random start
+       state (``+seed``), then ``reset_post`` matches.
+     - R6
+   * - ``+test=reset_crossing``
+     - A core reset starting in each ``clk`` cycle of a ``CONTROL`` clear
+       crossing from ``axi_clk`` to ``clk``. Each clear acts once or not at
+       all, and the counters stay consistent.
+     - R8
+   * - ``+test=workload``
+     - A sustained dense workload, every engine computing at least three
+       tiles of two dense k-tiles. Prints ``FIGURE dense_pair_cycles X``
+       (SpGEMM Cluster Specification, section 11) and gives the activity for
+       the power analysis.
+     - R2, R4
+
+At least one run reads every register once over AXI, ``ID``, ``CONFIG`` and
+``ENGINE_STATUS`` included (with bits 7 and 6 of each engine at 0), and an
+unlisted offset, which must return SLVERR.
+
+3. Reference Model and Cases
+============================
+
+The model in ``model/`` computes the numerics of the Interface Specification,
+section 7, and the packet-level behaviour of sections 4 and 5. It is untimed.
+Its tests in ``tests/model/`` (pytest) check every special-value rule, and
+compare element results with an independent float32 accumulation in order of
+``k`` on random and cancellation cases. The cancellation example must give
+2.0 both ways, and where the two differ elsewhere the tests hold the
+difference to a stated bound.
+
+The case generator ``model/gen_cases.py`` writes the case files of
+``tests/cases/`` from fixed seeds, and every generated file says so on its
+first line. The cases are listed below.
+
+================  ================================================================
+Case              Contents
+================  ================================================================
+``directed``      Simple tiles on each engine, then three k-tiles with releases
+``random``        Random sparse tiles, slots and k-tile counts on every engine
+``hypersparse``   About 3% density, empty rows and columns
+``malformed``     Every malformed class, mixed with good packets
+``numerics``      Special values, rounding cases and cancellations
+``hazard``        The merge hazard case of one engine
+``workload``      Sustained dense tiles on every engine, about 25 pairs
+``reset_pre``     Packets in flight, cut off by a reset, with no expected output
+``reset_post``    A short complete case run after a reset, expected exactly
+================  ================================================================
+
+4. Unit Tests
+=============
+
+The unit tests are listed below by folder. Each check in them is seen to fail
+once on a wrong expected value.
+
+========================  =========================================================
+Folder                    Checks
+========================  =========================================================
+``tests/unit/numerics``   Multiply, align and add, normalize, conversions and
+                          rounding against the model, the cancellation example,
+                          special values, subnormal results, ties, overflow,
+                          back-to-back elements, the merge hazard under a long
+                          drain, and drain priority
+``tests/unit/engine``     One dense pair in 1,024 cycles, back-to-back pairs
+                          without a bubble, an empty row step in one cycle, a LOAD
+                          burst during a dense pair costing no cycle, a tile of
+                          two k-tiles, a drain with credits arriving slowly, and
+                          the retire and status bits
+``tests/unit/cluster``    Each packet type on each engine, each malformed class,
+                          a stall on a Release pending slot, egress backpressure,
+                          every register over AXI, the width of the ``CONTROL``
+                          strobe, and each reset alone
+``tests/unit/models``     The SRAM simulation models' pins against the kit's LEF
+                          files, and their reads and writes through the project
+                          wrappers
+========================  =========================================================
+
+5. Sign-Off
+===========
+
+The sign-off configurations in ``signoff/`` name the testbench runs, the
+macros' simulation models and the flow's outputs for each level. The command
+decides the verdict. Misses stand in ``signoff/pending`` with their figures
+until they are closed. CI runs the lock, design and bench checks, the
+engine's flow through global placement, and the early constraint check of
+each level on every landing. Mutants are drawn from the first landing whose
+testbench passes, and coverage is judged from RTL freeze on.
+
+The flow runs that cover findings of the design review are the following.
+
+=================================  ===============================================
+Run                                Shows
+=================================  ===============================================
+Engine placement                   Utilization, hold cell band and placed timing
+                                   of the engine
+Cluster floorplan                  Outline, channel, bands, pins and spine routing
+Engine power and IR                The engine's power at its workload and its drop
+Cluster power and IR               The cluster's drop with the engines' power at
+                                   their M6 pins
+Constraints (signoff --early)      Each level's constraints against its budgets
+=================================  ===============================================
+
+6. Project Scripts
+==================
+
+The scripts below cover targets that the sign-off command does not measure.
+None of them has been written yet. Each will exit with a failure on any miss,
+on a missing input or on a line it cannot read, and each will be seen to fail
+once on a bad copy of its input.
+
+=========================  ==========================================================
+Script                     Checks
+=========================  ==========================================================
+Scan shift simulation      A pattern shifted through every chain of the scan
+                           netlist at the shift period arrives intact, with the
+                           inversion of each ``SDFHx1`` stage counted
+Four-state reset           An Icarus simulation from unknown flop and memory
+simulation                 state in which no control output is unknown after
+                           reset
+Flat timing                Setup and hold across both levels in ``sta``, with
+                           each engine's netlist and its own SPEF, at the slow
+                           and fast corners in both modes
+Utilization                The engine's cell area after scan replacement over
+                           core area less macro area, against 56% at floorplan
+Skew                       Clock arrival spread at the registers on port paths
+                           across both levels, flat, which the command counts
+                           only within one level
+Insertion delay            Clock latency at the engines' registers against the
+                           top's registers, flat
+Vt mix                     SLVT at most 35% of cells at each level
+Latency                    Cycles from the ingress port to the SRAM write for
+                           every engine, at most 6, measured in simulation
+Floorplan rules            Macro positions, orientations and keep-outs, pin
+                           edges and layers, the channel width of at most
+                           10 um, the routing layers, and the scan chains
+=========================  ==========================================================
