@@ -109,8 +109,11 @@ the clock gate is held open by ``test_mode``.
 
 Each reset enters a reset synchronizer. Assertion is asynchronous and takes
 effect at the synchronizer output at once. Deassertion is synchronized by two
-flops of the domain's clock. Every other flop has a synchronous reset from the
-synchronized reset or from a registered copy of it. Every handshake output
+flops of the domain's clock. Every other control flop has a synchronous reset
+from the synchronized reset or from a registered copy of it. Data registers
+that a valid flag qualifies (beat payloads, FIFO words, read data) have no
+reset, so their outputs may be unknown until the first transfer writes them.
+Every handshake output
 (``in_ready``, ``out_valid``, and the AXI ready and valid outputs) is gated by
 its domain's synchronized reset, so no transfer completes at or after the edge
 at which its domain enters reset.

@@ -108,9 +108,9 @@ are read by the register block as levels. A write to ``CONTROL`` becomes a
 The core reset ``rst_n`` and the AXI reset ``axi_rst_n`` each enter a reset
 synchronizer ``spgemm_reset_sync`` (two ``DFFASRHQNx1_ASAP7_75t_L`` flops,
 asynchronous assertion, synchronous deassertion). The core synchronizer runs
-on ``clk`` and the AXI synchronizer on ``axi_clk``. Every other flop has a
-synchronous reset and a scan twin, except the divider's phase flop, which has
-no reset. The engines receive a registered copy of
+on ``clk`` and the AXI synchronizer on ``axi_clk``. Every other flop is a scan
+flop. Control flops have a synchronous reset. Data registers that a valid
+flag qualifies have none, and neither has the divider's phase flop. The engines receive a registered copy of
 the core reset, which each engine registers once more at its pin.
 
 Every handshake output (``in_ready``, ``out_valid`` and the AXI ready and
