@@ -307,7 +307,7 @@ collector grants them in turn, starting after the engine granted last.
 =========================
 
 A value beat taken at a rising edge of ``clk`` (edge 0) is written into its
-engine's SRAMs at edge 5, within the bound of 6. A COMPUTE sees the result of
+engine's SRAMs at edge 4, within the bound of 6. A COMPUTE sees the result of
 every LOAD taken before it.
 
 On dense tiles an engine completes one product per lane per cycle, and a dense
