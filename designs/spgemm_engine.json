@@ -1,0 +1,35 @@
+{
+  "top": "spgemm_engine",
+  "files": [
+    "rtl/spgemm_sram_64x256.sv",
+    "rtl/spgemm_sram_64x21.sv",
+    "rtl/spgemm_regfile_64x64.sv",
+    "rtl/spgemm_clock_gate.sv",
+    "rtl/spgemm_bf16_multiply.sv",
+    "rtl/spgemm_ext_align_add.sv",
+    "rtl/spgemm_ext_normalize.sv",
+    "rtl/spgemm_fp32_to_ext.sv",
+    "rtl/spgemm_ext_to_fp32.sv",
+    "rtl/spgemm_accumulate.sv",
+    "rtl/spgemm_merge.sv",
+    "rtl/spgemm_engine_ingress.sv",
+    "rtl/spgemm_command_queue.sv",
+    "rtl/spgemm_row_sequencer.sv",
+    "rtl/spgemm_a_ring.sv",
+    "rtl/spgemm_b_buffer.sv",
+    "rtl/spgemm_lane.sv",
+    "rtl/spgemm_drain.sv",
+    "rtl/spgemm_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram7_64x256", "fakeram7_64x21", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/engine/config.mk", "sdc": ["constraints/spgemm_engine.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,50 @@
+# ============================================================================
+# settings.tcl : stage settings of the cluster flow
+# ============================================================================
+
+set build_dir     [expr {[info exists ::env(CLUSTER_BUILD)] ? $::env(CLUSTER_BUILD) : "build/cluster"}]
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set engine_view   $build_dir/engine
+set thread_count  4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows from the engine's die. Engine origins sit on a step
+# that puts the engine's own M4 and M6 pin tracks on the top's tracks
+# (0.048 and 0.064 um pitch), and the die on whole sites and rows.
+set site_width        0.054
+set row_height        0.270
+set core_margin_y     0.540
+set engine_step_y     0.192
+set spine_width       24.0
+set channel_height    6.0
+set band_height       12.0
+set engine_halo       1.08
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# North and south pins alternate between M5 and M7 over a span twice the
+# spine's width, centred on it.
+set pin_layers        {M5 M7}
+set pin_span          48.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pin_layer  M9
+set strap_pitch       10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density     0.60
+set tap_distance      25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer   M4

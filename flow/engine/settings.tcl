@@ -1,0 +1,66 @@
+# ============================================================================
+# settings.tcl : stage settings of the engine flow
+# ============================================================================
+
+set build_dir     [expr {[info exists ::env(ENGINE_BUILD)] ? $::env(ENGINE_BUILD) : "build/engine"}]
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set thread_count  4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Utilization counts standard cells after scan replacement over the core
+# less the macros. The margins put the core on the site grid and the rows
+# on the M2 track pattern.
+set target_utilization    0.56
+set utilization_tolerance 0.01
+set placed_utilization_limit 0.65
+set aspect_ratio          1.4
+set core_margin_x         0.432
+set core_margin_y         0.540
+set site_width            0.054
+set row_height            0.270
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Macro origins sit on the site grid in x and on the M4 pitch in y, which
+# puts every macro pin on an M4 track.
+set macro_step_x          0.054
+set macro_step_y          0.048
+set macro_halo            1.080
+set value_pin_keepout     10.0
+set value_gap             2.400
+set accumulator_keepout   8.0
+
+# Orientation in R0, pins of every macro on its LEF's west edge
+set macro_orientation [dict create \
+    fakeram7_64x256   MY \
+    fakeram7_64x21    MY \
+    fakeregfile_64x64 MY]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layers            {M4 M6}
+set pin_edge              right
+set clock_window          0.05
+set port_band_width       8.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pin_layer      M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density         0.66
+set tap_distance          25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer     M2
+set max_routing_layer     M6
+set min_clock_layer       M4

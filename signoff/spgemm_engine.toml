@@ -1,0 +1,99 @@
+# ============================================================================
+# spgemm_engine.toml : sign-off configuration of the hardened engine
+# ============================================================================
+
+include = "signoff/spgemm_engine.limits.toml"
+design  = "designs/spgemm_engine.json"
+
+[files]
+synth = "build/engine/orfs/results/asap7/spgemm_engine/base/1_2_yosys.v"
+odb   = "build/engine/final.odb"
+gds   = "build/engine/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/spgemm_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spgemm_engine.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every input goes straight into a pin register and every output comes
+# straight from one, both in the band along the pin edge. The engine keeps
+# 250 ps of the 1.25 ns cycle for the port buffer, the wire in the band,
+# setup or clock-to-output, and uncertainty; the spine keeps 1.0 ns from its
+# register to the pin. The split does not depend on the orientation.
+[[timing.port]]
+name      = "wr_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "status*"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+
+# The chains are idle in functional mode and keep the split of the
+# functional pins, since their first and last flops sit in the same band.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+# The tester drives and samples every pin with 4.0 ns of the 10 ns period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement"
