@@ -51,9 +51,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "spgemm_cluster_tb",
+    "files": [
+      "tb/spgemm_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=random",
+      "+test=hypersparse",
+      "+test=malformed",
+      "+test=numerics",
+      "+test=backpressure",
+      "+test=hazard",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both +seed=7",
+      "+test=reset_crossing",
+      "+test=workload"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/spgemm/cluster.py",
   "macros": [
     "spgemm_engine",
     "fakeram7_64x256",

@@ -22,14 +22,74 @@
     "rtl/spgemm_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "spgemm_cluster_tb",
+    "files": [
+      "rtl/spgemm_axi_regs.sv",
+      "rtl/spgemm_clock_divider.sv",
+      "rtl/spgemm_collector.sv",
+      "rtl/spgemm_dispatcher.sv",
+      "rtl/spgemm_egress_fifo.sv",
+      "rtl/spgemm_event_counters.sv",
+      "rtl/spgemm_release_fifo.sv",
+      "rtl/spgemm_reset_sync.sv",
+      "rtl/spgemm_spine.sv",
+      "rtl/spgemm_cluster.sv",
+      "tb/spgemm_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=random",
+      "+test=hypersparse",
+      "+test=malformed",
+      "+test=numerics",
+      "+test=backpressure",
+      "+test=hazard",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both +seed=7",
+      "+test=reset_crossing",
+      "+test=workload"
+    ],
+    "instance": "dut.u_engine0"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram7_64x256", "fakeram7_64x21", "fakeregfile_64x64"],
+  "model": "model/spgemm/cluster.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x21",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/engine/config.mk", "sdc": ["constraints/spgemm_engine.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/engine/config.mk",
+    "sdc": [
+      "constraints/spgemm_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

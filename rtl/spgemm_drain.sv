@@ -88,7 +88,8 @@ module spgemm_drain #(
 
   assign tile_free     = final_read;
   assign free_tile     = drain_tile;
-  assign tile_waiting  = tile_ready[drain_tile] && (beat == 6'd0);
+  // The second tile can close while the first drains, and then waits too.
+  assign tile_waiting  = tile_ready[drain_tile] && ((beat == 6'd0) || tile_ready[!drain_tile]);
 
   // ==========================================================================
   // Accumulator reads
