@@ -1,8 +1,6 @@
 # ============================================================================
 # check_floorplan.tcl : floorplan, pin and scan rules of the engine
 # ============================================================================
-#
-# openroad -exit -no_init scripts/check_floorplan.tcl   (database in ENGINE_DB)
 
 source flow/engine/settings.tcl
 

@@ -34,5 +34,5 @@ export SYNTH_HIERARCHICAL  = 0
 export SYNTH_ARGS          = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
-# The stock full- and half-adder map is slower than ABC's own mapping at 1.25 ns.
+# An empty adder map leaves every adder to ABC, which maps it for delay.
 export ADDER_MAP_FILE      =

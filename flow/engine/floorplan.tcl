@@ -104,11 +104,17 @@ set value_srams  [macros_of $block fakeram7_64x256]
 set mask_srams   [macros_of $block fakeram7_64x21]
 set accumulators [macros_of $block fakeregfile_64x64]
 
-set value_height 46.800
-set value_width  33.250
-set mask_height  11.200
-set acc_width    8.360
-set acc_height   28.000
+proc width_of {inst} {
+    return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDefUnits])}]
+}
+proc height_of {inst} {
+    return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDefUnits])}]
+}
+
+set value_width  [width_of  [lindex $value_srams 0]]
+set value_height [height_of [lindex $value_srams 0]]
+set mask_height  [height_of [lindex $mask_srams 0]]
+set acc_height   [height_of [lindex $accumulators 0]]
 
 # Value SRAMs
 # The A SRAM stands above the centre line and the B SRAM below it, both

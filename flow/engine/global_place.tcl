@@ -17,11 +17,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Port registers
 # ----------------------------------------------------------------------------
 # The flops that capture an input pin or drive an output pin, directly or
-# through one gate (a reset gate, buffer or inverter), are found in the
-# netlist as synthesized.
-# They are fixed beside their pins before the rest is placed around them.
-# The placer would otherwise pull a wr_data register halfway to the value
-# SRAMs, and the budget at the pin would depend on the orientation.
+# through one gate (a reset gate, buffer or inverter), are fixed beside
+# their pins before the rest is placed around them. The placer would
+# otherwise pull a wr_data register halfway to the value SRAMs, and the
+# budget at the pin would depend on the orientation.
 proc scan_flop {iterm} {
     set inst [$iterm getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -132,5 +131,9 @@ dict for {flop pin_y} $port_flops {
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/engine/scan_stitch.tcl
+
+# The placer's timing repair adds buffers, whose supply pins join the grid's
+# nets here.
+global_connect
 
 write_db $build_dir/global_place.odb

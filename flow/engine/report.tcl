@@ -79,8 +79,14 @@ if {[llength $loose_supplies]} {
     error "[llength $loose_supplies] supply pins are not on a supply net: [lrange $loose_supplies 0 9]"
 }
 say "Supply pins       every cell on VDD and VSS"
+# Cells touch the rails only once legalized, so a globally placed database
+# has its grid checked without them.
 foreach net {VDD VSS} {
-    check_power_grid -net $net
+    if {$stage eq "global_place"} {
+        check_power_grid -net $net -floorplanning
+    } else {
+        check_power_grid -net $net
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -33,7 +33,8 @@ set value_pin_keepout     10.0
 set value_gap             2.400
 set accumulator_keepout   8.0
 
-# Orientation in R0, pins of every macro on its LEF's west edge
+# Orientations in R0. Every macro has its pins on its LEF's west edge, so
+# MY turns them east.
 set macro_orientation [dict create \
     fakeram7_64x256   MY \
     fakeram7_64x21    MY \
@@ -43,7 +44,6 @@ set macro_orientation [dict create \
 # Pins
 # ----------------------------------------------------------------------------
 set pin_layers            {M4 M6}
-set pin_edge              right
 set clock_window          0.05
 set port_band_width       8.0
 
