@@ -7,12 +7,12 @@ THREADS ?= 4
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test model cases unit bench early check ci clean
+.PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned cluster-place cluster-ci clean
 
-all: test
+all: ci
 
 include flow/engine.mk
--include flow/cluster.mk
+-include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -35,16 +35,51 @@ unit:
 # ----------------------------------------------------------------------------
 # Sign-off function checks on the RTL
 # ----------------------------------------------------------------------------
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
 	signoff run signoff/spgemm_engine.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/engine_bench
 	signoff run signoff/spgemm_cluster.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/cluster_bench
 
 # ----------------------------------------------------------------------------
+# Cluster flow
+# ----------------------------------------------------------------------------
+# CI places the cluster on views of the engine's global placement, so its
+# figures there are estimates of estimates.
+CLUSTER_ENGINE_DB ?= build/engine/placed.odb
+
+cluster-place:
+	$(MAKE) -f flow/cluster/Makefile ENGINE_DB=$(CLUSTER_ENGINE_DB) views place report
+
+cluster-ci:
+	$(MAKE) -f flow/cluster/Makefile ENGINE_DB=build/engine/global_place.odb views place check early
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model unit bench engine-ci cluster-ci
+# The function checks and the flows run side by side on separate cores.
+ci-function: model unit bench
+
+ci-flow:
+	taskset -c 4-7 $(MAKE) engine-ci
+	$(MAKE) cluster-ci
+
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function-pinned ci-flow
+
+ci-function-pinned:
+	taskset -c 0-3 $(MAKE) ci-function
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the records
+# ----------------------------------------------------------------------------
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
+    openroad -exit -no_init -threads 4 flow/picture.tcl > /dev/null 2>&1
+
+pictures:
+	$(call PICTURE,build/engine/placed.odb,runs/images/engine_placed.png,480)
+	$(call PICTURE,build/cluster/placed.odb,runs/images/cluster_placed.png,480)
+	$(call PICTURE,build/cluster/placed.odb,runs/images/cluster_small.png,240)
