@@ -18,9 +18,10 @@ SpGEMM Cluster Interface Specification. A second review of the specification
 found five further cases, listed in section 3.
 
 The last column of each table names the testbench run (``+test=NAME``) or the
-flow run that covers the case. None of these runs had been made when the
-tables were written. Their results are recorded in the run log as they are
-made.
+flow run that covers the case. Every testbench run named here passes on the
+RTL (run B1). The engine and cluster placements (runs E3 and C2) and the
+early constraint checks have been made. The power and IR runs and the
+latency check have not been made yet.
 
 2. First Review
 ===============
@@ -154,8 +155,9 @@ The findings of the first review are listed below.
        is the engine's core, not its die, which adds about 0.4 um a side.
      - Medium
      - The first floorplan uses a 6 um channel, states the die margins and
-       derives the cluster outline of 209.6 x 289.6 um from the engine die.
-       Both are frozen together (Specification, section 7.4).
+       derives the cluster outline from the engine die: 209.6 x 289.6 um
+       from the plan's estimate, 253.584 x 352.080 um from the synthesized
+       engine. Both are frozen together (Specification, section 7.4).
      - Cluster floorplan, floorplan rules check
 
 3. Second Review

@@ -477,6 +477,16 @@ The die adds about 0.4 um a side for the block ring, which gives 92.8 x
 (0.054 um). The outline is set again from the first synthesized netlist and
 is frozen at RTL freeze (section 13).
 
+The first synthesized netlist set the outline again. It has about 7,830 um2 of
+cells after scan replacement, against the estimate of 4,300 um2 (section 10),
+and the floorplan follows from it as below (runs E1 and E3).
+
+* The free area is 7,834 / 0.558 = 14,040 um2, so the core area is
+  14,040 + 4,172 = 18,212 um2.
+* At 1.4:1 the core is 113.940 x 159.840 um, on whole rows and sites.
+* With margins of 0.432 um in x and 0.540 um in y the die is
+  114.804 x 160.920 um.
+
 The cell estimate includes the hold repair at the macro inputs. The macros'
 typical views ask 50 ps of hold on each input, 55 ps with the 10% derate, and
 65 ps with the 10 ps of hold uncertainty. A driving scan flop gives about
@@ -562,6 +572,16 @@ The outline follows from the engine die, a spine of 24 um and bands of
 * The height is 2 x 129.8 + 6 + 2 x 12 = 289.6 um.
 * The ratio is 289.6 / 209.6 = 1.38, tall along the spine, and the area is
   60,700 um2.
+
+With the engine die of section 7.1 as synthesized, a spine of 23.976 um, a
+channel of 5.928 um and bands of 12.096 and 12.216 um, the outline becomes
+the following (run C2). The table of positions below keeps the first
+estimate, and the floorplan script derives the positions from the engine die
+in the same way.
+
+* The width is 2 x 114.804 + 23.976 = 253.584 um.
+* The height is 2 x 160.920 + 5.928 + 12.096 + 12.216 = 352.080 um.
+* The ratio is 352.080 / 253.584 = 1.39.
 
 The engines are placed as follows, with the origin at the south-west corner of
 the cluster.
@@ -799,7 +819,14 @@ Level               Own cells (estimate)  Cells limit  Macros  Instances
 Cluster total       128,000                            32
 ==================  ====================  ===========  ======  =========
 
-The cluster total is 4 x 28,000 + 16,000 = 128,000 cells. The engine's
+The first synthesis gave 64,002 engine cells and 13,293 cells of the top's
+own (run E1 and C2). The engine is about twice its estimate because every
+partial sum is normalized after each addition and each lane's merge holds a
+queue of extended values. Three lanes would miss the dense-pair goal and five
+add no throughput (section 4.2), so ``LANES`` stays at 4 and the estimate is
+corrected: placed, the cluster holds 4 x 55,454 + 14,317 = 236,133 cells.
+
+The plan's cluster total was 4 x 28,000 + 16,000 = 128,000 cells. The engine's
 estimate includes up to about 5,800 hold delay cells (section 7.1). At the
 engine's average cell size the top's 16,000 cells need about 2,500 um2, in
 the spine and bands of about 11,400 um2.

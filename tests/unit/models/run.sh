@@ -10,6 +10,7 @@ models=${MODELS:-$root/tb/models}
 build=$root/build/top/models
 
 cd "$root"
+mkdir -p "$build"
 
 python3 tests/unit/models/check_macro_pins.py "$FLOW_HOME/platforms/asap7/lef" "$models"
 
