@@ -59,6 +59,7 @@ cluster-ci:
 # ----------------------------------------------------------------------------
 # The function checks and the flows run side by side on separate cores.
 ci-function: model unit bench
+	$(MAKE) check-reset check-latency CHECKS_CORES=0-3
 
 ci-flow:
 	taskset -c 4-7 $(MAKE) engine-ci
