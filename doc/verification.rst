@@ -101,7 +101,9 @@ Review that each covers.
        no transfer completes at the asserting edge. A beat in the first cycle
        in which ``in_ready`` is 1 reaches its SRAM, and the case
        ``reset_post`` then matches. AXI keeps working during the reset and
-       reads the reset values of the core registers.
+       reads the reset values of the core registers. A core reset with
+       ``test_mode`` high then returns ``in_ready`` exactly two cycles sooner
+       than in functional mode, the synchronizer being bypassed.
      - R5, R6
    * - ``+test=reset_axi``
      - ``axi_rst_n`` alone in the middle of an AXI transfer, then an AXI
