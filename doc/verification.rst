@@ -216,9 +216,9 @@ Constraints (signoff --early)      Each level's constraints against its budgets
 ==================
 
 The scripts below cover targets that the sign-off command does not measure.
-None of them has been written yet. Each will exit with a failure on any miss,
-on a missing input or on a line it cannot read, and each will be seen to fail
-once on a bad copy of its input.
+Each exits with a failure on any miss, on a missing input or on a line it
+cannot read, and each was seen to fail once on a bad copy of its input (runs
+K1 and K2). ``make signoff`` runs them after the sign-off command.
 
 =========================  ==========================================================
 Script                     Checks
@@ -234,11 +234,13 @@ Flat timing                Setup and hold across both levels in ``sta``, with
                            and fast corners in both modes
 Utilization                The engine's cell area after scan replacement over
                            core area less macro area, against 56% at floorplan
-Skew                       Clock arrival spread at the registers on port paths
-                           across both levels, flat, which the command counts
-                           only within one level
-Insertion delay            Clock latency at the engines' registers against the
-                           top's registers, flat
+Skew                       Clock arrival spread at the registers of each level,
+                           at most 62.5 ps (5% of the period), and at the
+                           engine's port registers, at most 60 ps
+Insertion delay            Latest clock arrival at the registers, at most 300 ps
+                           in the engine and 450 ps in the cluster. The flat
+                           timing run prints the arrival at both levels' registers
+                           but does not judge the offset between them
 Vt mix                     SLVT at most 35% of cells at each level
 Latency                    Cycles from the ingress port to the SRAM write for
                            every engine, at most 6, measured in simulation
