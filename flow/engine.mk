@@ -21,7 +21,8 @@ engine_stage = mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports && \
 ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: engine-synth engine-floorplan engine-scan engine-pdn engine-global-place \
-        engine-place engine-report engine-check engine-early engine-ci
+        engine-place engine-report engine-check engine-early engine-ci \
+        engine-cts engine-global-route engine-route engine-final engine-signoff
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -58,6 +59,64 @@ $(ENGINE_BUILD)/global_place.odb: $(ENGINE_BUILD)/pdn.odb flow/engine/global_pla
 
 $(ENGINE_BUILD)/placed.odb: $(ENGINE_BUILD)/global_place.odb flow/engine/place.tcl
 	$(call engine_stage,place)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+# The stages after placement time both corners and run on 8 threads.
+ENGINE_ROUTE_THREADS  = 8
+ENGINE_ROUTE_OPENROAD = openroad -exit -no_init -threads $(ENGINE_ROUTE_THREADS)
+ENGINE_CORNERS        = flow/engine/settings.tcl flow/engine/corners.tcl $(ENGINE_SDC)
+
+engine_route_stage = mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports && \
+    $(ENGINE_ROUTE_OPENROAD) flow/engine/$(1).tcl > $(ENGINE_BUILD)/logs/$(1).log 2>&1 || \
+    { tail -40 $(ENGINE_BUILD)/logs/$(1).log; exit 1; }
+
+engine-cts:          $(ENGINE_BUILD)/cts.odb
+engine-global-route: $(ENGINE_BUILD)/global_route.odb
+engine-route:        $(ENGINE_BUILD)/routed.odb
+engine-final:        $(ENGINE_BUILD)/final.gds runs/images/engine_routed.png
+
+$(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/placed.odb flow/engine/cts.tcl $(ENGINE_CORNERS)
+	$(call engine_route_stage,cts)
+
+$(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb flow/engine/global_route.tcl $(ENGINE_CORNERS)
+	$(call engine_route_stage,global_route)
+
+$(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/global_route.odb flow/engine/route.tcl
+	$(call engine_route_stage,route)
+
+# A first session lists the hold swaps that the second applies.
+$(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.def &: $(ENGINE_BUILD)/routed.odb flow/engine/finish.tcl $(ENGINE_CORNERS)
+	mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports
+	ENGINE_HOLD_PASS=1 $(ENGINE_ROUTE_OPENROAD) flow/engine/finish.tcl > $(ENGINE_BUILD)/logs/finish_hold.log 2>&1 || \
+	    { tail -40 $(ENGINE_BUILD)/logs/finish_hold.log; exit 1; }
+	$(call engine_route_stage,finish)
+
+# The LEF paths in the layer technology count from the DEF's folder, and
+# the fakeram and fakeregfile cells have no layout.
+ENGINE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+ENGINE_LEFS     = $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavour,L R SL,$(ENGINE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(foreach macro,fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64,$(ENGINE_PLATFORM)/lef/$(macro).lef)
+ENGINE_GDS      = $(foreach flavour,L R SL,$(ENGINE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(ENGINE_PLATFORM)/KLayout/asap7.lyt --output $(ENGINE_BUILD)/klayout.lyt \
+	    --lef-files $(ENGINE_LEFS) --reference-dir $(ENGINE_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=spgemm_engine \
+	    -rd in_def=$(ENGINE_BUILD)/final.def -rd in_files="$(ENGINE_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_BUILD)/logs/gds.log 2>&1 || \
+	    { tail -40 $(ENGINE_BUILD)/logs/gds.log; exit 1; }
+
+runs/images/engine_routed.png: $(ENGINE_BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+	    $(ENGINE_ROUTE_OPENROAD) flow/picture.tcl > $(ENGINE_BUILD)/logs/picture.log 2>&1
+
+engine-signoff: $(ENGINE_BUILD)/final.gds
+	signoff run signoff/spgemm_engine.toml -j $(ENGINE_ROUTE_THREADS) --out build/signoff/spgemm_engine
 
 # ----------------------------------------------------------------------------
 # Reports and checks

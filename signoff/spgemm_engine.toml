@@ -90,6 +90,19 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["status[6]", "status[7]"]
+reason = "the two spare status bits are zero, as the interface specification defines them"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test mode acts on the clock divider and the reset synchronizers, which are in the cluster, not in the engine"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -1,0 +1,158 @@
+# ============================================================================
+# finish.tcl : hold swaps, fill, final database and extracted timing
+# ============================================================================
+
+source flow/engine/settings.tcl
+
+read_db $build_dir/routed.odb
+
+set report_dir $build_dir/reports
+set block      [ord::get_db_block]
+set hold_swaps $report_dir/hold_swaps.txt
+
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+proc extract_engine {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+}
+
+# ----------------------------------------------------------------------------
+# Hold swaps
+# ----------------------------------------------------------------------------
+# Flat timing at the top reads hold inside the engine a few picoseconds
+# worse, so paths left under 5 ps at either corner get one cell swapped from
+# LVT or SLVT to the RVT cell of the same footprint, which needs no new
+# wire. A swap is kept only if setup still meets and the worst hold
+# at each corner gets no worse. Extraction drops the router's patches, so a
+# first session (ENGINE_HOLD_PASS) only lists the swaps.
+if {[info exists ::env(ENGINE_HOLD_PASS)]} {
+    set ::clock_tree_built 1
+    source flow/engine/corners.tcl
+    extract_engine $build_dir/routed.spef
+    report_engine_slack "Routed, extracted, before hold swaps"
+
+    set hold_floor 5.0
+    set swaps      {}
+    set tried      [dict create]
+    for {set round 0} {$round < 10} {incr round} {
+        set changed 0
+        # The paths are read before any swap, which makes them stale. From
+        # each endpoint the walk goes back through buffers to the first LVT
+        # or SLVT cell, which is the one swapped.
+        set starts {}
+        foreach corner {ff ss} {
+            foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_floor \
+                                  -group_path_count 400 -endpoint_path_count 1] {
+                set pin [get_property $path_end endpoint]
+                if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL"} {
+                    continue
+                }
+                set iterm  [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+                set driver [[$iterm getNet] getFirstOutput]
+                while {$driver ne "NULL"} {
+                    set cell [$driver getInst]
+                    if {[regexp {_ASAP7_75t_(L|SL)$} [[$cell getMaster] getName]]} {
+                        lappend starts $cell
+                        break
+                    }
+                    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+                        break
+                    }
+                    set driver [[[$cell findITerm A] getNet] getFirstOutput]
+                }
+            }
+        }
+        foreach inst [lsort -unique $starts] {
+            set master [[$inst getMaster] getName]
+            if {[dict exists $tried [$inst getName]] || \
+                ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} {
+                continue
+            }
+            dict set tried [$inst getName] 1
+            set hold_ss [engine_slack ss min]
+            set hold_ff [engine_slack ff min]
+            $inst swapMaster [[ord::get_db] findMaster ${stem}R]
+            if {[engine_slack ss max] < 0 || [engine_slack ss min] < $hold_ss || \
+                [engine_slack ff min] < $hold_ff} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            lappend swaps [list [$inst getName] ${stem}R]
+            set changed 1
+        }
+        if {!$changed} {
+            break
+        }
+    }
+
+    set list [open $hold_swaps w]
+    foreach swap $swaps {
+        puts $list $swap
+    }
+    close $list
+    puts "Hold swaps: [llength $swaps]"
+    report_engine_slack "Routed, extracted, after hold swaps"
+    exit
+}
+
+if {[file exists $hold_swaps]} {
+    set list [open $hold_swaps]
+    foreach line [split [string trim [read $list]] \n] {
+        if {$line ne ""} {
+            lassign $line name master
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
+    close $list
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only, in every flavour, since a gap takes the implant of its
+# neighbours. The decap cells carry M1 inside them, which can come too close
+# to the router's vias on neighbouring pins once the wires exist.
+set fillers {}
+foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+# Both are written before extraction, which drops the router's patches.
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+source flow/engine/corners.tcl
+extract_engine $build_dir/final.spef
+
+report_engine_slack "Routed, extracted"
+report_clock_arrivals $report_dir/final_clock.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+    > $report_dir/final_paths.rpt
+report_checks -path_delay min -corner ss -group_path_count 10 -digits 1 >> $report_dir/final_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 >> $report_dir/final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_design_area
+
+write_engine_status final "extracted"
