@@ -7,7 +7,8 @@ THREADS ?= 4
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned cluster-place cluster-ci clean
+.PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned cluster-place cluster-ci clean \
+        signoff handoff
 
 all: ci
 
@@ -35,7 +36,7 @@ unit:
 # ----------------------------------------------------------------------------
 # Sign-off function checks on the RTL
 # ----------------------------------------------------------------------------
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run signoff/spgemm_engine.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/engine_bench
@@ -70,6 +71,61 @@ ci:
 
 ci-function-pinned:
 	taskset -c 0-3 $(MAKE) ci-function
+
+# ----------------------------------------------------------------------------
+# Full build and sign-off
+# ----------------------------------------------------------------------------
+# Every level from RTL to GDS, the sign-off command at each level, and the
+# project's own checks. The engine comes first, since the cluster reads its
+# final database for its views. A failing check does not stop the later
+# ones, and the target fails at the end if any failed.
+SIGNOFF_STEPS = \
+    "$(MAKE) -f flow/engine.mk engine-final" \
+    "$(MAKE) -f flow/engine.mk engine-signoff" \
+    "$(MAKE) -f flow/cluster/Makefile ENGINE_DB=build/engine/final.odb final picture" \
+    "$(MAKE) -f flow/cluster/Makefile ENGINE_DB=build/engine/final.odb signoff" \
+    "$(MAKE) check-reset check-latency" \
+    "$(MAKE) check-scan ENGINE_SCAN_DB=build/engine/final.odb CLUSTER_SCAN_DB=build/cluster/final.odb" \
+    "$(MAKE) check-flat" \
+    "$(MAKE) check-measures"
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $$step || { echo "FAILED: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Netlists and parasitics are the ones that sign-off wrote and judged.
+HANDOFF        = build/handoff
+ENGINE_RUN     = build/signoff/spgemm_engine
+CLUSTER_RUN    = build/signoff/spgemm_cluster
+ENGINE_VIEWS   = build/cluster/engine
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/engine $(HANDOFF)/cluster
+	cp build/engine/final.gds $(ENGINE_VIEWS)/spgemm_engine.lef $(ENGINE_VIEWS)/spgemm_engine_*.lib \
+	    $(HANDOFF)/engine/
+	cp $(ENGINE_RUN)/layout/final.v $(HANDOFF)/engine/spgemm_engine.v
+	for spef in $(ENGINE_RUN)/parasitics/*.spef; do cp $$spef $(HANDOFF)/engine/spgemm_engine_$$(basename $$spef); done
+	cp constraints/spgemm_engine.*.sdc $(HANDOFF)/engine/
+	cp build/cluster/final.gds $(HANDOFF)/cluster/spgemm_cluster.gds
+	cp $(CLUSTER_RUN)/layout/final.v $(HANDOFF)/cluster/spgemm_cluster.v
+	for spef in $(CLUSTER_RUN)/parasitics/*.spef; do cp $$spef $(HANDOFF)/cluster/spgemm_cluster_$$(basename $$spef); done
+	cp constraints/spgemm_cluster.*.sdc $(HANDOFF)/cluster/
+	mv $(HANDOFF)/engine/final.gds $(HANDOFF)/engine/spgemm_engine.gds
+	ls -l $(HANDOFF)/engine $(HANDOFF)/cluster
+
+# ----------------------------------------------------------------------------
+# Frozen pin table
+# ----------------------------------------------------------------------------
+doc/engine_pins.csv: build/engine/final.odb scripts/write_pin_table.tcl
+	PIN_TABLE_DB=$< PIN_TABLE_CSV=$@ openroad -exit -no_init -threads 1 scripts/write_pin_table.tcl
 
 clean:
 	rm -rf build/*

@@ -622,6 +622,42 @@ collector grants one engine at a time), which brings the largest cut to about
 780 nets. The cluster floorplan run decides between the two. These track
 counts are estimates from the layer pitches.
 
+7.6 Frozen outlines and pins
+----------------------------
+
+The RTL is frozen as it stands at commit f808f98, its last change. After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and a late change to the engine is made as an ECO on its frozen
+database. The outlines, the engine positions and the engine pins below are
+frozen with the RTL and are those of the routed runs E5 and C4. Line and
+branch coverage join CI at freeze.
+
+The frozen outlines are given in the table below.
+
+=============  ====================  =========  ====================
+Level          Die (um)              Ratio      Area (um2)
+=============  ====================  =========  ====================
+Engine         114.804 x 160.920     1.40       18,474
+Cluster        253.584 x 352.080     1.39       89,282
+=============  ====================  =========  ====================
+
+The engines stand in the cluster as follows, with the origin at the
+south-west corner of the cluster.
+
+=============  ===========  ========================
+Instance       Orientation  Lower-left corner (um)
+=============  ===========  ========================
+``u_engine0``  R0           (0.000, 178.944)
+``u_engine1``  R0           (0.000, 12.096)
+``u_engine2``  MY           (138.780, 178.944)
+``u_engine3``  MY           (138.780, 12.096)
+=============  ===========  ========================
+
+The position and layer of each of the 545 engine pins is listed in
+``doc/engine_pins.csv``, which ``make doc/engine_pins.csv`` writes from the
+engine's final database. Every pin lies on the east edge of the engine in R0,
+274 on M4 and 271 on M6.
+
 8. Power
 ========
 
