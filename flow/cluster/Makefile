@@ -20,7 +20,8 @@ ORFS_WORK    := $(abspath $(BUILD))/orfs
 ORFS_NETLIST := $(ORFS_WORK)/results/asap7/spgemm_cluster/base/1_2_yosys.v
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: views synth floorplan scan pdn place report launch congestion check early
+.PHONY: views synth floorplan scan pdn place report launch congestion check early \
+        cts global_route route final corners picture signoff
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -35,8 +36,11 @@ $(VIEW)/spgemm_engine_%.lib: $(ENGINE_DB) flow/cluster/abstract.tcl flow/cluster
 $(VIEW)/spgemm_engine.lef: $(VIEW)/spgemm_engine_SS.lib
 
 # The stub is the black box that synthesis instantiates four times.
+# It is replaced only when its text changes, because new views of the same
+# pins must not start synthesis again.
 $(VIEW)/spgemm_engine_stub.v: $(VIEW)/spgemm_engine_SS.lib
-	$(PIN) yosys -q -p "read_liberty -lib $<; write_verilog -blackboxes $@"
+	$(PIN) yosys -q -p "read_liberty -lib $<; write_verilog -blackboxes $@.new"
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -72,6 +76,71 @@ $(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/cluster/pdn.tcl
 $(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/cluster/place.tcl flow/cluster/scan_stitch.tcl flow/cluster/timing.tcl \
                      constraints/spgemm_cluster.func.sdc $(VIEW)/spgemm_engine_SS.lib
 	$(OPENROAD) flow/cluster/place.tcl $(call RUN,place)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+cts:          $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+route:        $(BUILD)/route.odb
+final:        $(BUILD)/final.gds
+
+STAGE_TCL    := flow/cluster/settings.tcl flow/cluster/timing.tcl flow/cluster/summary.tcl
+ENGINE_VIEWS := $(VIEW)/spgemm_engine_SS.lib $(VIEW)/spgemm_engine_FF.lib
+
+# After the slow session of a stage, hold is repaired with SS and FF
+# loaded, axi_clk aside, and then at FF alone.
+HOLD          = HOLD_CORNERS="$(1)" HOLD_INPUT=$(2) HOLD_OUTPUT=$(3) $(OPENROAD) flow/cluster/hold.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/cluster/cts.tcl flow/cluster/balance.tcl flow/cluster/hold.tcl \
+                  $(STAGE_TCL) $(ENGINE_VIEWS)
+	$(OPENROAD) flow/cluster/cts.tcl $(call RUN,cts)
+	$(call HOLD,SS FF,clock_tree,clock_tree_hold) $(call RUN,cts_hold)
+	$(call HOLD,FF,clock_tree_hold,cts) $(call RUN,cts_hold_ff)
+
+$(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/cluster/global_route.tcl
+	$(OPENROAD) flow/cluster/global_route.tcl $(call RUN,global_route)
+	$(call HOLD,SS FF,global_route_ss,global_route_hold) $(call RUN,global_route_hold)
+	$(call HOLD,FF,global_route_hold,global_route) $(call RUN,global_route_hold_ff)
+
+$(BUILD)/route.odb: $(BUILD)/global_route.odb flow/cluster/route.tcl
+	$(OPENROAD) flow/cluster/route.tcl $(call RUN,route)
+
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/cluster/finish.tcl
+	$(OPENROAD) flow/cluster/finish.tcl $(call RUN,finish)
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+# The stream holds the top's cells and wires from the DEF, the kit's cells
+# and the four engines from the engine's own GDS.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS     := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+ENGINE_GDS   ?= build/engine/final.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(VIEW)/spgemm_engine.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(abspath $(CELL_LEFS) $(VIEW)/spgemm_engine.lef) --reference-dir $(abspath $(BUILD))
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(ENGINE_GDS) flow/cluster/stream.py
+	$(PIN) klayout -zz -rd design_name=spgemm_cluster -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(CELL_GDS) $(ENGINE_GDS)" -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd out_file=$@ -r flow/cluster/stream.py $(call RUN,stream)
+	printf '%-16s %s  %s\n' gds "$$(date -u '+%Y-%m-%d %H:%M')" "$$(tail -1 $(BUILD)/stream.log)" >> $(BUILD)/STATUS
+
+# Functional-mode timing of the final database, one corner a session
+corners: $(BUILD)/final.odb flow/cluster/corner_report.tcl
+	REPORT_DB=final REPORT_CORNER=SS $(OPENROAD) flow/cluster/corner_report.tcl $(call RUN,final_SS)
+	REPORT_DB=final REPORT_CORNER=FF $(OPENROAD) flow/cluster/corner_report.tcl $(call RUN,final_FF)
+
+picture: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=runs/images/cluster_routed.png PICTURE_WIDTH=480 \
+	    $(PIN) openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# A whole sign-off run, both modes and every check.
+signoff: $(BUILD)/final.gds views
+	$(PIN) signoff run signoff/spgemm_cluster.toml -j $(THREADS) --out build/signoff/spgemm_cluster
 
 # ----------------------------------------------------------------------------
 # Reports and checks

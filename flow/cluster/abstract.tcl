@@ -41,21 +41,29 @@ foreach macro {fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64} {
 read_sdc flow/cluster/engine_view.sdc
 source $platform_dir/setRC.tcl
 
-# An engine database from before its clock tree has one clk net to every
-# register, whose delay would go into the view as insertion. A trial tree
-# is built in this session, and never saved, so that the view carries a
-# plausible insertion delay and clk pin load until the engine is routed.
+# A routed engine is read with its extracted wires. An engine database from
+# before its clock tree has one clk net to every register, whose delay
+# would go into the view as insertion. A trial tree is then built in this
+# session, and never saved, so that the view carries a plausible insertion
+# delay and clk pin load until the engine is routed.
 set engine_block [ord::get_db_block]
 set clock_net    [[$engine_block findBTerm clk] getNet]
 set clock_sinks  [llength [$clock_net getITerms]]
-if {$clock_sinks > 64} {
-    puts "Engine clk drives $clock_sinks pins directly: the view rests on a trial clock tree"
-    set_wire_rc -clock -layer M5
-    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-        -sink_clustering_enable
+set routed       [expr {[$clock_net getWire] ne "NULL"}]
+if {$routed} {
+    puts "Engine is routed: the view rests on extracted parasitics"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    if {$clock_sinks > 64} {
+        puts "Engine clk drives $clock_sinks pins directly: the view rests on a trial clock tree"
+        set_wire_rc -clock -layer M5
+        clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+            -sink_clustering_enable
+    }
+    estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_latency -clock clk
 
 set view_file $build_dir/engine/spgemm_engine_$corner.lib
@@ -80,6 +88,24 @@ close $channel
 # ----------------------------------------------------------------------------
 # The outline, the pins and the supply straps are the same at every corner,
 # so the slow session writes the LEF.
+# The file is replaced only when its text changes, so that a new engine
+# database with the same pins and outline does not start the floorplan
+# again.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/engine/spgemm_engine.lef
+    set lef_file $build_dir/engine/spgemm_engine.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file.new
+    set same 0
+    if {[file exists $lef_file]} {
+        set old_channel [open $lef_file r]
+        set new_channel [open $lef_file.new r]
+        set same [expr {[read $old_channel] eq [read $new_channel]}]
+        close $old_channel
+        close $new_channel
+    }
+    if {$same} {
+        file delete $lef_file.new
+        puts "LEF unchanged"
+    } else {
+        file rename -force $lef_file.new $lef_file
+    }
 }

@@ -39,8 +39,23 @@ set strap_pitch       10.8
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density     0.60
+# At 0.60 the north band beside the ingress pins reached 86% once the
+# tree's hold cells were in, and the global route overflowed there.
+set place_density     0.45
 set tap_distance      25
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_layers      {M5 M6}
+set clock_routing     M5-M6
+set delay_buffer      BUFx4_ASAP7_75t_L
+set delay_step        25
+set setup_margin      10
+set hold_margin       5
+set hold_cells        HB*xp67_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -48,3 +63,5 @@ set tap_distance      25
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer   M4
+set layer_adjustment  0.3
+set fill_cells        [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]

@@ -5,13 +5,29 @@
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
-source $platform_dir/liberty_suppressions.tcl
-foreach flavour {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
-    }
+# Placement reads the slow corner alone, and later stages name their own
+# corners. The release dates are the platform's, since FF has two
+# SIMPLE_RVT views.
+if {![info exists cluster_corners]} {
+    set cluster_corners {SS}
 }
-read_liberty $engine_view/spgemm_engine_SS.lib
+set library_release [dict create \
+    AO     211120.lib.gz \
+    INVBUF 220122.lib.gz \
+    OA     211120.lib.gz \
+    SEQ    220123.lib \
+    SIMPLE 211120.lib.gz]
+
+source $platform_dir/liberty_suppressions.tcl
+define_corners {*}$cluster_corners
+foreach corner $cluster_corners {
+    foreach flavour {LVT RVT SLVT} {
+        dict for {group release} $library_release {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release
+        }
+    }
+    read_liberty -corner $corner $engine_view/spgemm_engine_$corner.lib
+}
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
@@ -20,21 +36,36 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 # ----------------------------------------------------------------------------
 # OpenSTA only warns when a pattern matches nothing. While the SDC is read,
 # such a warning stops the stage, because a silent miss drops a constraint.
-rename ::sta::sta_warn ::sta::sta_warn_lenient
-proc ::sta::sta_warn {id message} {
-    if {[string match "*not found*" $message]} {
-        ::sta::sta_error $id $message
+# Stages after the clock tree read the SDC again with clock_tree_built set,
+# which propagates the clocks and gives every port delay its reference pin.
+proc read_cluster_sdc {} {
+    rename ::sta::sta_warn ::sta::sta_warn_lenient
+    proc ::sta::sta_warn {id message} {
+        if {[string match "*not found*" $message]} {
+            ::sta::sta_error $id $message
+        }
+        ::sta::sta_warn_lenient $id $message
     }
-    ::sta::sta_warn_lenient $id $message
+    set failed [catch {uplevel #0 {read_sdc constraints/spgemm_cluster.func.sdc}} message options]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_lenient ::sta::sta_warn
+    if {$failed} {
+        return -options $options $message
+    }
+
+    # With the test inputs free, their setup is left untimed in the flow.
+    # Both are static in functional operation and shift at 10 ns, where
+    # sign-off times them, while the engines' scan_en pins alone need over
+    # 800 ps of setup at SS. Their hold stays timed for the shift paths.
+    if {$::cluster_scan_free} {
+        set_false_path -setup -from [get_ports {scan_en test_mode}]
+    }
 }
 
 if {![info exists cluster_scan_free]} {
     set cluster_scan_free 1
 }
-read_sdc constraints/spgemm_cluster.func.sdc
-
-rename ::sta::sta_warn {}
-rename ::sta::sta_warn_lenient ::sta::sta_warn
+read_cluster_sdc
 
 # ----------------------------------------------------------------------------
 # Parasitics
