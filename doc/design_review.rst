@@ -210,6 +210,7 @@ listed below.
      - The top's IR check carried no power for the engines.
      - The cluster's sign-off configuration has a macro power entry for
        ``spgemm_engine`` equal to the engine's signed-off SRAM and cell
-       power, drawn at its M6 supply pins. The figure is an estimate until the
-       engine's power run exists (Specification, section 8.4).
-     - Cluster power and IR
+       power, drawn at its M6 supply pins. It is 60.7 mW, from the engine's
+       own sign-off run E6, an estimate on the typical-only SRAM views
+       (Specification, section 8.4).
+     - Cluster power and IR, run C5 (2.47% against 2.25%, open)

@@ -721,8 +721,10 @@ notes state it.
 The cluster's IR analysis must carry the engines' power, drawn at their M6
 supply pins. The cluster's sign-off configuration therefore has a macro power
 entry for ``spgemm_engine`` equal to the engine's signed-off SRAM and cell
-power (15.2 mW of SRAM and the cell power of the engine's power run). Until
-that run exists the entry is an estimate, and so is the cluster's drop.
+power. The engine's sign-off run E6 gives 60.7 mW, of which 42.1 mW is SRAM
+power, more than the 15.2 mW of the statement of work because the macros'
+Liberty power is counted as well. The entry is 60.7 mW. It rests on the
+typical-only SRAM views, so it and the cluster's drop are estimates.
 
 9. Timing
 =========

@@ -16,26 +16,47 @@ and placement parasitics. Figures that rest on the typical-only SRAM views or
 on the engine abstract are estimates. Overflow is from a trial global route.
 DRC is not counted before routing.
 
-=========  =======================  =========  =========  =======  =======  =========  ====  ============================
-Run        Stage                    Commit     WNS (ps)   TNS      Hold     Overflow   DRC   Area
-=========  =======================  =========  =========  =======  =======  =========  ====  ============================
-E1         engine synthesis         d365259    n/a        n/a      n/a      n/a        n/a   64,002 cells, 12,073 um2
-E2         engine placement         7ac7445    +1.0       0        +8.8     not run    n/a   119.6 x 167.4 um die,
-                                                                                              63,022 cells, 56.5%
-E3         engine placement         db117aa    +5.3       0        +8.6     0          n/a   114.8 x 160.9 um die,
-                                                                                              55,454 cells, 56.5%
-C1         cluster placement        7ac7445    +32.7      0        +5.9     0          n/a   263.1 x 365.0 um die,
-                                                                                              14,300 own cells
-C2         cluster placement        db117aa    +59.6      0        +5.1     not run    n/a   253.6 x 352.1 um die,
-                                                                                              14,317 own cells
-B1         bench and mutants        db117aa    n/a        n/a      n/a      n/a        n/a   dense_pair_cycles 1,024
-=========  =======================  =========  =========  =======  =======  =========  ====  ============================
+=========  =======================  =========  =========  =======  =======  =========  ======  =============================
+Run        Stage                    Commit     WNS (ps)   TNS      Hold     Overflow   DRC     Area
+=========  =======================  =========  =========  =======  =======  =========  ======  =============================
+E1         engine synthesis         d365259    n/a        n/a      n/a      n/a        n/a     64,002 cells, 12,073 um2
+E2         engine placement         7ac7445    +1.0       0        +8.8     not run    n/a     119.6 x 167.4 um die,
+                                                                                               63,022 cells, 56.5%
+E3         engine placement         db117aa    +5.3       0        +8.6     0          n/a     114.8 x 160.9 um die,
+                                                                                               55,454 cells, 56.5%
+C1         cluster placement        7ac7445    +32.7      0        +5.9     0          n/a     263.1 x 365.0 um die,
+                                                                                               14,300 own cells
+C2         cluster placement        db117aa    +59.6      0        +5.1     not run    n/a     253.6 x 352.1 um die,
+                                                                                               14,317 own cells
+B1         bench and mutants        db117aa    n/a        n/a      n/a      n/a        n/a     dense_pair_cycles 1,024
+B2         coverage                 91708ee    n/a        n/a      n/a      n/a        n/a     lines 99.3%, branches 99.3%
+B3         bench and mutants        072a99f    n/a        n/a      n/a      n/a        n/a     mutants 28/30 and 30/30
+K1         reset, latency, scan     91708ee    n/a        n/a      n/a      n/a        n/a     all pass, each fails once
+K2         flat timing, measures    4d1d3cd    n/a        n/a      n/a      n/a        n/a     trial inputs
+E4         engine clock tree        91708ee    +10.4      0        +2.0     n/a        n/a     3,231 hold buffers
+E5         engine route             91708ee    +15.2      0        +1.7     0          0       60,236 cells, 69.7%
+E6         engine sign-off          91708ee    +16.9      0        +5.0     n/a        0       FAIL: ir 1.34%
+E7         engine grid trial        e08143e    +13.4      0        +4.6     0          0       FAIL: slew, clock slew;
+                                                                                               ir 0.45%
+C3         cluster clock tree       91708ee    -2.8       0        +5.0     n/a        n/a     4,018 top flops, skew 95.2 ps
+C4         cluster route            91708ee    +12.2      0        +5.0     0          0       19,783 own cells
+C5         cluster sign-off         e08143e    +20.0      0        -72.0    n/a        19,926  FAIL, see signoff/pending
+=========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
-Hold before the clock tree is an ideal-clock figure and says little.
+Hold before the clock tree is an ideal-clock figure and says little. From
+run E4 on, slack has propagated clocks, hold is the worse of SS and FF, and
+the sign-off rows (E6, E7, C5) give the command's own figures with
+extracted parasitics. C3 and C4 figures come from the flow's global-route or
+placement parasitics. The C5 hold figure is the shift-mode removal at SS;
+functional hold is -2.4 ps at FF. The flow files of runs E4 to C5 are those
+committed in e08143e and 7ff611c; the runs were made before those commits
+with the same files.
 
 2. Pictures and Excerpts
 ========================
 
 The placed layouts of run E3 and C2 are ``images/engine_placed.png`` and
-``images/cluster_placed.png``, written by ``make pictures``. Report
+``images/cluster_placed.png``, written by ``make pictures``. The routed
+layouts of runs E5 and C4 are ``images/engine_routed.png`` and
+``images/cluster_routed.png``. Report
 excerpts of the same runs are in ``excerpts/``.
