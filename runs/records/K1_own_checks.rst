@@ -47,5 +47,10 @@ the chain traced whole but did not shift.
     scan chain 1: 2318 flops, 2318 inversions, 256 bits, 256 mismatches, no length fits
     SCAN SHIFT FAIL
 
-The cluster's chains were not simulated in this run, because no cluster
-database with stitched chains was built at this commit.
+Later, ``check-scan`` passed on the routed engine of run E5 (4 chains of
+2,318 flops) and on the routed cluster of run C4. At the cluster the four
+chains of the top's own 4,147 flops (1,339, 1,339, 1,338 and 131 flops)
+shifted without a mismatch. The sixteen engine chains pass through the
+engine's stub there, so at the top they show only that each engine's
+``scan_in`` and ``scan_out`` are joined to the cluster's ports; their flops
+are shifted in the engine's own run.
