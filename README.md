@@ -38,7 +38,7 @@ estimate.
 | Engine outline | about 1.4:1, tall | 114.804 x 160.920 um (1.40), frozen | E3 |
 | Cluster outline | about 1.4:1, tall | 253.584 x 352.080 um (1.39), frozen | C2 |
 | Channels between engines | at most 10 um | 5.928 um | C4 |
-| SLVT share | at most 35% | engine 9.7% (routed), cluster 6.1% (placed) | check-measures, C2 |
+| SLVT share | at most 35% | engine 9.7%, cluster 4.6% (both routed) | check-measures |
 | Clock slew at TT | at most 60 ps | engine 43.4 ps, cluster 63.3 ps at one flop (open) | E6, C5 |
 | DRC, LVS | no error beyond a stock block's | engine clean; cluster 19,926 V6 spacing markers at the grid (open); LVS passes at both | E6, C5 |
 | Engine power | for the top's IR | 60.7 mW, 42.1 mW of it SRAMs (estimate) | E6 |
@@ -62,8 +62,9 @@ synchronizers, one clock-slew and one slew pin, the engines' constant
 `status[7]` read as a crossing, the gate-level runs stopping on a merge
 assertion before reset reaches an engine, and the record of runs; flat hold
 at FF, where the engines are clocked 57 to 79 ps after the top's mean while
-they sit near it at SS; and the engine's clock skew (73.7 ps) and latest
-insertion (328.9 ps) against the project's working bounds. The late change
+they sit near it at SS; and the clock skew and latest insertion of both
+levels (engine 73.7 and 328.9 ps, cluster 101.0 and 494.8 ps) against the
+project's working bounds. The late change
 of the statement of work is not made yet. The 5-bit nonzero count stored
 beside each row mask is written and never read, and its mutant cannot be
 caught at the ports.
