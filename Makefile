@@ -14,6 +14,9 @@ all: ci
 
 include flow/engine.mk
 -include flow/checks.mk
+-include flow/eco_bench.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
