@@ -29,10 +29,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ----------------------------------------------------------------------------
-# The macros' supply pins are M4 bars across their width, so the M5 straps
-# above them drop vias straight onto the bars.
+# The macros' supply pins are M4 bars across their width, so M5 straps
+# above them drop vias straight onto the bars. The core straps, 5.4 um
+# apart, cross a mask SRAM or an accumulator register file only once or
+# twice, which left 9.4 mV of drop at their pins (run E6). Those macros
+# get M5 straps of their own, 1.08 um apart, tied to the M6 straps above.
+set macro_strap_pitch 1.08
+define_pdn_grid -name small_macros -voltage_domains CORE -macro \
+    -cells {fakeram7_64x21 fakeregfile_64x64} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch \
+    -offset 0.300
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_connect -grid small_macros -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
