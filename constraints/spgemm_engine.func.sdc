@@ -53,11 +53,17 @@ if {![info exists ::engine_scan_free] || !$::engine_scan_free} {
 # Every input is captured by a pin register and every output is driven by
 # one, so the engine keeps 250 ps of the cycle in both orientations and the
 # spine gets the rest.
+#
+# The spine's registers are clocked up to 68 ps (FF) to 91 ps (SS) ahead of
+# the engine's mean, so inputs may change 5 ps before it. The engine's hold
+# repair covers those 5 ps, and the cluster delays its data for the rest.
+# The cluster captures outputs at least 9 ps ahead of the engine's mean, so
+# their minimum stays 0.
 set outside [at_mean_arrival clk]
 
 # Dispatcher stream and credits
 set_input_delay  {*}$outside -max 1000 [get_ports {wr_* res_credit rst_n}]
-set_input_delay  {*}$outside -min    0 [get_ports {wr_* res_credit rst_n}]
+set_input_delay  {*}$outside -min   -5 [get_ports {wr_* res_credit rst_n}]
 
 # Output stream and status
 set_output_delay {*}$outside -max 1000 [get_ports {res_valid res_last res_data* status*}]
@@ -65,7 +71,7 @@ set_output_delay {*}$outside -min    0 [get_ports {res_valid res_last res_data* 
 
 # Scan chains
 set_input_delay  {*}$outside -max 1000 [get_ports scan_in*]
-set_input_delay  {*}$outside -min    0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min   -5 [get_ports scan_in*]
 set_output_delay {*}$outside -max 1000 [get_ports scan_out*]
 set_output_delay {*}$outside -min    0 [get_ports scan_out*]
 

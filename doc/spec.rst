@@ -821,27 +821,92 @@ wrong ``axi_clk`` phase an AXI input launched at 1.25 ns would arrive at
 The engine's budget is the same at every pin, so that it holds in R0 and in
 MY. Every engine input is captured by a pin register and every output is
 driven by one, all in the 8 um port band, so the inside part of a port path
-is at most a flop, one buffer and 8 um of wire.
+is at most a flop, one buffer and 8 um of wire. Delays count from the mean
+clock arrival at the engine's registers (section 9.3). The budgets are
+listed below. The minimum is the earliest time, against that mean, at which
+the outside may change an input or may require an output to be stable.
 
-===========================================  =====  =======  ======
-Ports                                        Mode   Outside  Inside
-                                                    (ps)     (ps)
-===========================================  =====  =======  ======
-``wr_*``, ``res_credit``, ``rst_n``,         func   1,000    250
-``res_valid``, ``res_last``, ``res_data``,
-``status``, ``scan_in``, ``scan_out``
-Every port                                   shift  4,000    6,000
-===========================================  =====  =======  ======
+===========================================  =====  =======  ======  =======
+Ports                                        Mode   Outside  Inside  Minimum
+                                                    (ps)     (ps)    (ps)
+===========================================  =====  =======  ======  =======
+``wr_*``, ``res_credit``, ``rst_n``,         func   1,000    250     -5
+``scan_in``
+``res_valid``, ``res_last``, ``res_data``,   func   1,000    250     0
+``status``, ``scan_out``
+Every port                                   shift  4,000    6,000   0
+===========================================  =====  =======  ======  =======
 
-The inside share of 250 ps less 40 ps of uncertainty leaves 210 ps for an
-input buffer, the wire and the pin register's setup, or for the register's
-clock-to-output, a buffer and the wire. Either takes under 100 ps at the
-slow corner with derates, an estimate from typical cell delays. The outside share of 1,000 ps covers the spine
-register's clock-to-output, its wire to the pin and the skew between the
-top's and the engine's registers. Mirroring changes neither, because the pins
-face the spine in both orientations, keep their order along the edge, and the
-spine registers sit beside them. ``scan_en`` and ``test_mode`` are static in
-functional mode and carry a delay of 0.
+``scan_en`` and ``test_mode`` are static in functional mode and carry a
+delay of 0. The outside share of 1,000 ps covers the spine register's
+clock-to-output, its wire to the pin and the skew between the top's and the
+engine's registers. Mirroring changes neither, because the pins face the
+spine in both orientations, keep their order along the edge, and the spine
+registers sit beside them.
+
+9.5.1 Inside share
+~~~~~~~~~~~~~~~~~~
+
+The inside share of 250 ps less 40 ps of setup uncertainty leaves 210 ps at
+SS. The slowest input path of run E6 (``wr_data[165]``) spent it as below.
+
+=====================================================  =========
+Part of the input path at SS                           Time (ps)
+=====================================================  =========
+Reference register late against pin register early     40.6
+Pin register setup                                     19.3
+Port wire and input buffer                             31.4
+Three hold buffers                                     101.8
+Slack                                                  16.9
+=====================================================  =========
+
+The hold buffers are the largest part. At FF the same input needs 19.2 ps
+of hold delay even with a minimum of 0: 18.6 ps of on-chip variation
+between the reference register early and the pin register late, 10 ps of
+hold uncertainty and 4.7 ps of hold time, less 14.1 ps of input buffer. A
+``BUFx2_ASAP7_75t_R`` gives 12 to 15 ps at FF and 32 to 36 ps at SS, so
+every picosecond of hold delay at FF costs about three at SS.
+
+9.5.2 Minimum delays
+~~~~~~~~~~~~~~~~~~~~
+
+The minimum delays follow from the clock arrivals of the cluster's
+registers at the other end of each engine pin. Run E8 measured them flat, on
+the routed cluster of run C5 with the engine of run E6 and the extracted
+parasitics of both, at SS, TT and FF. Arrivals are taken midway between
+early and late. The table below gives how far the first cluster register
+that launches into an engine input is clocked ahead of the engine's mean
+flop arrival.
+
+======  =============  =============  =============  =============
+Corner  ``u_engine0``  ``u_engine1``  ``u_engine2``  ``u_engine3``
+        R0, north      R0, south      MY, north      MY, south
+        (ps)           (ps)           (ps)           (ps)
+======  =============  =============  =============  =============
+SS      76.6           90.7           80.0           80.1
+TT      66.9           75.7           69.3           68.3
+FF      62.6           68.4           64.2           63.0
+======  =============  =============  =============  =============
+
+Mirroring moves these figures by at most 5.4 ps. The south engines are
+clocked later than the north ones, which matters more. One window therefore
+serves all four engines.
+
+An engine input may change as early as 68.4 ps before the engine's mean at
+FF, with no data delay on the cluster's side. The engine's input paths kept
+16.9 ps at SS, which pays for about 5 ps of hold delay at FF. The engine
+therefore takes 5 ps, and every input has a minimum of -5 ps. The cluster
+owns the rest. It must deliver every engine input no earlier than 5 ps
+before the engine's mean flop arrival at every corner. With the cluster tree
+of run C5 that is at least 63.4 ps (FF), 70.7 ps (TT) and 85.7 ps (SS) of
+clock-to-output, wire and hold delay from the spine register to the engine
+pin, or its launching registers clocked that much later. Hold delay costs
+the cluster the same three to one at SS, against its 1,000 ps share.
+
+The cluster registers that capture engine outputs were clocked at least
+9.3 ps (TT, ``u_engine0``) ahead of the engine's mean at every corner, so an
+output may change at the mean and its minimum stays 0. The cluster's own
+hold check at its capturing registers covers the rest.
 
 10. Sizes
 =========

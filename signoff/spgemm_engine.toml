@@ -29,15 +29,23 @@ sdc  = ["constraints/spgemm_engine.shift.sdc"]
 # 250 ps of the 1.25 ns cycle for the port buffer, the wire in the band,
 # setup or clock-to-output, and uncertainty; the spine keeps 1.0 ns from its
 # register to the pin. The split does not depend on the orientation.
+#
+# Inputs may change 5 ps before the engine's mean clock arrival. In the
+# routed cluster the spine's registers were clocked up to 68 ps (FF) and
+# 91 ps (SS) ahead of it in both orientations. The engine's hold repair
+# takes 5 ps of that, since each picosecond of hold buffering at FF costs
+# about three at SS, where the input paths kept 17 ps. The cluster delays
+# its data for the rest. Outputs were captured at least 9 ps ahead of the
+# mean, so their minimum stays 0.
 [[timing.port]]
 name      = "wr_*"
 modes     = ["func"]
-input_ns  = [0.0, 1.0]
+input_ns  = [-0.005, 1.0]
 
 [[timing.port]]
 name      = "res_*"
 modes     = ["func"]
-input_ns  = [0.0, 1.0]
+input_ns  = [-0.005, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
@@ -48,14 +56,14 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 1.0]
+input_ns  = [-0.005, 1.0]
 
 # The chains are idle in functional mode and keep the split of the
 # functional pins, since their first and last flops sit in the same band.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 1.0]
+input_ns  = [-0.005, 1.0]
 
 [[timing.port]]
 name      = "scan_out*"
