@@ -172,7 +172,9 @@ Folder                    Checks
                           rounding against the model, the cancellation example,
                           special values, subnormal results, ties, overflow,
                           back-to-back elements, the merge hazard under a long
-                          drain, and drain priority
+                          drain, and drain priority. The merge's queue overflow
+                          assertion stops a request into a full queue, and stays
+                          quiet on a full queue and before the first reset
 ``tests/unit/engine``     One dense pair in 1,024 cycles, back-to-back pairs
                           without a bubble, an empty row step in one cycle, a LOAD
                           burst during a dense pair costing no cycle, a tile of

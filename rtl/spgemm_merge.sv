@@ -332,10 +332,25 @@ module spgemm_merge #(
     end
   end
 
-  read_after_write: assert property (@(posedge clk) disable iff (!rst_n)
+  // The engine's reset is a registered copy with no reset of its own, so the
+  // merge holds random state until the reset first reaches it. The checks are
+  // armed from then on. The flag is kept out of synthesis, because even
+  // logic that is removed later renumbers the netlist.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  read_after_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !merge_read_hazard && !drain_read_hazard);
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && free_count == 4'd0 && !pop));
+`endif
 
 endmodule

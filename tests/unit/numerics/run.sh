@@ -129,6 +129,36 @@ for target in multiply align_add normalize fp32_to_ext ext_to_fp32 accumulate me
 done
 
 # ============================================================================
+# Merge queue overflow check
+# ============================================================================
+
+# The check must stop a request into a full queue, and stay quiet on a full
+# queue and before the first reset.
+bench=tb_merge_overflow
+if build_bench "$bench" ${sources[tb_merge]}; then
+  for mode in full before_reset; do
+    log=$build/$bench.$mode.log
+    if "$build/$bench/$bench" +mode=$mode > "$log" 2>&1 && grep -v "^- " "$log" | tail -n 1 | grep -q "^BENCH PASS" \
+         && ! grep -q "Assertion failed" "$log"; then
+      echo "PASS $bench $mode"
+    else
+      fail "$bench $mode (see $log)"
+    fi
+  done
+
+  log=$build/$bench.overflow.log
+  if "$build/$bench/$bench" +mode=overflow > "$log" 2>&1; then
+    fail "$bench overflow: the run ended cleanly (see $log)"
+  elif grep -q "Assertion failed in .*u_merge.queue_overflow" "$log"; then
+    echo "PASS $bench overflow: queue_overflow fires"
+  else
+    fail "$bench overflow: stopped without the queue_overflow assertion (see $log)"
+  fi
+else
+  fail "build $bench (see $build/$bench.build.log)"
+fi
+
+# ============================================================================
 # Summary
 # ============================================================================
 
