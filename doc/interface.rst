@@ -548,5 +548,12 @@ Offset    Name               Access  Domain  Fields
 A write to ``CONTROL`` produces a strobe of exactly one ``clk`` cycle in the
 core domain. ``wstrb`` selects the bytes written to ``SCRATCH``, and bit 0 of
 ``CONTROL`` acts only with ``wstrb[0]``. Writes to read-only registers are
-ignored with an OKAY response. Accesses to offsets not listed return SLVERR
-(``2'b10``), with zero read data. The low two address bits are ignored.
+ignored with an OKAY response. A read of ``CONTROL`` returns zero with an
+OKAY response. Accesses to offsets not listed (0x028 to 0xFFF) return SLVERR
+(``2'b10``), with zero read data, and such writes change nothing.
+
+The registers are 32-bit words, and the register index is taken from address
+bits 11:2 of ``s_axi_awaddr`` and ``s_axi_araddr``. Bits 1:0 are not read, so
+an unaligned address reaches the word that holds it (a read at 0x026 returns
+``SCRATCH``, with OKAY). ``wstrb`` is applied to the byte lanes as given and
+is not shifted by the low address bits.

@@ -167,6 +167,19 @@ The accumulator word address is ``{tile, row[3:0], column_slot[1]}`` and
 under the write mask. Each memory sits behind its project wrapper
 (``spgemm_sram_64x256``, ``spgemm_sram_64x21``, ``spgemm_regfile_64x64``).
 
+The count field of the mask words is a known weakness. Ingress writes
+``count[4:0]``, the popcount of the mask, beside every row and column mask
+(section 4.9), but nothing reads it, because the lanes take their operand
+offsets from prefix popcounts of the masks themselves (section 4.3). Its
+logic serves no function, and its mutant survives at the ports (run B3). It
+stays unread in the frozen design, because the RTL is frozen (section 13) and
+the count costs only its popcount logic and five bits of a word that the
+64x21 macro has anyway. The popcount logic is 69 cells of 8.3 um2 in the
+engine's synthesized netlist of runs E4 to E6, counted by name as the cells
+whose every load lies in the fan-in of the five count bits of the mask SRAMs'
+write data. A later revision may read the count to skip an empty row step or
+to check a row's packed length.
+
 4.2 Lanes and column map
 ------------------------
 
@@ -981,12 +994,27 @@ at 100 MHz with the budgets of section 9.4.
 13. RTL Freeze
 ==============
 
-RTL freeze has not been declared. It needs the RTL complete with the
-testbench passing on it, and the first synthesis of the engine, which confirms
-the lane count and sets the outline. At freeze the engine outline and pin
-positions and the cluster outline join the locked limits. After freeze the
-engine's RTL, outline, pin positions and SRAM placement change only as the
-late change of section 14.
+RTL freeze is declared. The RTL is frozen as it stands at commit f808f98,
+with the testbench passing on it (run B1) and the first synthesis of the
+engine (run E1), which confirmed four lanes and set the outline. Freeze fixed
+the items below, which section 7.6 gives in full.
+
+* The RTL of both levels.
+* The engine outline, 114.804 x 160.920 um, and the position and layer of
+  each of its 545 pins.
+* The cluster outline, 253.584 x 352.080 um, and the position and
+  orientation of each engine in it.
+
+Both outlines are goals of the locked limits (die area at most 18,474.3 um2
+for the engine and 89,281.9 um2 for the cluster). Line and branch coverage
+joined CI at freeze.
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test. A late change to the engine is made only as the ECO of section
+14, on the frozen engine database, with the outline, the pin positions and
+the SRAM placement held, and its own sign-off configuration checks them. The
+cells, clock tree, grid and routing inside the frozen outlines may still
+change through the flows of both levels.
 
 14. Late Change (ECO)
 =====================
