@@ -557,3 +557,79 @@ bits 11:2 of ``s_axi_awaddr`` and ``s_axi_araddr``. Bits 1:0 are not read, so
 an unaligned address reaches the word that holds it (a read at 0x026 returns
 ``SCRATCH``, with OKAY). ``wstrb`` is applied to the byte lanes as given and
 is not shifted by the low address bits.
+
+11. Late Change
+===============
+
+11.1 Scope
+----------
+
+The late change flushes subnormal merge results to zero and adds a sticky
+overflow flag to each engine. It alters the rounding rule of section 7.5,
+bit 6 of the engine status port (section 8.3) and the matching bits of
+``ENGINE_STATUS`` (section 10). Every other rule of this document stands. A
+design with the change is identified only by this behaviour, since ``ID`` and
+``CONFIG`` keep their values.
+
+11.2 Flush to zero
+------------------
+
+A merge rounds ``r`` to FP32 as section 7.5 gives. When the rounded encoding
+is subnormal (exponent field 0, fraction not 0), the fraction is cleared and
+the sign is kept. The results are encoded as below, and the other rows of the
+table of section 7.5 are unchanged.
+
+==================================  ==============================
+Rounded result                      FP32 bits stored and sent
+==================================  ==============================
+Subnormal, sign 0                   ``0x00000000``
+Subnormal, sign 1                   ``0x80000000``
+Carry into bit 23                   ``0x00800000`` or ``0x80800000``
+Zero (rounds to zero)               ``0x00000000``
+==================================  ==============================
+
+Every stored value is a merge result, so no stored value is subnormal after
+the change. The stored value that a later k-tile reads as ``prev`` (section
+7.4) is converted by section 7.2 as before and is not flushed again, and a
+stored ``0x80000000`` converts to zero like ``0x00000000``. A tile pair with
+First reads zero. Products and partial sums are not flushed, so a partial sum
+below the FP32 normal range still adds into ``r`` exactly as section 7.3
+gives.
+
+11.3 Overflow flag
+------------------
+
+A merge overflows when its three operands, the two partial sums and ``prev``,
+are finite and its rounded result is an infinity. A merge with an infinite or
+NaN operand gives the result of section 7 and does not set the flag, nor does
+a result that rounds to the largest finite value.
+
+The engine status bit is given below. Bits 5:0 keep the meanings of
+section 8.3.
+
+=====  ==============  ===============================================================
+Bit    Name            Meaning
+=====  ==============  ===============================================================
+6      overflow        Sticky until core reset: a merge of finite operands has stored
+                       an infinity
+7      spare           Zero
+=====  ==============  ===============================================================
+
+The flag is set in the cycle after the overflowing result is written to the
+engine's accumulator, which is before the output packet holding that element
+starts. It holds through every later tile and packet. Only a core reset
+(``rst_n``) clears it. ``axi_rst_n``, a ``CONTROL`` write and a new tile with
+First leave it set.
+
+11.4 Register map
+-----------------
+
+``ENGINE_STATUS`` (0x008) carries the flag as below. Its other fields are
+those of section 10.
+
+========  =================  ======  ======  ====================================================
+Offset    Name               Access  Domain  Fields
+========  =================  ======  ======  ====================================================
+0x008     ``ENGINE_STATUS``  RO      core    [8e+6] overflow flag of engine ``e``;
+                                             [8e+7] zero
+========  =================  ======  ======  ====================================================

@@ -1022,34 +1022,62 @@ change through the flows of both levels.
 14.1 Function
 -------------
 
-After closure the frozen engine takes one late change in its merge path. It
-has not been applied. The change is the following.
+After closure the frozen engine takes one late change, in the output path of
+each lane's merge and in one bit of its status register. The frozen RTL stays
+as it is, and the change exists as the patch of section 14.2. Its rules at the
+ports are given in the Interface Specification, section 11, and are repeated
+here for the structure that carries them.
 
-* Flush to zero. A merge result whose FP32 encoding is subnormal (exponent
-  field 0, fraction not 0) after the rounding of the Interface Specification,
-  section 7.5, is stored as ``0x00000000``. A carry into bit 23 still gives the
-  smallest normal number, which is kept. BF16 subnormal inputs are already
-  read as zero. After the change no stored value is subnormal, so the
-  conversion of a subnormal stored value is no longer reached and is left as
-  it is.
-* Overflow flag. ``status[6]`` becomes a sticky overflow flag, cleared only by
-  core reset. It is set when a merge stores an infinity that came from
-  rounding a finite result (exponent of 255 or more after rounding).
-  Infinities from infinite products or stored values do not set it.
+* Flush to zero. The merge rounds ``r`` to FP32 as before. When the rounded
+  encoding is subnormal (exponent field 0, fraction not 0), the fraction is
+  cleared and the sign kept, so ``0x00000000`` or ``0x80000000`` is written.
+  A carry into bit 23 gives the smallest normal number, which is kept, and a
+  result that rounds to zero stays ``0x00000000``.
+* Stored values. Every stored value is a merge result, so after the change no
+  stored value is subnormal and the value read back for a later k-tile is
+  never flushed again. A tile pair with First reads zero. The conversion of a
+  subnormal stored value (Interface Specification, section 7.2) is no longer
+  reached and stays in the RTL.
+* Overflow flag. A merge overflows when its three operands (the two partial
+  sums and the stored value) are finite and its rounded result is an
+  infinity. An infinite or NaN operand gives the result of the Interface
+  Specification, section 7, as before and does not set the flag.
+  ``status[6]`` is set in the cycle after the overflowing result is written to
+  the accumulator, so it is set before the output packet holding the element
+  starts. It holds through later tiles and is cleared only by the engine's
+  reset, which follows the core reset ``rst_n``.
 
-``status[7]`` stays spare. The top already reads bit 6 of each engine into
-``ENGINE_STATUS``, so the top is unchanged. The Interface Specification,
-sections 7.5 and 8.3, changes with the ECO.
+The bits that change are listed below.
+
+=============================  =====================  ==============================
+Item                           Frozen                 After the change
+=============================  =====================  ==============================
+Subnormal merge result         Stored as rounded      Stored as a zero of its sign
+Engine ``status[6]``           Zero                   Sticky overflow flag
+Engine ``status[7]``           Zero                   Zero
+``ENGINE_STATUS`` bit 8e+6     Zero                   ``status[6]`` of engine ``e``
+=============================  =====================  ==============================
+
+In each merge the flush is a select on the rounded word before the stage 5
+register, and the overflow test is taken from the same word and the class of
+the merged value, beside the NaN test of section 4.7. The engine ORs the four
+lanes' overflow outputs into ``status[6]`` as it does for ``status[4]``. The
+top already reads all eight status bits of each engine into
+``ENGINE_STATUS``, so the top's RTL does not change.
 
 14.2 Implementation
 -------------------
 
-The frozen design's RTL and scripts stay as they are, so that make rebuilds
-the frozen database. The RTL and test changes are a patch in ``eco/`` that
-make applies to a copy. The ECO itself is a script on the frozen engine
-database. The engine's outline, pin positions and SRAM placement must stay as
-frozen, and all four instances must close flat again with the top. The ECO
-has its own sign-off configuration, with the same limits, a table of what is
-frozen (outline, pins and macro placement) and its own targets. The reference
-model and the numerics cases gain the flushed results and the overflow flag
-with the same patch.
+The frozen design's RTL, testbench and scripts stay as they are, so that make
+rebuilds the frozen database. The RTL change and the testbench that checks it
+are patches in ``eco/`` against the frozen files, which ``make eco-src``
+applies to a copy in ``build/eco/src``. It fails when a patch does not apply
+cleanly. The reference model carries the change behind a switch that is off
+by default, and the case generator writes the ECO cases with it on. ``make
+eco-bench`` runs the sign-off command's function checks on the copy.
+
+The ECO itself is a script on the frozen engine database. The engine's
+outline, pin positions and SRAM placement must stay as frozen, and all four
+instances must close flat again with the top. The ECO has its own sign-off
+configuration, with the same limits, a table of what is frozen (outline, pins
+and macro placement) and its own targets.
