@@ -1,0 +1,54 @@
+#!/bin/bash
+# ============================================================================
+# apply.sh : late-change patches applied to a copy of the sources
+# ============================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${1:-$root/build/eco/src}
+patches=${ECO_PATCHES:-$(cd "$root/eco" && ls *.patch 2> /dev/null | sed 's/\.patch$//')}
+
+fail() {
+  echo "ECO SOURCES FAIL $*"
+  exit 1
+}
+
+command -v patch > /dev/null || fail "patch not found"
+case " $patches " in
+  *" rtl "*) ;;
+  *) fail "no rtl.patch in $root/eco" ;;
+esac
+
+# ============================================================================
+# Frozen copy
+# ============================================================================
+
+rm -rf "$out"
+mkdir -p "$out" || fail "cannot create $out"
+cp -r "$root/rtl" "$root/tb" "$out/" || fail "cannot copy the frozen sources"
+
+# ============================================================================
+# Patches
+# ============================================================================
+
+# A patch must apply exactly: no fuzz, no offset and no hunk already present.
+for name in $patches; do
+  file=$root/eco/$name.patch
+  [ -s "$file" ] || fail "missing or empty $file"
+
+  log=$out/$name.patch.log
+  if ! (cd "$out" && patch -p1 -F0 -N --dry-run < "$file") > "$log" 2>&1; then
+    cat "$log"
+    fail "$name.patch does not apply to the frozen files"
+  fi
+  if grep -q -E "offset|fuzz|Reversed|FAILED|malformed" "$log"; then
+    cat "$log"
+    fail "$name.patch applies only with offsets or fuzz"
+  fi
+
+  (cd "$out" && patch -p1 -F0 -N --no-backup-if-mismatch < "$file") > "$log" 2>&1 || fail "$name.patch"
+  echo "applied $name.patch: $(grep -c "^patching file" "$log") files"
+done
+
+echo "ECO SOURCES PASS $out"
