@@ -921,6 +921,48 @@ The cluster registers that capture engine outputs were clocked at least
 output may change at the mean and its minimum stays 0. The cluster's own
 hold check at its capturing registers covers the rest.
 
+9.6 Engine clock tree
+---------------------
+
+The engine's tree is built on its own registers and SRAMs, and its
+registers are timed against each other by the engine's sign-off at SS, TT
+and FF with propagated clocks and derates. Skew between two internal
+registers therefore needs no bound of its own. The cluster sees the tree in
+two places only: the mean arrival, which is the reference of every port
+delay (section 9.5), and the pin registers, whose spread about that mean
+sign-off holds to 5% of the period. The engine's bounds are set on these
+two figures, as listed below.
+
+=======================================  ===========  ==========  ===========
+Figure                                   Corner       Bound (ps)  Run E6 (ps)
+=======================================  ===========  ==========  ===========
+Mean clock arrival at the registers      SS           300         260.3
+Pin registers, farthest from that mean   every        62.5        19.3
+Clock slew at a register                 TT           60          43.4
+=======================================  ===========  ==========  ===========
+
+The mean arrival is bounded by the input path of section 9.5.1. The 5%
+derates put 10% of the mean arrival between the reference register late and
+the pin register early at SS, and 10% of the FF arrival, which is 0.63 of
+the SS arrival, into the hold delay at FF. Hold delay costs three times its
+FF value at SS, so every picosecond of mean arrival at SS takes 0.29 ps of
+the 210 ps. The fixed parts of run E6 were 19.3 ps of setup, 31.4 ps of
+port wire and buffer, 14.6 ps of skew between the reference and the pin
+register at SS and 2.2 ps at FF, and a hold delay at FF of 5.6 ps before
+variation (4.7 ps hold time, 10 ps uncertainty and the 5 ps share, less
+14.1 ps of input buffer). Hold repair adds whole buffers, so one
+``BUFx2_ASAP7_75t_R`` (35 ps at SS) is kept in reserve. That leaves
+
+    210 - 19.3 - 31.4 - 14.6 - 3 x (2.2 + 5.6) - 35 = 86.3 ps
+
+for 0.29 ps a picosecond of mean arrival, about 300 ps at SS.
+
+The latest register and the skew over all registers are not bounded. In
+run E6 they were 328.9 ps and 73.7 ps, at gated branches that carry no
+port path. The leaf clusters of the tree are at most 16 registers and 20 um
+across. With the builder's own choice of up to 50 um, a leaf of six
+registers spread over 23 x 59 um reached 60.1 ps of slew at TT (run E7).
+
 10. Sizes
 =========
 
