@@ -46,6 +46,9 @@ proc read_engine_sdc {} {
     # starts at them there. They stay free for the chains' hold repair, and
     # their own paths are taken out so that repair spends no buffers on them.
     set_false_path -from [get_ports {scan_en test_mode}]
+
+    set_max_fanout $::max_fanout [current_design]
+    set_max_transition -clock_path $::clock_slew_target [get_clocks clk]
 }
 
 read_engine_sdc

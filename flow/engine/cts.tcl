@@ -37,9 +37,11 @@ puts "Macro clock pins: [llength $macro_clock_pins] taken off [$clock_net getNam
 # (CTS-0118), so the tree is balanced without dummy loads.
 repair_clock_inverters
 clock_tree_synthesis \
-    -root_buf               BUFx12_ASAP7_75t_SL \
-    -buf_list               BUFx12_ASAP7_75t_SL \
+    -root_buf                     BUFx12_ASAP7_75t_SL \
+    -buf_list                     BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable \
+    -sink_clustering_size         $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
     -dont_use_dummy_load \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -138,6 +140,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fano
     > $build_dir/reports/cts_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 \
     >> $build_dir/reports/cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build_dir/reports/cts_electrical.rpt
 
 global_connect
 write_db $build_dir/cts.odb

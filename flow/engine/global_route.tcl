@@ -28,7 +28,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_engine_hold 6
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
@@ -49,5 +49,19 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/global_route_electrical.rpt
 
 global_connect
+
+# ----------------------------------------------------------------------------
+# Electrical gate
+# ----------------------------------------------------------------------------
+# Detailed routes come out longer than these estimates, so a net already
+# over a slew, capacitance or fanout limit here, clock pins included, stops
+# the stage. Its database is kept aside for inspection.
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+                             [sta::max_fanout_violation_count]}]
+if {$electrical_misses > 0} {
+    write_db $build_dir/global_route_rejected.odb
+    error "$electrical_misses slew, capacitance or fanout misses after repair, see global_route_electrical.rpt"
+}
+
 write_db $build_dir/global_route.odb
 write_engine_status global_route "overflow 0"

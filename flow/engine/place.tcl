@@ -17,7 +17,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 estimate_parasitics -placement
 

@@ -58,6 +58,25 @@ set supply_pin_layer      M6
 set place_density         0.66
 set tap_distance          25
 
+# A lane's offset register fed 210 loads, and the placer's repair gave one
+# buffer 111 of them, whose routed wire missed slew (run E7). Repair keeps
+# nets under this fanout, and after global route under 80% of the slew and
+# capacitance limits, since detailed routes came out up to 15% slower.
+set max_fanout            32
+set repair_margin         20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The builder's own choice allowed clusters 50 um across, and a leaf of six
+# a_ring flops spread over 23 x 59 um reached 65.6 ps of slew at SS and
+# 60.1 ps at TT (run E7). That slew is the wire's and hardly moves between
+# corners, so leaves are kept small and the clock pins are held to 60 ps at
+# SS, which is about 55 ps at TT.
+set clock_cluster_size     16
+set clock_cluster_diameter 20
+set clock_slew_target      60
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -36,6 +36,8 @@ read_sdc constraints/spgemm_engine.func.sdc
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_lenient ::sta::sta_warn
 
+set_max_fanout $max_fanout [current_design]
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
