@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/eco/src}
-patches=${ECO_PATCHES:-$(cd "$root/eco" && ls *.patch 2> /dev/null | sed 's/\.patch$//')}
+patches=${ECO_PATCHES:-$(cd "$root/eco" && ls *.patch 2> /dev/null | sed 's/\.patch$//' | tr '\n' ' ')}
 
 fail() {
   echo "ECO SOURCES FAIL $*"

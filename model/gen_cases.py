@@ -602,6 +602,166 @@ def case_reset_post():
     return stream.beats(), {"packets": 2}
 
 
+# ============================================================================
+# Late-change cases
+# ============================================================================
+
+LANE_COLUMNS = [(2 * lane, 2 * lane + 1, 2 * lane + 8, 2 * lane + 9) for lane in range(4)]
+
+
+def scaled_bf16(rng, low, high):
+    """Random sign and fraction with an exponent field from low to high."""
+    return (rng.getrandbits(1) << 15) | (rng.randint(low, high) << 7) | rng.getrandbits(7)
+
+
+def output_tiles(stream, engine, tiles, tag_base):
+    """Output tiles of one engine, each a list of (A, B) k-tiles, every slot released after its pair."""
+    slot = 0
+    for number, pairs in enumerate(tiles):
+        for k, (a_tile, b_tile) in enumerate(pairs):
+            stream.load_a(engine, slot, a_tile)
+            stream.load_b(engine, slot, b_tile)
+            stream.compute(engine, slot, slot, first=k == 0, last=k == len(pairs) - 1,
+                           release_a=True, release_b=True, tag=tag_base + number)
+            slot = (slot + 1) % SLOTS
+
+
+def check_flush_coverage(beats):
+    """Each lane of each engine's first two packets must hold a subnormal frozen
+    result of either sign, so that both accumulator tiles are flushed in every lane."""
+    frozen = cluster.run(beats)
+    for engine in range(ENGINES):
+        packets = frozen.packets[engine]
+        if len(packets) < 2:
+            raise SystemExit(f"case flush: engine {engine} sends {len(packets)} packets, needs two")
+        for number, packet in enumerate(packets[:2]):
+            signs = set()
+            for lane, columns in enumerate(LANE_COLUMNS):
+                found = False
+                for row in range(TILE_SIZE):
+                    for column in columns:
+                        beat = packet.beats[1 + 2 * row + column // 8].data
+                        word = beat >> (32 * (column % 8)) & 0xFFFFFFFF
+                        if (word >> 23) & 0xFF == 0 and word & 0x7FFFFF:
+                            found = True
+                            signs.add(word >> 31)
+                if not found:
+                    raise SystemExit(f"case flush: engine {engine} packet {number} lane {lane} has no subnormal result")
+            if signs != {0, 1}:
+                raise SystemExit(f"case flush: engine {engine} packet {number} lacks a subnormal of each sign")
+
+
+def case_flush():
+    rng = random.Random(21)
+    stream = Stream()
+    one = bf16(1.0)
+
+    # products from 2^-151 to 2^-120, so sums fall on both sides of 2^-126
+    def tiny_a(r):
+        return scaled_bf16(r, 50, 60)
+
+    def tiny_b(r):
+        return scaled_bf16(r, 55, 72)
+
+    # a later k-tile near the bottom of the normal range, where a lost
+    # subnormal would show
+    def small_b(r):
+        return scaled_bf16(r, 66, 74)
+
+    for engine in range(ENGINES):
+        tiles = [
+            [(random_tile(rng, 0.4, tiny_a), random_tile(rng, 0.4, tiny_b))],
+            [(random_tile(rng, 0.4, tiny_a), random_tile(rng, 0.4, tiny_b)),
+             (random_tile(rng, 0.3, tiny_a), random_tile(rng, 0.3, small_b))],
+        ]
+        output_tiles(stream, engine, tiles, 0x8000 | (engine << 8))
+
+    # engine 3, a third tile: a carry to the smallest normal, negative results
+    # that round to zero, sixteen partial products below the normal range that
+    # sum to 2^-126, and an exact subnormal of each sign
+    specs = [
+        (0, 0, [powers(-63, -63), powers(-75, -76, -1)]),
+        (1, 5, [powers(-75, -75, -1)]),
+        (2, 10, [powers(-80, -70, -1), powers(-90, -70)]),
+        (3, 15, [powers(-65, -65)] * 16),
+        (4, 2, [powers(-64, -70)]),
+        (5, 7, [powers(-64, -70, -1)]),
+        (6, 12, [(one, one), powers(-64, -63, -1), powers(-64, -63, -1), (bf16(-1.0), one)]),
+    ]
+    a_tile, b_tile = targeted_tiles(rng, specs)
+    output_tiles(stream, 3, [[(a_tile, b_tile)]], 0x8380)
+
+    beats = stream.beats()
+    check_flush_coverage(beats)
+    return beats, {"packets": 9}
+
+
+def case_overflow():
+    rng = random.Random(22)
+    stream = Stream()
+    one = bf16(1.0)
+    big = power_of_two(64)
+    half_big = power_of_two(63)
+
+    def moderate(r):
+        return random_bf16(r, low=120, high=134)
+
+    def normal_pair(density=0.4):
+        return random_tile(rng, density, moderate), random_tile(rng, density, moderate)
+
+    def targeted(specs):
+        return targeted_tiles(rng, specs)
+
+    # engine 0: overflow on the first of three k-tiles in one column of each
+    # lane, then finite terms onto the stored infinities and two more tiles
+    first_overflow = targeted([
+        (1, 0, [(BF16_MAX, BF16_MAX)]),
+        (4, 3, [(BF16_MAX, bf16(-2.0)), (BF16_MAX, bf16(-2.0))]),
+        (7, 12, [(big, big), (big, big), (big, big)]),
+        (9, 13, [(one, one)]),
+    ])
+    onto_infinity = targeted([(1, 0, [(one, one)]), (4, 3, [(one, bf16(-1.0))]), (7, 12, [(bf16(3.0), one)])])
+    output_tiles(stream, 0, [[first_overflow, onto_infinity, normal_pair()], [normal_pair()], [normal_pair()]],
+                 0x9000)
+
+    # engine 1: a finite tile, then overflow only on the last of three k-tiles,
+    # beside an element that ends at the largest BF16 value without
+    # overflowing, then one more tile
+    build_up = targeted([(0, 6, [(big, half_big)]), (2, 9, [(BF16_MAX, one)]), (5, 14, [(big, half_big)])])
+    add_half = targeted([(0, 6, [(half_big, half_big)]), (2, 9, [(bf16(-1.0), one)]), (5, 14, [(one, one)])])
+    over_top = targeted([(0, 6, [(half_big, half_big)]), (2, 9, [(bf16(1.0), one)]), (5, 14, [(one, one)])])
+    output_tiles(stream, 1, [[normal_pair()], [build_up, add_half, over_top], [normal_pair()]], 0x9100)
+
+    # engine 2: infinities and NaN from the operands, and sums that stay finite,
+    # none of which may set the flag
+    infinite_operands = targeted([
+        (0, 0, [(BF16_INFINITY, one)]),
+        (1, 1, [(one, one)]),
+        (2, 2, [(BF16_INFINITY, one), (BF16_NEGATIVE_INFINITY, one)]),
+        (3, 3, [(BF16_MAX, one), (BF16_MAX, bf16(-1.0))]),
+        (4, 4, [(BF16_NEGATIVE_INFINITY, bf16(2.0))]),
+        (5, 5, [(BF16_NAN, one)]),
+    ])
+    onto_stored = targeted([
+        (0, 0, [(BF16_MAX, BF16_MAX)]),
+        (1, 1, [(BF16_INFINITY, bf16(-1.0))]),
+        (3, 3, [(BF16_MAX, one)]),
+        (4, 4, [(BF16_MAX, BF16_MAX)]),
+        (5, 5, [(BF16_MAX, BF16_MAX)]),
+    ])
+    output_tiles(stream, 2, [[infinite_operands, onto_stored], [normal_pair()]], 0x9200)
+
+    # engine 3: huge partial sums that cancel, then overflow on a tile of one
+    # k-tile from two partial sums of 2^127, then one more tile
+    cancelling = targeted([
+        (0, 1, [(BF16_MAX, BF16_MAX), (BF16_MAX, BF16_MAX | 0x8000)]),
+        (1, 4, [(big, big), (big, big | 0x8000)]),
+    ])
+    two_halves = targeted([(6, 15, [(big, half_big), (big, half_big)]), (8, 8, [(one, one)])])
+    output_tiles(stream, 3, [[cancelling], [two_halves], [normal_pair()]], 0x9300)
+    return stream.beats(), {"packets": 11}
+
+
 CASES = {
     "directed":    case_directed,
     "random":      case_random,
@@ -612,6 +772,12 @@ CASES = {
     "workload":    case_workload,
     "reset_pre":   case_reset_pre,
     "reset_post":  case_reset_post,
+}
+
+# Cases of the late change only, written with the switch on
+LATE_CHANGE_CASES = {
+    "flush":    case_flush,
+    "overflow": case_overflow,
 }
 
 # The bench cuts this case off with a core reset, so its expected output is
@@ -627,8 +793,8 @@ def beat_line(beat):
     return f"{beat.last:01x}{beat.data:064x}"
 
 
-def write_case(directory, name, beats, expectations):
-    result = cluster.run(beats)
+def write_case(directory, name, beats, expectations, late_change=False):
+    result = cluster.run(beats, late_change)
     errors = expectations.get("errors", dict.fromkeys(cluster.ERROR_CLASSES, 0))
     expected_errors = {key: min(count, cluster.COUNT_LIMIT) for key, count in errors.items()}
     if result.errors != expected_errors:
@@ -637,11 +803,14 @@ def write_case(directory, name, beats, expectations):
     if "packets" in expectations and packet_count != expectations["packets"]:
         raise SystemExit(f"case {name}: {packet_count} output packets, planned {expectations['packets']}")
 
-    note = f"// generated by {GENERATOR} (case {name}), do not edit"
+    file_name = f"eco_{name}" if late_change else name
+    switch = " --late-change" if late_change else ""
+    note = f"// generated by {GENERATOR}{switch} (case {name}), do not edit"
     ingress = [note, "// in_last, in_data[255:0]"] + [beat_line(beat) for beat in beats]
 
     egress = [note, "// out_last, out_data[255:0], engines in turn, each packet 33 beats"]
     registers = [result.errors_register, result.packets_register, result.slot_a, result.slot_b]
+    flags = [note, "// sticky ENGINE_STATUS bits of each packet's engine after its tile, in egress order"]
     egress_beats = 0
     if name in UNCHECKED_CASES:
         egress[1] = "// cut off by a core reset, no output is expected"
@@ -652,29 +821,45 @@ def write_case(directory, name, beats, expectations):
                 egress.append(f"// engine {engine}, tag {packet.tag:#06x}")
                 egress.extend(beat_line(beat) for beat in packet.beats)
                 egress_beats += len(packet.beats)
+                flags.append(f"{packet.flags << (8 * engine):08x}")
 
+    # The late change adds the sticky bits of ENGINE_STATUS as a fifth value.
     register_note = "// ERRORS, PACKETS, SLOT_A, SLOT_B"
+    if late_change:
+        register_note += ", ENGINE_STATUS bits 4 and 6 of every engine"
+        registers.append(0 if name in UNCHECKED_CASES else result.engine_status)
     if name in UNCHECKED_CASES:
         register_note += " after the core reset"
     register_lines = [note, register_note] + [f"{value:08x}" for value in registers]
     meta_lines = [note, "// ingress beats, egress beats"] + [f"{len(beats):08x}", f"{egress_beats:08x}"]
 
+    files = [("in", ingress), ("out", egress), ("regs", register_lines), ("meta", meta_lines)]
+    if late_change:
+        files.append(("flags", flags))
+
     directory.mkdir(parents=True, exist_ok=True)
-    for suffix, lines in (("in", ingress), ("out", egress), ("regs", register_lines), ("meta", meta_lines)):
-        (directory / f"{name}.{suffix}.hex").write_text("\n".join(lines) + "\n")
+    for suffix, lines in files:
+        (directory / f"{file_name}.{suffix}.hex").write_text("\n".join(lines) + "\n")
     return len(beats), egress_beats, packet_count
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT, help="case folder")
-    parser.add_argument("cases", nargs="*", default=list(CASES), help="case names")
+    parser.add_argument("--late-change", action="store_true",
+                        help="write every case and the late change's own as eco_*, with the change on")
+    parser.add_argument("cases", nargs="*", help="case names")
     arguments = parser.parse_args(argv)
 
+    available = dict(CASES, **LATE_CHANGE_CASES) if arguments.late_change else CASES
+    names = arguments.cases or list(available)
+
     print(f"{'case':<12} {'ingress':>8} {'egress':>8} {'packets':>8}")
-    for name in arguments.cases:
-        beats, expectations = CASES[name]()
-        ingress, egress, packets = write_case(arguments.out, name, beats, expectations)
+    for name in names:
+        if name not in available:
+            raise SystemExit(f"unknown case {name}")
+        beats, expectations = available[name]()
+        ingress, egress, packets = write_case(arguments.out, name, beats, expectations, arguments.late_change)
         print(f"{name:<12} {ingress:>8} {egress:>8} {packets:>8}")
     return 0
 

@@ -4,7 +4,7 @@
 
 from typing import NamedTuple
 
-from .numerics import element
+from .numerics import FP32_NAN, element_flagged
 from .packets import (ALL_ONES_MASK, COMPUTE, ENGINES, LOAD_A, LOAD_B, RESERVED, SLOTS,
                       TILE_SIZE, VALUE_BEATS, Beat, decode_vector, output_beats)
 
@@ -15,6 +15,10 @@ RELEASE_PENDING = 2
 ERROR_CLASSES = ("opcode", "length", "slot", "sequence")
 COUNT_LIMIT   = 255
 
+# sticky engine status bits
+STATUS_INVALID  = 1 << 4
+STATUS_OVERFLOW = 1 << 6
+
 
 class IncompleteStream(ValueError):
     pass
@@ -24,6 +28,7 @@ class OutputPacket(NamedTuple):
     engine: int
     tag: int
     beats: list
+    flags: int = 0
 
 
 class Result(NamedTuple):
@@ -33,10 +38,12 @@ class Result(NamedTuple):
     packets_register: int
     slot_a: int
     slot_b: int
+    engine_status: int
 
 
 class Cluster:
-    def __init__(self):
+    def __init__(self, late_change=False):
+        self.late_change = late_change
         empty_tile = [(0, [0] * TILE_SIZE)] * VALUE_BEATS
         self.tiles = {
             LOAD_A: [[list(empty_tile) for _ in range(SLOTS)] for _ in range(ENGINES)],
@@ -51,6 +58,7 @@ class Cluster:
         self.taken = 0
         self.sent = 0
         self.packets = {engine: [] for engine in range(ENGINES)}
+        self.flags = [0] * ENGINES
 
     # ========================================================================
     # Stream
@@ -147,8 +155,8 @@ class Cluster:
 
         if first:
             self.open_tile[engine] = [[0] * TILE_SIZE for _ in range(TILE_SIZE)]
-        self.multiply(self.open_tile[engine], self.tiles[LOAD_A][engine][a_slot],
-                      self.tiles[LOAD_B][engine][b_slot], first)
+        self.flags[engine] |= self.multiply(self.open_tile[engine], self.tiles[LOAD_A][engine][a_slot],
+                                            self.tiles[LOAD_B][engine][b_slot], first, self.late_change)
 
         if release_a:
             self.states[LOAD_A][engine][a_slot] = EMPTY
@@ -158,13 +166,15 @@ class Cluster:
 
         if last:
             beats_out = output_beats(engine, tag, self.open_tile[engine])
-            self.packets[engine].append(OutputPacket(engine, tag, beats_out))
+            self.packets[engine].append(OutputPacket(engine, tag, beats_out, self.flags[engine]))
             self.sent += 1
             self.open_tile[engine] = None
         return index + 1
 
     @staticmethod
-    def multiply(output, a_tile, b_tile, first):
+    def multiply(output, a_tile, b_tile, first, late_change=False):
+        """Merges one tile pair into output and returns the sticky status bits it sets."""
+        flags = 0
         for row in range(TILE_SIZE):
             row_mask, row_values = a_tile[row]
             for column in range(TILE_SIZE):
@@ -174,7 +184,13 @@ class Cluster:
                     continue
                 operands = [(row_values[k], column_values[k]) for k in range(TILE_SIZE) if common >> k & 1]
                 previous = None if first else output[row][column]
-                output[row][column] = element(operands, previous)
+                result, overflow = element_flagged(operands, previous, late_change)
+                output[row][column] = result
+                if result == FP32_NAN:
+                    flags |= STATUS_INVALID
+                if overflow:
+                    flags |= STATUS_OVERFLOW
+        return flags
 
     # ========================================================================
     # Registers
@@ -192,7 +208,15 @@ class Cluster:
             packets_register=packets_register,
             slot_a=self.slot_register(LOAD_A),
             slot_b=self.slot_register(LOAD_B),
+            engine_status=self.status_register(),
         )
+
+    def status_register(self):
+        """Sticky bits of ENGINE_STATUS, with the cluster idle."""
+        value = 0
+        for engine in range(ENGINES):
+            value |= self.flags[engine] << (8 * engine)
+        return value
 
     def slot_register(self, opcode):
         value = 0
@@ -202,6 +226,6 @@ class Cluster:
         return value
 
 
-def run(beats):
-    """Output packets by engine and the final ERRORS, PACKETS, SLOT_A and SLOT_B."""
-    return Cluster().run(beats)
+def run(beats, late_change=False):
+    """Output packets by engine and the final ERRORS, PACKETS, SLOT_A, SLOT_B and sticky status."""
+    return Cluster(late_change).run(beats)

@@ -18,6 +18,7 @@ EXPONENT_MAX     = 1023
 FP32_BIAS_OFFSET = 173
 FP32_NAN         = 0x7FC00000
 FP32_INFINITY    = 0x7F800000
+FP32_SIGN        = 0x80000000
 
 # product exponent offsets, P[15] = 1 and P[15] = 0
 PRODUCT_OFFSET_HIGH = 47
@@ -298,16 +299,40 @@ def accumulate(products):
     return partial[0], partial[1]
 
 
-def merge(partial_0, partial_1, previous=None):
+def merge(partial_0, partial_1, previous=None, late_change=False):
     """r = (ps0 + ps1) + prev, rounded once; previous is FP32 bits or None for zero."""
+    return merge_flagged(partial_0, partial_1, previous, late_change)[0]
+
+
+def merge_flagged(partial_0, partial_1, previous=None, late_change=False):
+    """The merged FP32 bits and whether the merge overflowed.
+
+    With the late change a subnormal result becomes a zero of its sign, and a
+    merge of three finite operands whose rounded result is an infinity
+    overflows. Without it the result is the frozen one and never overflows.
+    """
+    partial_0 = as_ext(partial_0)
+    partial_1 = as_ext(partial_1)
     previous_ext = ZERO if previous is None else fp32_to_ext(previous)
-    return ext_to_fp32(ext_add(ext_add(partial_0, partial_1), previous_ext))
+    result = ext_to_fp32(ext_add(ext_add(partial_0, partial_1), previous_ext))
+    if not late_change:
+        return result, False
+
+    if (result >> 23) & 0xFF == 0:
+        result &= FP32_SIGN
+    operands_finite = all(value.value_class == FINITE for value in (partial_0, partial_1, previous_ext))
+    overflow = operands_finite and result & ~FP32_SIGN == FP32_INFINITY
+    return result, overflow
 
 
-def element(operands, previous=None):
+def element(operands, previous=None, late_change=False):
     """FP32 result of one element of one tile pair from its (a, b) operands in k order."""
+    return element_flagged(operands, previous, late_change)[0]
+
+
+def element_flagged(operands, previous=None, late_change=False):
     products = [bf16_multiply(a, b) for a, b in operands]
-    return merge(*accumulate(products), previous)
+    return merge_flagged(*accumulate(products), previous, late_change)
 
 
 # ============================================================================
