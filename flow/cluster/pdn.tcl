@@ -24,10 +24,13 @@ define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch $strap_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch $strap_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.0   -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+
+# pdngen's default V6 cuts in the stacks from the rails to M7 stand 34 nm
+# apart against the deck's 45 nm, so the whole stack is cut at 78 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # The default M8 to M9 via array breaks the kit's wire rules at these
