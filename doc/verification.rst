@@ -250,3 +250,83 @@ Floorplan rules            Macro positions, orientations and keep-outs, pin
                            edges and layers, the channel width of at most
                            10 um, the routing layers, and the scan chains
 =========================  ==========================================================
+
+7. Late Change
+==============
+
+7.1 Bench and cases
+-------------------
+
+The late change of the Interface Specification, section 11, is verified on a
+patched copy of the sources. ``make eco-src`` applies ``eco/rtl.patch`` and
+``eco/tb.patch`` to copies of ``rtl/`` and ``tb/`` in ``build/eco/src``, and
+the designs ``spgemm_engine_eco`` and ``spgemm_cluster_eco`` point the
+sign-off command at that copy. The frozen bench and cases stay in use for the
+frozen design.
+
+The reference model takes the change behind a switch that is off by default.
+``model/gen_cases.py --late-change`` writes every case of section 3 again as
+``eco_*`` with the switch on, and two cases of its own. Each ``eco_*`` case
+adds a fifth register value, the expected bits 4 and 6 of ``ENGINE_STATUS``
+with the cluster idle, and a ``flags`` file with the sticky bits of each
+packet's engine once its tile has closed. The two cases are listed below.
+
+==================  ================================================================
+Case                Contents
+==================  ================================================================
+``eco_flush``       On every engine a tile of one k-tile and a tile of two, whose
+                    products lie from 2^-151 to 2^-120, so that results of both
+                    signs are subnormal in every lane of both output tiles (the
+                    generator fails otherwise). The second k-tile adds small
+                    normal terms to flushed stored values. A third tile on
+                    engine 3 holds a carry to the smallest normal number,
+                    negative results that round to zero, sixteen products below
+                    the normal range that sum to 2^-126, and exact subnormals
+``eco_overflow``    Engine 0 overflows on the first of three k-tiles in a column
+                    of each lane and adds finite terms to the stored
+                    infinities. Engine 1 overflows only on the last of three
+                    k-tiles, beside an element that ends at the largest BF16
+                    value. Engine 2 has infinite and NaN operands and finite
+                    sums only, which must leave the flag clear. Engine 3 has
+                    huge partial sums that cancel, then an overflow from two
+                    partial sums of 2^127 in a tile of one k-tile. Every engine
+                    computes at least one tile after its overflow
+==================  ================================================================
+
+The patched bench reads the ``eco_*`` cases in all twelve runs. After the
+header of every packet whose tile overflowed it reads ``ENGINE_STATUS`` and
+requires the engine's bit 6, which must already be set. When idle, bits 4 and
+6 of every engine must equal the case. The ``+test=numerics`` run then
+replays ``eco_flush`` and ``eco_overflow``, and follows them with an AXI
+reset, a ``CONTROL`` write and a new tile on every engine, after each of
+which the flags must still read as set, and with a core reset, after which
+``ENGINE_STATUS`` must read zero. Its expected values for single products
+are flushed as well. The ``+test=workload`` run prints
+``FIGURE dense_pair_cycles`` on the patched RTL, whose goal is at most 1,024
+as before.
+
+7.2 Checks
+----------
+
+The checks of the late change are listed below.
+
+==============================  ==================================================
+Command                         Checks
+==============================  ==================================================
+``make eco-src``                Every patch applies to the frozen files without
+                                fuzz or offset, else the target fails
+``make eco-cases``              The model tests of ``tests/unit/late_change``
+                                (flushes, overflows, flags per engine, and the
+                                frozen results with the switch off), and the
+                                committed ``eco_*`` and frozen cases against a
+                                fresh run of the generator
+``make eco-bench``              Lock, design, bench, coverage and mutants of
+                                both ECO configurations on the patched copy
+==============================  ==================================================
+
+The patched bench was seen to fail in the ``+test=numerics`` run on the
+frozen RTL and on copies of the patched RTL with a flag that is not sticky, a
+flag that infinite operands set, a flag delayed to a drain, and flushes to
+``0x00000000`` whatever the sign. ``make eco-src`` was seen to fail on a
+patch with a changed line and on sources moved by one line, and
+``make eco-cases`` on a copy of a case with one digit changed.
