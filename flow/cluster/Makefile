@@ -10,7 +10,7 @@ VIEW         := $(BUILD)/engine
 CORNERS      := SS TT FF
 
 # Every tool runs on four threads pinned to four cores.
-CORES        ?= 8-11
+CORES        ?= 0-3
 THREADS      := 4
 PIN          := taskset -c $(CORES)
 OPENROAD     := $(PIN) openroad -exit -threads $(THREADS) -no_init
@@ -20,7 +20,7 @@ ORFS_WORK    := $(abspath $(BUILD))/orfs
 ORFS_NETLIST := $(ORFS_WORK)/results/asap7/spgemm_cluster/base/1_2_yosys.v
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: views synth floorplan scan pdn place report launch congestion check early \
+.PHONY: views synth floorplan scan pdn place report launch congestion check early drop \
         cts global_route route final corners picture signoff
 .DELETE_ON_ERROR:
 
@@ -29,9 +29,16 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ----------------------------------------------------------------------------
 views: $(foreach corner,$(CORNERS),$(VIEW)/spgemm_engine_$(corner).lib) $(VIEW)/spgemm_engine.lef
 
+# A signed-off engine's views rest on the SPEF of its sign-off run, given
+# as ENGINE_SPEF with a % for the corner, e.g.
+# build/signoff/spgemm_engine/parasitics/%.spef with ENGINE_DB set to that
+# run's layout/final.odb. Without it they rest on the flow's own extraction.
+ENGINE_SPEF  ?=
+
 $(VIEW)/spgemm_engine_%.lib: $(ENGINE_DB) flow/cluster/abstract.tcl flow/cluster/engine_view.sdc
 	mkdir -p $(VIEW)
-	ENGINE_DATABASE=$(ENGINE_DB) ABSTRACT_CORNER=$* $(OPENROAD) flow/cluster/abstract.tcl $(call RUN,abstract_$*)
+	ENGINE_DATABASE=$(ENGINE_DB) ABSTRACT_CORNER=$* $(if $(ENGINE_SPEF),ENGINE_SPEF=$(ENGINE_SPEF)) \
+	    $(OPENROAD) flow/cluster/abstract.tcl $(call RUN,abstract_$*)
 
 $(VIEW)/spgemm_engine.lef: $(VIEW)/spgemm_engine_SS.lib
 
@@ -88,20 +95,25 @@ final:        $(BUILD)/final.gds
 STAGE_TCL    := flow/cluster/settings.tcl flow/cluster/timing.tcl flow/cluster/summary.tcl
 ENGINE_VIEWS := $(VIEW)/spgemm_engine_SS.lib $(VIEW)/spgemm_engine_FF.lib
 
-# After the slow session of a stage, hold is repaired with SS and FF
-# loaded, axi_clk aside, and then at FF alone.
-HOLD          = HOLD_CORNERS="$(1)" HOLD_INPUT=$(2) HOLD_OUTPUT=$(3) $(OPENROAD) flow/cluster/hold.tcl
+# After the slow session of a stage, hold is repaired in functional mode
+# with SS and FF loaded, axi_clk aside, then at FF alone, and last in shift
+# mode at FF and at SS, one corner a session.
+HOLD          = HOLD_MODE=$(1) HOLD_CORNERS="$(2)" HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) $(OPENROAD) flow/cluster/hold.tcl
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb flow/cluster/cts.tcl flow/cluster/balance.tcl flow/cluster/hold.tcl \
-                  $(STAGE_TCL) $(ENGINE_VIEWS)
+                  $(STAGE_TCL) $(ENGINE_VIEWS) constraints/spgemm_cluster.shift.sdc
 	$(OPENROAD) flow/cluster/cts.tcl $(call RUN,cts)
-	$(call HOLD,SS FF,clock_tree,clock_tree_hold) $(call RUN,cts_hold)
-	$(call HOLD,FF,clock_tree_hold,cts) $(call RUN,cts_hold_ff)
+	$(call HOLD,func,SS FF,clock_tree,clock_tree_hold) $(call RUN,cts_hold)
+	$(call HOLD,func,FF,clock_tree_hold,clock_tree_hold_ff) $(call RUN,cts_hold_ff)
+	$(call HOLD,shift,FF,clock_tree_hold_ff,clock_tree_shift_ff) $(call RUN,cts_shift_ff)
+	$(call HOLD,shift,SS,clock_tree_shift_ff,cts) $(call RUN,cts_shift_ss)
 
 $(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/cluster/global_route.tcl
 	$(OPENROAD) flow/cluster/global_route.tcl $(call RUN,global_route)
-	$(call HOLD,SS FF,global_route_ss,global_route_hold) $(call RUN,global_route_hold)
-	$(call HOLD,FF,global_route_hold,global_route) $(call RUN,global_route_hold_ff)
+	$(call HOLD,func,SS FF,global_route_ss,global_route_hold) $(call RUN,global_route_hold)
+	$(call HOLD,func,FF,global_route_hold,global_route_hold_ff) $(call RUN,global_route_hold_ff)
+	$(call HOLD,shift,FF,global_route_hold_ff,global_route_shift_ff) $(call RUN,global_route_shift_ff)
+	$(call HOLD,shift,SS,global_route_shift_ff,global_route) $(call RUN,global_route_shift_ss)
 
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/cluster/route.tcl
 	$(OPENROAD) flow/cluster/route.tcl $(call RUN,route)
@@ -153,6 +165,11 @@ launch: $(BUILD)/placed.odb
 
 congestion: $(BUILD)/placed.odb
 	$(OPENROAD) flow/cluster/congestion.tcl $(call RUN,congestion)
+
+# Static drop of the grid alone, with the engines' power at their pins
+drop: $(BUILD)/pdn.odb flow/cluster/grid_drop.tcl flow/cluster/bumps.tcl
+	DROP_DB=$< $(OPENROAD) flow/cluster/grid_drop.tcl $(call RUN,grid_drop)
+	grep -E '^(VDD|VSS):|Percentage drop' $(BUILD)/grid_drop.log
 
 check: $(BUILD)/placed.odb
 	CLUSTER_DB=$(BUILD)/placed.odb $(OPENROAD) flow/cluster/check_floorplan.tcl

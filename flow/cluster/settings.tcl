@@ -33,8 +33,15 @@ set pin_span          48.0
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# M7 keeps the 10.8 um pitch, since each M7 strap drops a via stack onto
+# every rail of the spine. M8 and M9 carry the engines' current to the
+# bumps and take half that pitch, so that each bump pad covers three M9
+# straps of its rail. Straps over 1 um wide need 1 um between them.
 set supply_pin_layer  M9
 set strap_pitch       10.8
+set upper_pitch       5.4
+set upper_width       1.6
+set upper_spacing     1.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -54,8 +61,11 @@ set clock_routing     M5-M6
 set delay_buffer      BUFx4_ASAP7_75t_L
 set delay_step        25
 set setup_margin      10
-set hold_margin       5
+set hold_margin       10
+set hold_uncertainty  10
+set engine_hold_extra 12
 set hold_cells        HB*xp67_ASAP7_75t_L
+set slew_margin       10
 
 # ----------------------------------------------------------------------------
 # Routing
