@@ -39,12 +39,15 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode holds test mode on, which opens the divider's gate and
 # bypasses both reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The test procedure holds both resets high for the whole shift, so with
+# the synchronizers bypassed no reset edge reaches a flop while chains shift.
+set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Tester ports (clk)
 # ----------------------------------------------------------------------------
-# The tester drives and samples every port with 4.0 ns of the 10 ns period,
-# the resets included, because the synchronizers are bypassed.
+# The tester drives and samples every port with 4.0 ns of the 10 ns period.
+# The resets are held static and take the same budget.
 set outside [at_mean_arrival clk]
 set inputs  [all_inputs -no_clocks]
 

@@ -719,14 +719,6 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each released through a two-flop reset synchronizer on its own clock"
 
-# In shift mode test_mode bypasses both synchronizers, so the tester drives
-# the resets straight onto the flops as inputs with the shift budget.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift mode, and the tester holds both resets high while chains shift"
-
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------

@@ -151,3 +151,44 @@ proc delay_engine_clock {engine cell step} {
     puts [format "%s: %d delay buffers, hold slack %.1f ps at the inputs, %.1f ps at the outputs" \
         $engine $added $inputs $outputs]
 }
+
+# ----------------------------------------------------------------------------
+# Registers on trunk nets
+# ----------------------------------------------------------------------------
+# The tree builder can leave a register on a net that also drives the next
+# level of clock buffers. Such a net runs up to 160 um, and a register in
+# its middle broke the clock slew limit at TT (63.3 ps). Each gets a buffer
+# of its own beside it.
+proc isolate_trunk_registers {cell} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set moved 0
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[string match "*_engine" [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        set net   [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set trunk 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal] && [string match clkbuf_* [[$other getInst] getName]]} {
+                set trunk 1
+                break
+            }
+        }
+        if {!$trunk} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -buffer_name trunk_sink$moved -net_name trunk_sink$moved \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        puts "Register [get_full_name $pin] on trunk net [$net getName] gets its own buffer"
+        incr moved
+    }
+    puts "Registers moved off trunk nets: $moved"
+}

@@ -46,6 +46,7 @@ balance_gated_branches $delay_buffer $delay_step
 foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
     delay_engine_clock $engine $delay_buffer $delay_step
 }
+isolate_trunk_registers $delay_buffer
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree

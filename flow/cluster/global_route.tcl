@@ -30,9 +30,10 @@ report_stage_slack "global route"
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 # Moved and added cells are routed again incrementally. Hold at FF follows
-# in a session of its own.
+# in a session of its own. Slew and capacitance keep a margin, because one
+# scan net came out 2% over the slew limit once extracted.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */$hold_cells]
 repair_timing -hold  -hold_margin  $hold_margin

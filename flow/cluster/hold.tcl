@@ -8,6 +8,7 @@ set input  $::env(HOLD_INPUT)
 set output $::env(HOLD_OUTPUT)
 read_db $build_dir/$input.odb
 set cluster_corners $::env(HOLD_CORNERS)
+set cluster_mode    [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
 set ::clock_tree_built 1
 source flow/cluster/timing.tcl
 source flow/cluster/summary.tcl
@@ -16,7 +17,7 @@ source flow/cluster/summary.tcl
 # at FF as well. Its hold is left to the FF session that follows, which
 # sees the true latency, and this session repairs the rest against setup
 # at SS.
-if {[llength $cluster_corners] > 1} {
+if {$cluster_mode eq "func" && [llength $cluster_corners] > 1} {
     set_false_path -hold -from [get_clocks axi_clk]
     set_false_path -hold -to   [get_clocks axi_clk]
 }
@@ -26,7 +27,7 @@ set_wire_rc -clock -layers $clock_layers
 set routed     [grt::have_routes]
 set parasitics [expr {$routed ? "-global_routing" : "-placement"}]
 estimate_parasitics $parasitics
-report_stage_slack "$input at [join $cluster_corners /]"
+report_stage_slack "$input at [join $cluster_corners /], $cluster_mode mode"
 
 # ----------------------------------------------------------------------------
 # Hold repair
@@ -47,6 +48,6 @@ global_connect
 estimate_parasitics $parasitics
 
 report_clock_tree
-report_stage_slack "hold repair at [join $cluster_corners /]"
-write_status $output "hold at [join $cluster_corners /]"
+report_stage_slack "hold repair at [join $cluster_corners /], $cluster_mode mode"
+write_status $output "hold at [join $cluster_corners /], $cluster_mode mode"
 write_db $build_dir/$output.odb

@@ -74,7 +74,7 @@ proc report_clock_tree {} {
     global cluster_corners
     set means [dict create]
     puts "\n==== Clock tree"
-    foreach clock {clk axi_clk} {
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
         lassign [::clock_arrival::measure $clock] name pins corner_means
         foreach corner $cluster_corners {
             set times {}
@@ -94,6 +94,12 @@ proc report_clock_tree {} {
                 $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
         }
     }
+    set slews {}
+    foreach pin [sta::all_registers -clock_pins] {
+        lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] slew pin
+    puts [format "clock slew at register pins, worst %.1f ps at %s" $slew $pin]
     foreach corner $cluster_corners {
         lassign [engine_insertion $corner] inside_min inside_max
         set inside [expr {($inside_min + $inside_max) / 2.0}]

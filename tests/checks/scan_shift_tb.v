@@ -10,6 +10,8 @@ module scan_shift_tb;
   localparam integer CYCLES_MAX = 8192;
   localparam real    PERIOD_NS  = 10.0;
 
+  // Both resets stay high while the chains shift, as the test procedure
+  // holds them and the shift constraints assume.
   reg                   clk       = 1'b0;
   reg                   rst_n     = 1'b1;
   reg                   scan_en   = 1'b1;
