@@ -682,7 +682,23 @@ and M6, and its supply pins are its M6 straps. The macros' M4 supply pins are
 joined by the M5 straps that cross them. The top builds its grid on M7, M8
 and M9. Its M7 straps join the engines' M6 pins where they cross, and reach
 down to the rails of the top's own rows in the spine and the bands. The bumps
-land on the M9 straps.
+land on the M9 straps. The top's straps are listed below. Each pitch holds
+one VDD and one VSS strap.
+
+=====  ==========  ==========  ============  ==========  =====================================
+Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Joined to the layer below by
+=====  ==========  ==========  ============  ==========  =====================================
+M7     vertical    0.544       0.256         10.8        Stacks to the M2 rails and V6 arrays
+                                                         on the engines' M6 pins, cuts 78 nm
+                                                         apart
+M8     horizontal  1.6         1.0           5.4         V7 arrays, cuts 78 nm apart
+M9     vertical    1.6         1.0           5.4         V8 arrays, cuts 114 nm apart
+=====  ==========  ==========  ============  ==========  =====================================
+
+The cut pitches keep the V6 and V7 cuts 46 nm apart, against the 45 nm of the
+sign-off deck, and the V8 cuts clear of the wide-wire rules of M8 and M9.
+Straps wider than 1 um need 1 um of spacing on M8 and M9, which sets the
+5.4 um pitch for 1.6 um straps.
 
 8.2 Drop budget
 ---------------
@@ -699,14 +715,44 @@ Cluster  2.25%   15.75 mV  All of the cluster's, from the bumps to the engine pi
 =======  ======  ========  ========================================================
 
 The top takes the larger share because it carries four engines' current over
-the longer path. Reference figures for an ASAP7 mesh up to M9 at 1.6 W/mm2,
-with each rail's bumps 50 um apart, give 2.7% of drop with one feed point a
-bump and 1.3% with feed points spread over the straps under a 16 um pad, and
-a hardened block's own drop near 0.2% (the sign-off tool's closing notes for
-ASAP7). The cluster's macros alone draw 1.0 W/mm2 (section 8.3). Scaled
-linearly, one feed point a bump gives at least 1.7% before any cell power,
-too close to a 2% share, and spread feed points give at least 0.8%. These are
-estimates until the power runs of the verification plan exist.
+the longer path.
+
+8.2.1 Grid sizing
+~~~~~~~~~~~~~~~~~
+
+Each engine draws 60.7 mW (section 8.4), or 86.7 mA at 0.7 V, and the four
+draw 347 mA. The top's own cells add under 3 mW. With 35 bumps a rail
+(section 8.3) each bump carries about 10 mA. The sign-off analysis draws an
+engine's current at the nodes of its M6 straps on the engine's vertical centre
+line, so the current enters each engine through the M7 straps next to that
+line, fed by the M8 and M9 straps from the nearest bumps. In run C5, with all
+three layers at a 10.8 um pitch, the largest currents (7.3 mA) flowed in M8
+and M9 beside the feed points, and the drop was worst at the engines' centres.
+The drop is therefore set by the number of straps under each bump pad and by
+the M8 and M9 paths to the engines' centre lines. At a 5.4 um pitch each
+16 um pad covers three straps of its rail, where it covered one or two.
+
+The estimates below were made on the grid alone (``flow/cluster/grid_drop.tcl``,
+run C6), with the sign-off analysis's sheet and cut resistances, each engine at
+60.7 mW at its M6 pins, and the feed points of section 8.3. The first row
+equals sign-off run C5 (2.475% and 2.444%) to 0.01%.
+
+================================  ===========  ==========  ==========
+Grid                              Feed points  VDD drop    VSS drop
+                                  a rail
+================================  ===========  ==========  ==========
+M7, M8 and M9 at 10.8 um (C5)     147, 168     2.47%       2.44%
+M7 at 5.4 um                      147, 168     2.30%       2.26%
+M8 and M9 at 5.4 um (chosen)      315          1.59%       1.57%
+M7, M8 and M9 at 5.4 um           315          1.46%       1.43%
+================================  ===========  ==========  ==========
+
+M7 stays at 10.8 um, because a denser M7 gains 0.13% but doubles the via
+stacks onto the rails of the spine, where the ingress and write buses are
+routed. The chosen grid leaves 0.66% of the top's share for the top's cells,
+extraction and a rise in the engines' power of up to 40%. The drops of both
+levels and their sum are judged against this section by ``make
+check-measures-ir`` on the two sign-off reports.
 
 8.3 Macro power and bumps
 -------------------------
@@ -723,10 +769,12 @@ Total                             15.2        60.8
 =================  =============  ==========  ===========
 
 Over the cluster's 0.0607 mm2 the macros give 1.0 W/mm2. The top is fed from
-the chip's bumps, VDD and VSS each on a 50 um pitch, about 24 bumps a rail
-over the cluster. Each bump stands as feed points spread over the M9 straps
-under its 16 um pad. This is an assumption about the chip, and the integration
-notes state it.
+the chip's bumps, VDD and VSS each on a 50 um pitch, with the VSS pattern
+offset by 25 um along both axes and every 16 um pad wholly on the die, which
+gives 35 bumps a rail over the cluster. Each bump stands as feed points on
+every M9 strap of its rail under its pad, at the pad's centre line and 6 um
+either side. This is an assumption about the chip, and the integration notes
+state it.
 
 8.4 Engine power in the cluster analysis
 ----------------------------------------
