@@ -113,6 +113,12 @@ flop. Control flops have a synchronous reset. Data registers that a valid
 flag qualifies have none, and neither has the divider's phase flop. The engines receive a registered copy of
 the core reset, which each engine registers once more at its pin.
 
+In shift mode ``test_mode`` bypasses both synchronizers (section 3.3). The
+test procedure then holds ``rst_n`` and ``axi_rst_n`` high for the whole
+shift, so no reset edge reaches a flop while the chains shift. The shift
+constraints hold both inputs at 1 for that reason, and carry no removal or
+recovery check on them.
+
 Every handshake output (``in_ready``, ``out_valid`` and the AXI ready and
 valid outputs) is ANDed with its domain's synchronized reset after its flop.
 A transfer therefore cannot complete at the edge at which its domain enters
@@ -135,8 +141,9 @@ The design has two modes, ``func`` and ``shift``. In shift mode ``scan_en``
 and ``test_mode`` are 1. ``scan_en`` selects the scan input of every flop and
 drives the test enable of every clock gate. ``test_mode`` holds the divider's
 gate open, so ``axi_clk`` follows ``clk``, and bypasses both reset
-synchronizers, so the reset ports act on the flops directly. In functional
-mode both inputs are 0.
+synchronizers, so the reset ports act on the flops directly. ``rst_n`` and
+``axi_rst_n`` are held high throughout shift mode. In functional mode
+``scan_en`` and ``test_mode`` are 0.
 
 4. Engine
 =========
@@ -1079,7 +1086,8 @@ flop. The reset synchronizers' flops have an asynchronous reset and no scan
 twin, so they are left out of the chains, and no chain ends on a
 synchronizer's first stage. A chain does not pass between the ``axi_clk``
 branch and the ``clk`` branch without a lockup latch (``DLLx1``). Shift runs
-at 100 MHz with the budgets of section 9.4.
+at 100 MHz with the budgets of section 9.4, with ``rst_n`` and ``axi_rst_n``
+held high, and the shift simulation drives them so.
 
 13. RTL Freeze
 ==============
