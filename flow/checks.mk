@@ -85,13 +85,13 @@ check-flat:
 # MEASURE_CELL_UTILIZATION is set, and the total has no limit unless
 # MEASURE_UTILIZATION is set.
 #
-# The specification gives no figure for skew, insertion or port spread, so
-# these are working bounds: 5% of the period for skew, 300 ps of insertion
-# at the engine (the tree of a block of about 50,000 cells), 450 ps at the
-# cluster, whose flops are balanced against the engines' insertion behind
-# the spine's trunk, and for the engine's port registers the window of 30 ps
-# either side of the mean in which sign-off holds them on ASAP7, taken as a
-# spread of 60 ps.
+# The clock bounds are those of the specification's clock sections, all at
+# SS: the mean arrival at each level's flops, and the spread of the engine's
+# port registers, taken as twice the window of 30 ps either side of the
+# mean in which sign-off holds them. Skew between internal flops and the
+# latest arrival are reported and not judged, because sign-off times the
+# paths between those flops with propagated clocks. MEASURE_SKEW and the
+# MEASURE_*_INSERTION bounds judge them again where they are set.
 MEASURE_ENGINE_DB         ?= build/engine/final.odb
 MEASURE_CLUSTER_DB        ?= build/cluster/final.odb
 MEASURE_ENGINE_SPEF       ?=
@@ -101,9 +101,11 @@ MEASURE_TRIAL_TREE        ?= 0
 MEASURE_SLVT              ?= 35
 MEASURE_CELL_UTILIZATION  ?=
 MEASURE_UTILIZATION       ?=
-MEASURE_SKEW              ?= 62.5
-MEASURE_ENGINE_INSERTION  ?= 300
-MEASURE_CLUSTER_INSERTION ?= 450
+MEASURE_SKEW              ?=
+MEASURE_ENGINE_INSERTION  ?=
+MEASURE_CLUSTER_INSERTION ?=
+MEASURE_ENGINE_MEAN       ?= 300
+MEASURE_CLUSTER_MEAN      ?= 600
 MEASURE_PORT_SPREAD       ?= 60
 IR_ENGINE_REPORT          ?= build/signoff/spgemm_engine/report.json
 IR_CLUSTER_REPORT         ?= build/signoff/spgemm_cluster/report.json
@@ -111,7 +113,8 @@ IR_TOTAL                  ?= 3.0
 IR_SHARE_SCALE            ?= 1.0
 
 MEASURE_RUN = taskset -c $(CHECKS_CORES) python3 scripts/measures.py
-MEASURE_LIMITS = --slvt-max $(MEASURE_SLVT) --skew-max $(MEASURE_SKEW) --port-spread-max $(MEASURE_PORT_SPREAD) \
+MEASURE_LIMITS = --slvt-max $(MEASURE_SLVT) --port-spread-max $(MEASURE_PORT_SPREAD) \
+    $(if $(MEASURE_SKEW),--skew-max $(MEASURE_SKEW)) \
     $(if $(MEASURE_CELL_UTILIZATION),--cell-utilization-max $(MEASURE_CELL_UTILIZATION)) \
     $(if $(MEASURE_UTILIZATION),--total-utilization-max $(MEASURE_UTILIZATION)) \
     $(if $(filter 1,$(MEASURE_TRIAL_TREE)),--trial-tree)
@@ -122,11 +125,13 @@ check-measures: check-measures-engine check-measures-cluster check-measures-ir
 
 check-measures-engine:
 	$(MEASURE_RUN) layout engine --database $(MEASURE_ENGINE_DB) $(if $(MEASURE_ENGINE_SPEF),--spef $(MEASURE_ENGINE_SPEF)) \
-	    --insertion-max $(MEASURE_ENGINE_INSERTION) $(MEASURE_LIMITS) --log $(CHECKS_BUILD)/measures/engine.log
+	    --mean-max $(MEASURE_ENGINE_MEAN) $(if $(MEASURE_ENGINE_INSERTION),--insertion-max $(MEASURE_ENGINE_INSERTION)) \
+	    $(MEASURE_LIMITS) --log $(CHECKS_BUILD)/measures/engine.log
 
 check-measures-cluster:
 	$(MEASURE_RUN) layout cluster --database $(MEASURE_CLUSTER_DB) $(if $(MEASURE_CLUSTER_SPEF),--spef $(MEASURE_CLUSTER_SPEF)) \
-	    --engine-view $(MEASURE_ENGINE_VIEW) --insertion-max $(MEASURE_CLUSTER_INSERTION) $(MEASURE_LIMITS) \
+	    --engine-view $(MEASURE_ENGINE_VIEW) --mean-max $(MEASURE_CLUSTER_MEAN) \
+	    $(if $(MEASURE_CLUSTER_INSERTION),--insertion-max $(MEASURE_CLUSTER_INSERTION)) $(MEASURE_LIMITS) \
 	    --log $(CHECKS_BUILD)/measures/cluster.log
 
 check-measures-ir:

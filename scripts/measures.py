@@ -135,18 +135,25 @@ def run_layout(args):
         skew = number("clk_flops_skew_ps")
         latest = number("clk_flops_max_ps")
         mean = number("clk_flops_mean_ps")
-        if skew is not None:
+        if skew is not None and args.skew_max is not None:
             verdict.judge("clk skew at the flops", skew, f"at most {args.skew_max:g}", skew <= args.skew_max, "ps")
-        if latest is not None:
+        elif skew is not None:
+            verdict.info("clk skew at the flops", skew, "ps")
+        if latest is not None and args.insertion_max is not None:
             verdict.judge("clk insertion at the flops, latest", latest, f"at most {args.insertion_max:g}",
                           latest <= args.insertion_max, "ps")
-        if mean is not None:
+        elif latest is not None:
+            verdict.info("clk insertion at the flops, latest", latest, "ps")
+        if mean is not None and args.mean_max is not None:
+            verdict.judge("clk insertion at the flops, mean", mean, f"at most {args.mean_max:g}",
+                          mean <= args.mean_max, "ps")
+        elif mean is not None:
             verdict.info("clk insertion at the flops, mean", mean, "ps")
         if "clk_macros_min_ps" in figures and mean is not None:
             early, late = number("clk_macros_min_ps"), number("clk_macros_max_ps")
             verdict.info("clk at macros, earliest - flop mean", early - mean, "ps")
             verdict.info("clk at macros, latest - flop mean", late - mean, "ps")
-        if "axi_clk_flops_skew_ps" in figures:
+        if "axi_clk_flops_skew_ps" in figures and args.skew_max is not None:
             axi = number("axi_clk_flops_skew_ps")
             verdict.judge("axi_clk skew at the flops", axi, f"at most {args.skew_max:g}", axi <= args.skew_max, "ps")
         if args.level == "engine":
@@ -244,8 +251,9 @@ def main():
     layout.add_argument("--slvt-max", type=float, default=35.0)
     layout.add_argument("--cell-utilization-max", type=float)
     layout.add_argument("--total-utilization-max", type=float)
-    layout.add_argument("--skew-max", type=float, required=True)
-    layout.add_argument("--insertion-max", type=float, required=True)
+    layout.add_argument("--skew-max", type=float, help="bound on the flops' skew; reported only without it")
+    layout.add_argument("--insertion-max", type=float, help="bound on the latest arrival; reported only without it")
+    layout.add_argument("--mean-max", type=float, help="bound on the mean arrival; reported only without it")
     layout.add_argument("--port-spread-max", type=float, required=True)
 
     ir = commands.add_parser("ir", help="IR drop of both levels against the shared budget")
