@@ -330,3 +330,14 @@ flag that infinite operands set, a flag delayed to a drain, and flushes to
 ``0x00000000`` whatever the sign. ``make eco-src`` was seen to fail on a
 patch with a changed line and on sources moved by one line, and
 ``make eco-cases`` on a copy of a case with one digit changed.
+
+7.3 Known miss
+--------------
+
+The change leaves the merge's conversion of a subnormal stored value without
+a use, because no stored value is subnormal any more and the drain sends
+stored words without converting them. A mutant in that conversion
+(``spgemm_fp32_to_ext``, the normalizing shift of a subnormal fraction)
+therefore survives on the patched RTL, where the frozen cases catch it. No
+input at the ports reaches the logic, and it stays in the RTL, as the
+specification's section on the late change states.
