@@ -315,11 +315,14 @@ Command                         Checks
 ==============================  ==================================================
 ``make eco-src``                Every patch applies to the frozen files without
                                 fuzz or offset, else the target fails
-``make eco-cases``              The model tests of ``tests/unit/late_change``
+``make eco-unit``               The model tests of ``tests/unit/late_change``
                                 (flushes, overflows, flags per engine, and the
-                                frozen results with the switch off), and the
+                                frozen results with the switch off), the
                                 committed ``eco_*`` and frozen cases against a
-                                fresh run of the generator
+                                fresh run of the generator, and a bench of the
+                                patched merge that checks each stored word and
+                                requires ``overflow_stored`` exactly in the
+                                cycle of an overflowing write
 ``make eco-bench``              Lock, design, bench, coverage and mutants of
                                 both ECO configurations on the patched copy
 ==============================  ==================================================
@@ -328,8 +331,11 @@ The patched bench was seen to fail in the ``+test=numerics`` run on the
 frozen RTL and on copies of the patched RTL with a flag that is not sticky, a
 flag that infinite operands set, a flag delayed to a drain, and flushes to
 ``0x00000000`` whatever the sign. ``make eco-src`` was seen to fail on a
-patch with a changed line and on sources moved by one line, and
-``make eco-cases`` on a copy of a case with one digit changed.
+patch with a changed line and on sources moved by one line. ``make eco-unit``
+fails on a copy of a case with one digit changed and on merge vectors with
+one overflow flag flipped, and its merge bench was seen to fail on merges
+that flush to ``0x00000000``, that flag infinite operands, and that raise
+the flag a cycle late.
 
 7.3 Known miss
 --------------

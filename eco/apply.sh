@@ -24,6 +24,10 @@ esac
 # Frozen copy
 # ============================================================================
 
+# The copy is made beside the target and replaces it only when it differs,
+# so that a flow reading the target is not disturbed by a rebuild.
+final=$out
+out=$final.new
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot create $out"
 cp -r "$root/rtl" "$root/tb" "$out/" || fail "cannot copy the frozen sources"
@@ -51,4 +55,12 @@ for name in $patches; do
   echo "applied $name.patch: $(grep -c "^patching file" "$log") files"
 done
 
-echo "ECO SOURCES PASS $out"
+rm -f "$out"/*.patch.log
+if diff -r -q "$out" "$final" > /dev/null 2>&1; then
+  rm -rf "$out"
+  echo "ECO SOURCES PASS $final (unchanged)"
+else
+  rm -rf "$final"
+  mv "$out" "$final" || fail "cannot replace $final"
+  echo "ECO SOURCES PASS $final"
+fi

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run.sh : late-change model tests and the committed ECO cases
+# run.sh : late-change model, ECO cases and merge bench
 # ============================================================================
 
 set -u
@@ -8,6 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/eco_function/cases
 here=tests/unit/late_change
+src=${ECO_SRC:-build/eco/src}
 
 cd "$root"
 rm -rf "$build"
@@ -75,6 +76,46 @@ if compare_cases "$spoiled" "eco_*.hex"; then
   fail "self-check: a spoiled case compared equal"
 else
   echo "PASS self-check: a spoiled case is seen"
+fi
+
+# ============================================================================
+# Merge bench on the patched RTL
+# ============================================================================
+
+# The flag and the stored words of each request, cycle by cycle, on the merge
+# of the patched copy. A copy of the vectors with one expected flag flipped
+# must fail.
+bench=tb_merge_late_change
+numerics="$src/rtl/spgemm_bf16_multiply.sv $src/rtl/spgemm_ext_align_add.sv $src/rtl/spgemm_ext_normalize.sv
+          $src/rtl/spgemm_fp32_to_ext.sv $src/rtl/spgemm_ext_to_fp32.sv"
+
+run_merge() {
+  local log=$2
+  "$build/$bench/$bench" +vectors="$1" > "$log" 2>&1 && grep -v "^- " "$log" | tail -n 1 | grep -q "^BENCH PASS" \
+    && ! grep -q -E "MISMATCH|Assertion failed" "$log"
+}
+
+if [ ! -f "$src/rtl/spgemm_merge.sv" ]; then
+  fail "no patched sources in $src (make eco-src)"
+elif ! python3 $here/gen_merge_vectors.py --out "$build/merge.hex" > "$build/merge_vectors.log" 2>&1; then
+  cat "$build/merge_vectors.log"
+  fail "merge vector generator"
+elif ! verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module $bench \
+       -Mdir "$build/$bench" -o $bench $here/$bench.sv $numerics "$src/rtl/spgemm_merge.sv" \
+       "$src/rtl/spgemm_regfile_64x64.sv" tb/models/fakeregfile_64x64.v > "$build/$bench.build.log" 2>&1; then
+  fail "build $bench (see $build/$bench.build.log)"
+else
+  if run_merge "$build/merge.hex" "$build/$bench.log"; then
+    echo "PASS $(grep "^BENCH PASS" "$build/$bench.log" | sed 's/^BENCH PASS //'); $(cat "$build/merge_vectors.log")"
+  else
+    fail "$bench (see $build/$bench.log)"
+  fi
+  awk 'found == 0 && /_1$/ { sub(/_1$/, "_0"); found = 1 } { print }' "$build/merge.hex" > "$build/merge_spoiled.hex"
+  if run_merge "$build/merge_spoiled.hex" "$build/$bench.spoiled.log"; then
+    fail "self-check: $bench passed with a flipped overflow flag"
+  else
+    echo "PASS self-check: $bench fails on a flipped overflow flag"
+  fi
 fi
 
 if [ $failures -eq 0 ]; then
