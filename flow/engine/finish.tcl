@@ -89,13 +89,68 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
         }
     }
 
+    # Setup swaps
+    # Input paths carry their hold buffers into the last picoseconds of the
+    # SS budget, and sign-off's extraction read them 2.4 ps slower than this
+    # one (run E9). On paths under the setup floor the RVT buffers are
+    # swapped to LVT from the pin inward, while the endpoint keeps the hold
+    # floor at both corners. Cells swapped for hold are left alone.
+    set setup_floor  10.0
+    set setup_swaps  0
+    set setup_paths  {}
+    foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max $setup_floor \
+                          -group_path_count 200 -endpoint_path_count 1] {
+        set cells {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {![catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] && $inst ne "NULL" && \
+                [lsearch -exact $cells $inst] < 0} {
+                lappend cells $inst
+            }
+        }
+        lappend setup_paths [list [get_full_name [get_property $path_end endpoint]] $cells]
+    }
+    foreach entry $setup_paths {
+        lassign $entry endpoint cells
+        set target [get_pins -quiet $endpoint]
+        if {$target eq ""} {
+            set target [get_ports $endpoint]
+        }
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            if {[dict exists $tried [$inst getName]] || ![regexp {^(BUF.*_ASAP7_75t_)R$} $master -> stem]} {
+                continue
+            }
+            dict set tried [$inst getName] 1
+            $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+            set hold_met 1
+            foreach corner {ss ff} {
+                set hold_path [find_timing_paths -path_delay min -corner $corner -to $target]
+                if {$hold_path eq "" || [get_property $hold_path slack] < $hold_floor} {
+                    set hold_met 0
+                }
+            }
+            if {!$hold_met} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            lappend swaps [list [$inst getName] ${stem}L]
+            incr setup_swaps
+            set setup_path [find_timing_paths -path_delay max -corner ss -to $target]
+            if {[get_property $setup_path slack] >= $setup_floor} {
+                break
+            }
+        }
+    }
+    puts "Setup swaps: $setup_swaps"
+
     set list [open $hold_swaps w]
     foreach swap $swaps {
         puts $list $swap
     }
     close $list
-    puts "Hold swaps: [llength $swaps]"
-    report_engine_slack "Routed, extracted, after hold swaps"
+    puts "Hold and setup swaps: [llength $swaps]"
+    report_engine_slack "Routed, extracted, after hold and setup swaps"
     exit
 }
 
