@@ -1,0 +1,147 @@
+# ============================================================================
+# cluster_eco.tcl : the closed cluster on the ECO engine, and its repair
+# ============================================================================
+
+source flow/cluster/settings.tcl
+
+set eco_dir     [expr {[info exists ::env(ECO_CLUSTER_BUILD)] ? $::env(ECO_CLUSTER_BUILD) : "build/eco/cluster"}]
+set start_db    [expr {[info exists ::env(ECO_CLUSTER_START)] ? $::env(ECO_CLUSTER_START) : "build/cluster/final.odb"}]
+set engine_view [expr {[info exists ::env(ECO_ENGINE_VIEWS)] ? $::env(ECO_ENGINE_VIEWS) : "build/eco/engine/views"}]
+file mkdir $eco_dir/reports
+
+# The cluster's own reports and STATUS line go to the ECO folder.
+set build_dir $eco_dir
+read_db $start_db
+set block [ord::get_db_block]
+
+# Functional mode at both corners on the ECO views, with the wires
+# extracted as sign-off extracts them
+set cluster_corners   {SS FF}
+set cluster_scan_free 0
+set ::clock_tree_built 1
+source flow/cluster/timing.tcl
+source flow/cluster/summary.tcl
+
+set_wire_rc -clock -layers $clock_layers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage_slack "closed cluster on the ECO engine views"
+
+# ----------------------------------------------------------------------------
+# Paths from status[6]
+# ----------------------------------------------------------------------------
+# The bit was a constant at the frozen top. Its paths to the spine are the
+# ones the change adds: each must meet setup, hold and the slew limit.
+set status_pins [get_pins u_engine*/status\[6\]]
+set report [open $eco_dir/reports/status6.rpt w]
+set failing {}
+foreach pin $status_pins {
+    foreach corner $cluster_corners {
+        foreach side {max min} {
+            set paths [find_timing_paths -through $pin -path_delay $side -scenes $corner -group_path_count 1]
+            if {![llength $paths]} {
+                error "no $side path through [get_full_name $pin] at $corner"
+            }
+            set path  [lindex $paths 0]
+            set slack [sta::time_sta_ui [$path slack]]
+            puts $report [format "%-22s %-3s %-4s %8.1f ps  %s" [get_full_name $pin] $corner $side $slack \
+                [get_full_name [$path pin]]]
+            if {$slack < 0} {
+                lappend failing [$path pin]
+            }
+        }
+    }
+}
+close $report
+report_checks -through $status_pins -path_delay min_max -group_path_count 8 -fields {slew cap fanout} \
+    -digits 1 >> $eco_dir/reports/status6.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/reports/electrical.rpt
+
+# The nets from each status[6] pin to its spine register
+set changed [dict create]
+foreach pin $status_pins {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set changed [$net getName] $net
+}
+set write_list [open $eco_dir/changed_nets.txt w]
+if {![llength $failing]} {
+    close $write_list
+    puts "Every status\[6\] path meets timing on the ECO views; the top is unchanged."
+    write_db $eco_dir/global_route.odb
+    write_status eco "status\[6\] paths met, no change"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair of the status[6] nets
+# ----------------------------------------------------------------------------
+# Only these nets may be buffered; every other net is held, and the new
+# buffers are legalized with the frozen cells locked.
+foreach name [dict keys $changed] {
+    puts $write_list $name
+}
+close $write_list
+foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+remove_fillers
+foreach name [dict keys $changed] {
+    set wire [[dict get $changed $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+global_route -verbose
+estimate_parasitics -global_routing
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+}
+global_route -start_incremental
+unset_dont_use [get_lib_cells */$hold_cells]
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        lappend added [$inst getName]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set changed [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+}
+set write_list [open $eco_dir/changed_nets.txt w]
+foreach name [dict keys $changed] {
+    puts $write_list $name
+}
+close $write_list
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+estimate_parasitics -global_routing
+report_stage_slack "status\[6\] repair"
+write_db $eco_dir/global_route.odb
+write_status eco "status\[6\] repair: [llength $added] cells added"
