@@ -101,30 +101,6 @@ signoff:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# Netlists and parasitics are the ones that sign-off wrote and judged.
-HANDOFF        = build/handoff
-ENGINE_RUN     = build/signoff/spgemm_engine
-CLUSTER_RUN    = build/signoff/spgemm_cluster
-ENGINE_VIEWS   = build/cluster/engine
-
-handoff:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/engine $(HANDOFF)/cluster
-	cp build/engine/final.gds $(ENGINE_VIEWS)/spgemm_engine.lef $(ENGINE_VIEWS)/spgemm_engine_*.lib \
-	    $(HANDOFF)/engine/
-	cp $(ENGINE_RUN)/layout/final.v $(HANDOFF)/engine/spgemm_engine.v
-	for spef in $(ENGINE_RUN)/parasitics/*.spef; do cp $$spef $(HANDOFF)/engine/spgemm_engine_$$(basename $$spef); done
-	cp constraints/spgemm_engine.*.sdc $(HANDOFF)/engine/
-	cp build/cluster/final.gds $(HANDOFF)/cluster/spgemm_cluster.gds
-	cp $(CLUSTER_RUN)/layout/final.v $(HANDOFF)/cluster/spgemm_cluster.v
-	for spef in $(CLUSTER_RUN)/parasitics/*.spef; do cp $$spef $(HANDOFF)/cluster/spgemm_cluster_$$(basename $$spef); done
-	cp constraints/spgemm_cluster.*.sdc $(HANDOFF)/cluster/
-	mv $(HANDOFF)/engine/final.gds $(HANDOFF)/engine/spgemm_engine.gds
-	ls -l $(HANDOFF)/engine $(HANDOFF)/cluster
-
-# ----------------------------------------------------------------------------
 # Frozen pin table
 # ----------------------------------------------------------------------------
 doc/engine_pins.csv: build/engine/final.odb scripts/write_pin_table.tcl

@@ -1,0 +1,228 @@
+# ============================================================================
+# handoff.mk : hand-off views of the engine and the cluster
+# ============================================================================
+
+# The hand-off is built from the ECO databases and the netlists and
+# parasitics that their sign-off runs wrote and judged. None of these
+# inputs is a prerequisite here, so that no make run rebuilds a stage
+# upstream of the hand-off. A missing input fails the target instead.
+HANDOFF             ?= build/handoff
+HANDOFF_ENGINE_DB   ?= build/eco/engine/final.odb
+HANDOFF_CLUSTER_DB  ?= build/eco/cluster/final.odb
+HANDOFF_ENGINE_GDS  ?= $(basename $(HANDOFF_ENGINE_DB)).gds
+HANDOFF_CLUSTER_GDS ?= $(basename $(HANDOFF_CLUSTER_DB)).gds
+HANDOFF_ENGINE_RUN  ?= build/signoff/spgemm_engine_eco
+HANDOFF_CLUSTER_RUN ?= build/signoff/spgemm_cluster_eco
+HANDOFF_CORES       ?= 14
+
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_ENGINE  := $(HANDOFF)/engine
+HANDOFF_CLUSTER := $(HANDOFF)/cluster
+HANDOFF_FLAT    := $(HANDOFF)/flat
+HANDOFF_CHECKS  := $(HANDOFF)/checks
+
+HANDOFF_INPUTS  = $(HANDOFF_ENGINE_DB) $(HANDOFF_ENGINE_GDS) $(HANDOFF_ENGINE_RUN)/layout/final.v \
+                  $(HANDOFF_ENGINE_RUN)/layout/final.pg.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_RUN)/parasitics/$(corner).spef) \
+                  $(HANDOFF_CLUSTER_DB) $(HANDOFF_CLUSTER_GDS) $(HANDOFF_CLUSTER_RUN)/layout/final.v \
+                  $(HANDOFF_CLUSTER_RUN)/layout/final.pg.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLUSTER_RUN)/parasitics/$(corner).spef)
+
+HANDOFF_OPENROAD = taskset -c $(HANDOFF_CORES) openroad -exit -no_init -threads 1
+HANDOFF_STA      = taskset -c $(HANDOFF_CORES) sta -no_init -no_splash -threads 1 -exit
+HANDOFF_RUN      = > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1).log; exit 1; }
+
+HANDOFF_VIEWS = \
+    $(addprefix $(HANDOFF_ENGINE)/spgemm_engine,.gds .lef .v .pg.v \
+        $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+        $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) \
+    $(addprefix $(HANDOFF_CLUSTER)/spgemm_cluster,.gds .lef .v .pg.v \
+        $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+        $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) \
+    $(HANDOFF_FLAT)/spgemm_cluster_flat.v $(HANDOFF_FLAT)/read_flat.tcl
+
+HANDOFF_SDC_CHECKS = $(foreach level,engine cluster,$(foreach mode,$(HANDOFF_MODES), \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(level).$(mode).$(corner).pass)))
+
+.PHONY: handoff handoff-inputs handoff-views handoff-check handoff-check-bad handoff-flat-check
+
+# ----------------------------------------------------------------------------
+# Whole hand-off
+# ----------------------------------------------------------------------------
+# Every file is written afresh from the inputs named above.
+handoff: handoff-inputs
+	rm -rf $(HANDOFF)
+	$(MAKE) handoff-views handoff-check handoff-flat-check
+	$(MAKE) $(HANDOFF)/MANIFEST
+
+handoff-inputs:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  [ -r $$file ] || { echo "missing hand-off input $$file"; missing=1; }; \
+	done; exit $$missing
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_SDC_CHECKS) $(HANDOFF_CHECKS)/flat.pass
+	{ echo "# hand-off of spgemm_cluster at commit $$(git rev-parse --short HEAD)"; \
+	  for file in $(HANDOFF_INPUTS); do echo "# from $$file"; done; \
+	  cd $(HANDOFF) && find engine cluster flat -type f | sort | xargs md5sum; } > $@
+
+# ----------------------------------------------------------------------------
+# Copies of the judged files
+# ----------------------------------------------------------------------------
+$(HANDOFF_ENGINE)/spgemm_engine.gds:
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(HANDOFF_ENGINE_GDS) $@
+
+$(HANDOFF_ENGINE)/spgemm_engine.v:
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(HANDOFF_ENGINE_RUN)/layout/final.v $@
+
+$(HANDOFF_ENGINE)/spgemm_engine.pg.v:
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(HANDOFF_ENGINE_RUN)/layout/final.pg.v $@
+
+$(HANDOFF_ENGINE)/spgemm_engine_%.spef:
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(HANDOFF_ENGINE_RUN)/parasitics/$*.spef $@
+
+$(HANDOFF_CLUSTER)/spgemm_cluster.gds:
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(HANDOFF_CLUSTER_GDS) $@
+
+$(HANDOFF_CLUSTER)/spgemm_cluster.v:
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(HANDOFF_CLUSTER_RUN)/layout/final.v $@
+
+$(HANDOFF_CLUSTER)/spgemm_cluster.pg.v:
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(HANDOFF_CLUSTER_RUN)/layout/final.pg.v $@
+
+$(HANDOFF_CLUSTER)/spgemm_cluster_%.spef:
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(HANDOFF_CLUSTER_RUN)/parasitics/$*.spef $@
+
+# ----------------------------------------------------------------------------
+# LEF and Liberty
+# ----------------------------------------------------------------------------
+# One session a corner, so that no view takes another corner's arcs, each on
+# the corner's sign-off SPEF. The slow session also writes the LEF. The
+# engine's views come from the script that writes them for the cluster's
+# flow, so that the chip sees the engine as the cluster does.
+$(HANDOFF_ENGINE)/spgemm_engine_%.lib: $(HANDOFF_ENGINE)/spgemm_engine_%.spef flow/cluster/abstract.tcl \
+                                       flow/cluster/engine_view.sdc
+	ENGINE_DATABASE=$(HANDOFF_ENGINE_DB) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(@D) ENGINE_SPEF=$< \
+	    $(HANDOFF_OPENROAD) flow/cluster/abstract.tcl $(call HANDOFF_RUN,engine_views_$*)
+
+$(HANDOFF_ENGINE)/spgemm_engine.lef: $(HANDOFF_ENGINE)/spgemm_engine_SS.lib
+
+$(HANDOFF_CLUSTER)/spgemm_cluster_%.lib: $(HANDOFF_CLUSTER)/spgemm_cluster_%.spef $(HANDOFF_ENGINE)/spgemm_engine_%.lib \
+                                         flow/handoff/cluster_views.tcl flow/handoff/session.tcl \
+                                         flow/handoff/cluster_view.sdc
+	HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_CLUSTER_DB) HANDOFF_SPEF=$< HANDOFF_LIB=$@ \
+	HANDOFF_ENGINE_LIB=$(HANDOFF_ENGINE)/spgemm_engine_$*.lib HANDOFF_LEF=$(if $(filter SS,$*),$(@D)/spgemm_cluster.lef) \
+	    $(HANDOFF_OPENROAD) flow/handoff/cluster_views.tcl $(call HANDOFF_RUN,cluster_views_$*)
+
+$(HANDOFF_CLUSTER)/spgemm_cluster.lef: $(HANDOFF_CLUSTER)/spgemm_cluster_SS.lib
+
+# ----------------------------------------------------------------------------
+# SDC
+# ----------------------------------------------------------------------------
+# The project's SDC, read after the tree as sign-off reads it, written out
+# with its port references resolved to pins, so that it needs no helper.
+HANDOFF_SDC_TCL := flow/handoff/write_sdc.tcl flow/handoff/session.tcl
+
+$(HANDOFF_ENGINE)/spgemm_engine.%.sdc: constraints/spgemm_engine.%.sdc $(HANDOFF_ENGINE)/spgemm_engine.v \
+                                       $(HANDOFF_ENGINE)/spgemm_engine_SS.spef $(HANDOFF_SDC_TCL)
+	@mkdir -p $(HANDOFF_CHECKS)
+	HANDOFF_LEVEL=engine HANDOFF_MODE=$* HANDOFF_NETLIST=$(@D)/spgemm_engine.v \
+	HANDOFF_SPEF=$(@D)/spgemm_engine_%.spef HANDOFF_SDC=$@ \
+	HANDOFF_PROJECT_SETUP=$(HANDOFF_CHECKS)/engine.$*.project_setup.rpt \
+	    $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl $(call HANDOFF_RUN,engine_sdc_$*)
+
+$(HANDOFF_CLUSTER)/spgemm_cluster.%.sdc: constraints/spgemm_cluster.%.sdc $(HANDOFF_CLUSTER)/spgemm_cluster.v \
+                                         $(HANDOFF_CLUSTER)/spgemm_cluster_SS.spef $(HANDOFF_ENGINE)/spgemm_engine.lef \
+                                         $(HANDOFF_ENGINE)/spgemm_engine_SS.lib $(HANDOFF_SDC_TCL)
+	@mkdir -p $(HANDOFF_CHECKS)
+	HANDOFF_LEVEL=cluster HANDOFF_MODE=$* HANDOFF_NETLIST=$(@D)/spgemm_cluster.v \
+	HANDOFF_SPEF=$(@D)/spgemm_cluster_%.spef HANDOFF_ENGINE_LEF=$(HANDOFF_ENGINE)/spgemm_engine.lef \
+	HANDOFF_ENGINE_LIB=$(HANDOFF_ENGINE)/spgemm_engine_%.lib HANDOFF_SDC=$@ \
+	HANDOFF_PROJECT_SETUP=$(HANDOFF_CHECKS)/cluster.$*.project_setup.rpt \
+	    $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl $(call HANDOFF_RUN,cluster_sdc_$*)
+
+# ----------------------------------------------------------------------------
+# Flat cluster
+# ----------------------------------------------------------------------------
+# The flat view is the two netlists in one file and the SPEF of each level,
+# the engine's read once for each instance, as read_flat.tcl does.
+$(HANDOFF_FLAT)/spgemm_cluster_flat.v: $(HANDOFF_ENGINE)/spgemm_engine.v $(HANDOFF_CLUSTER)/spgemm_cluster.v
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_FLAT)/read_flat.tcl: flow/handoff/read_flat.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Each SDC is read in a fresh session with the hand-off netlist and the
+# SPEF of each corner. Any message fails it, and so does any item of
+# check_setup that the project's own SDC does not leave as well.
+handoff-check: $(HANDOFF_SDC_CHECKS)
+
+HANDOFF_CHECK = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CORES=$(HANDOFF_CORES) \
+    HANDOFF_NETLIST=$(HANDOFF)/$(1)/spgemm_$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/spgemm_$(1)_$(3).spef \
+    HANDOFF_ENGINE_LEF=$(HANDOFF_ENGINE)/spgemm_engine.lef HANDOFF_ENGINE_LIB=$(HANDOFF_ENGINE)/spgemm_engine_$(3).lib \
+    HANDOFF_PROJECT_SETUP=$(HANDOFF_CHECKS)/$(1).$(2).project_setup.rpt HANDOFF_SDC=$(4) \
+    bash flow/handoff/check_sdc.sh $(5)
+
+$(HANDOFF_CHECKS)/%.pass: $(HANDOFF_VIEWS) flow/handoff/check_sdc.sh flow/handoff/check_sdc.tcl
+	@mkdir -p $(@D)
+	@set -- $(subst ., ,$*); \
+	$(call HANDOFF_CHECK,$$1,$$2,$$3,$(HANDOFF)/$$1/spgemm_$$1.$$2.sdc,$(@D)/$*.log) > $(@D)/$*.out; \
+	status=$$?; cat $(@D)/$*.out; [ $$status -eq 0 ] && cp $(@D)/$*.out $@
+
+# The check must fail on an SDC that names a port the netlist lacks, and on
+# one that leaves a port without its delays.
+HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
+
+handoff-check-bad: $(HANDOFF_CLUSTER)/spgemm_cluster.func.sdc $(HANDOFF_CLUSTER)/spgemm_cluster_SS.spef \
+                   $(HANDOFF_ENGINE)/spgemm_engine_SS.lib
+	@mkdir -p $(HANDOFF_BAD)
+	sed 's/get_ports {in_last}/get_ports {in_final}/' $< > $(HANDOFF_BAD)/renamed_port.sdc
+	grep -v 'get_ports {out_ready}' $< | grep -v 'get_ports {in_last}\]' > $(HANDOFF_BAD)/missing_delay.sdc
+	@failed=0; for case in renamed_port missing_delay; do \
+	  if $(call HANDOFF_CHECK,cluster,func,SS,$(HANDOFF_BAD)/$$case.sdc,$(HANDOFF_BAD)/$$case.log); then \
+	    echo "$$case: the check passed a bad SDC"; failed=1; \
+	  else \
+	    echo "$$case: failed as it must"; \
+	  fi; \
+	done; exit $$failed
+
+# The flat set is linked in sta at each corner, every loaded driver must be
+# annotated, and every register must see its clock. The clock insertion of
+# each level is reported.
+handoff-flat-check: $(HANDOFF_CHECKS)/flat.pass
+
+$(HANDOFF_CHECKS)/flat.pass: $(HANDOFF_FLAT)/spgemm_cluster_flat.v $(HANDOFF_FLAT)/read_flat.tcl flow/handoff/check_flat.tcl \
+                             $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE)/spgemm_engine_$(corner).spef \
+                                 $(HANDOFF_CLUSTER)/spgemm_cluster_$(corner).spef)
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	@failed=0; for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_FLAT=$(HANDOFF_FLAT) $(HANDOFF_STA) flow/handoff/check_flat.tcl \
+	      > $(HANDOFF)/logs/flat_$$corner.log 2>&1; \
+	  grep -E '^(flat|FLAT)' $(HANDOFF)/logs/flat_$$corner.log; \
+	  grep -qx "FLAT SET PASS $$corner" $(HANDOFF)/logs/flat_$$corner.log || failed=1; \
+	done; [ $$failed -eq 0 ] && touch $@
+
+# ----------------------------------------------------------------------------
+# Cluster pin table
+# ----------------------------------------------------------------------------
+# The database is no prerequisite, as above, so the table is written each
+# time the target is named.
+.PHONY: doc/cluster_pins.csv
+
+doc/cluster_pins.csv: scripts/write_pin_table.tcl
+	PIN_TABLE_DB=$(HANDOFF_CLUSTER_DB) PIN_TABLE_CSV=$@ $(HANDOFF_OPENROAD) scripts/write_pin_table.tcl
