@@ -9,46 +9,207 @@ SpGEMM Cluster Integration Notes
 1. Design
 =========
 
-The cluster ``spgemm_cluster`` is delivered as a hard block, placed 32 times
-on the chip between the fabric routers above and below it. Its first
-floorplan outline is 209.6 x 289.6 um, tall along its central spine, and is
-fixed at RTL freeze (SpGEMM Cluster Specification, sections 7.4 and 13). It
-uses every metal layer up to M9, with signals up to M7 and its power grid on
-M7, M8 and M9. Ingress and AXI4-Lite enter on the north edge and egress leaves on
-the south edge, over the spine. Its ports and registers are specified in the
-SpGEMM Cluster Interface Specification.
+The cluster ``spgemm_cluster`` is a hard block that the chip places 32 times
+between the fabric routers above and below it. Its outline is frozen at
+253.584 x 352.080 um, tall along its central spine (SpGEMM Cluster
+Specification, section 7.6). It holds four hardened engines
+``spgemm_engine`` of 114.804 x 160.920 um, two in R0 on the west side and two
+mirrored (MY) on the east side. Signals are routed up to M7, the cluster's
+power grid is on M7, M8 and M9, and its supply pins are its M9 straps.
+Ingress, AXI4-Lite, clock, resets and test controls enter on the north edge,
+and egress and the scan outputs leave on the south edge, at the spine.
+Ports and registers are specified in the SpGEMM Cluster Interface
+Specification.
 
-The hand-off views are listed below. Each is built by make from the routed
-database.
+Unless named otherwise, figures below come from the hand-off views that
+``make handoff`` wrote from the routed engine of run E6 and the routed
+cluster of run C5, with the netlists and parasitics of their sign-off runs.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
-==============  ==================================================================
-View            Contents
-==============  ==================================================================
-GDS             Full layout, with the four engines and their SRAMs
-LEF             Outline, pins on M5 and M7, obstructions on M1 to M9, supply
-                pins on M9
-Liberty         One view per corner (SS, TT, FF), for functional mode
-Netlist         Verilog of the cluster with the engine netlists
-SPEF            Extracted parasitics per corner, one file for each level
-SDC             Constraints for the modes ``func`` and ``shift``
-==============  ==================================================================
+2. Hand-off Views
+=================
 
-2. Clocking
+``make handoff`` writes the views below into ``build/handoff/``. It reads
+the ECO databases of both levels and the netlists and parasitics that their
+sign-off runs wrote and judged. The database and run folders are make
+variables (``HANDOFF_ENGINE_DB``, ``HANDOFF_CLUSTER_DB``,
+``HANDOFF_ENGINE_RUN``, ``HANDOFF_CLUSTER_RUN``), and ``MANIFEST`` names the
+inputs and the checksum of every file.
+
+=============================================  ====================================================
+File                                           Contents
+=============================================  ====================================================
+``engine/spgemm_engine.gds``                   Engine layout, as streamed by its flow
+``engine/spgemm_engine.lef``                   Outline, signal pins on M4 and M6, supply pins on
+                                               M6, obstructions on M1 to M6
+``engine/spgemm_engine_{SS,TT,FF}.lib``        Timing view of each corner, written in a session
+                                               of its own on the corner's sign-off SPEF by the
+                                               script that writes the cluster flow's views
+``engine/spgemm_engine.v``, ``.pg.v``          Netlist that sign-off judged, without and with
+                                               supply connections
+``engine/spgemm_engine_{SS,TT,FF}.spef``       Sign-off parasitics of each corner
+``engine/spgemm_engine.{func,shift}.sdc``      Constraints of each mode, resolved
+``cluster/spgemm_cluster.gds``                 Cluster layout with the four engines in place
+``cluster/spgemm_cluster.lef``                 Outline, signal pins on M5 and M7, supply pins on
+                                               M9, obstructions on M1 to M9
+``cluster/spgemm_cluster_{SS,TT,FF}.lib``      Timing view of each corner in functional mode, on
+                                               the engine's view of the same corner, with every
+                                               arc against ``clk``
+``cluster/spgemm_cluster.v``, ``.pg.v``        Netlist of the top, with the engines as instances
+``cluster/spgemm_cluster_{SS,TT,FF}.spef``     Sign-off parasitics of the top's own nets
+``cluster/spgemm_cluster.{func,shift}.sdc``    Constraints of each mode, resolved
+``flat/spgemm_cluster_flat.v``                 Engine and cluster netlists in one file
+``flat/read_flat.tcl``                         Reads the cluster SPEF and the engine SPEF once for
+                                               each engine instance, at one corner
+=============================================  ====================================================
+
+The flat view of the cluster is the flat netlist with its set of SPEF files,
+one for the top and one for each engine instance, as the project's flat
+timing reads them. No single database with the engines' contents in place
+is written. The netlist with ``read_flat.tcl`` was linked in sta at each
+corner, with all four engines linked to the engine netlist, every loaded
+driver annotated and every register clocked.
+
+The project's constraints take their port references from a helper of the
+sign-off installation. The hand-off SDC is written out of a timing session
+that read the project's SDC on the hand-off netlist and SS parasitics with
+the clock tree built, so that it stands alone. Every port delay then names
+its clock and a reference pin, the register whose clock arrival is nearest
+the mean of its clock at SS. Each hand-off SDC was read in a fresh OpenROAD
+session with the hand-off netlist and the SPEF of each corner, and the check
+fails on any warning or error, on a loaded net without parasitics, or on any
+item of ``check_setup`` that the project's own SDC does not leave on the
+same netlist. The two reset inputs, which carry a ``set_max_delay`` bound
+instead of an input delay, are the only items in functional mode. It failed,
+as it must, on a copy of the cluster's functional SDC with the port
+``in_last`` renamed, and on one with the delays of ``in_last`` and
+``out_ready`` removed (make handoff-check-bad).
+
+The slack read in these checks is given below. In functional mode at SS it
+equals that of the sign-off runs E6 and C5. At the cluster it rests on the
+hand-off engine views, whose insertion is longer than that of the views the
+cluster was signed off on (section 4.1), and its functional hold at FF comes
+within 1 ps of the flat timing's -24.1 ps. The cluster's shift rows rest on
+the current shift constraints, which hold both resets high while the chains
+shift, so the removal miss of run C5 at the reset synchronizers does not
+arise there. Every figure rests on the typical-only SRAM views and is an
+estimate.
+
+========  =====  ======  ==========  =========
+Level     Mode   Corner  Setup (ps)  Hold (ps)
+========  =====  ======  ==========  =========
+Engine    func   SS      16.9        16.1
+Engine    func   TT      76.9        11.3
+Engine    func   FF      108.2       3.0
+Engine    shift  FF      5858.2      5.0
+Cluster   func   SS      20.0        15.2
+Cluster   func   TT      152.6       -8.1
+Cluster   func   FF      222.9       -23.1
+Cluster   shift  SS      5423.8      7.5
+Cluster   shift  FF      5613.6      -24.3
+========  =====  ======  ==========  =========
+
+OpenSTA passes no rising edge through an ICG whose SE or ENA input is held
+at 1. In shift mode every clock gate is so held, so an OpenSTA session must
+hold each gate's SE pin at 0 and leave its ENA pin free before it reads the
+shift SDC, as the project's flat timing and the hand-off check do. Otherwise
+the registers behind the gates are left unclocked. These settings are the
+timer's and are not in the SDC, and the check excuses the timer's warnings
+about them and the freed ENA pins, which are no longer timed.
+
+3. Outline and Pins
+===================
+
+The cluster's outline and the engines' places in it are given below, with
+the origin at the cluster's south-west corner (Specification, section 7.6).
+
+=============  ===================  ===========  ========================
+Item           Size (um)            Orientation  Lower-left corner (um)
+=============  ===================  ===========  ========================
+Cluster        253.584 x 352.080    R0           (0.000, 0.000)
+``u_engine0``  114.804 x 160.920    R0           (0.000, 178.944)
+``u_engine1``  114.804 x 160.920    R0           (0.000, 12.096)
+``u_engine2``  114.804 x 160.920    MY           (138.780, 178.944)
+``u_engine3``  114.804 x 160.920    MY           (138.780, 12.096)
+=============  ===================  ===========  ========================
+
+The position and layer of each of the 676 signal pins is listed in
+``doc/cluster_pins.csv``, which ``make doc/cluster_pins.csv`` writes from
+the cluster's final database with the script that writes the engine's table.
+The table now in the repository was written from the cluster of run C5. The
+pin groups are summarized below. Pins alternate between the two layers.
+
+====================================  =====  ======  ====  ======================
+Group                                 Side   Layers  Pins  x range (um)
+====================================  =====  ======  ====  ======================
+``s_axi_*``                           North  M5, M7  112   102.876 to 116.304
+``scan_en``, ``test_mode``            North  M5, M7  2     116.412 to 116.496
+``scan_in[19:0]``                     North  M5, M7  20    116.652 to 118.928
+``clk``                               North  M5      1     119.052
+``axi_phase``, ``rst_n``,             North  M5, M7  3     119.184 to 119.440
+``axi_rst_n``
+``in_*``                              North  M5, M7  259   119.532 to 150.732
+``out_*``                             South  M5, M7  259   102.876 to 147.276
+``scan_out[19:0]``                    South  M5, M7  20    147.408 to 150.684
+Total                                                676
+====================================  =====  ======  ====  ======================
+
+The north pins stand at the top edge (y = 352.016 um on M7 and 352.032 um on
+M5), and the south pins at the bottom edge. They are centred on the spine,
+which runs from x = 114.804 to 138.780 um, and the AXI and egress groups
+reach about 12 um west of it, over the engines' spine-side edges. The
+specification freezes the outlines, the engine positions and the engine
+pins, but not the cluster's own pin positions, so a later database can move
+them. The table is then written again and the chip must take the new one.
+
+4. Clocking
 ===========
 
-``clk`` enters on the north edge and runs down the spine to the engines. The
-chip must drive it from the same balanced tree as the fabric routers' clocks,
-so that the fabric's registers and the cluster's registers see the same
-arrival. The cluster's Liberty view gives its clock insertion delay, against
-which the chip tree is balanced. The cluster's port budgets count from the
-mean arrival at its registers, so the balance is what makes the budgets hold
-at the fabric.
+4.1 Clock entry and insertion
+-----------------------------
+
+``clk`` enters on the north edge at x = 119.052 um on M5 and runs down the
+spine to the top's registers and the engines' ``clk`` pins. The chip must
+drive it from the same balanced tree as the fabric routers' clocks, so that
+the fabric's registers see the mean arrival at the cluster's registers. The
+cluster's port budgets count from that mean, and the hand-off SDC names a
+register at it as the reference pin. The ``clk`` pin presents 11.0 fF at SS.
+
+The insertion from the ``clk`` pin to the registers at each corner is given
+below, from the flat view with an ideal edge at the pin and without derates.
+The engine rows are estimates, because each engine's tree drives its SRAMs'
+clock pins, whose views are typical only.
+
+========================  =====================  =====================  =====================
+Registers                 SS (ps)                TT (ps)                FF (ps)
+                          min / mean / max       min / mean / max       min / mean / max
+========================  =====================  =====================  =====================
+Top on ``clk`` (4,151)    341.4 / 386.1 / 437.2  259.4 / 291.7 / 338.1  212.1 / 237.6 / 281.1
+Top on ``axi_clk`` (133)  364.0 / 365.1 / 366.5  276.4 / 277.7 / 279.0  226.5 / 227.9 / 229.3
+``u_engine0`` (9,272)     427.4 / 449.1 / 497.6  332.1 / 348.7 / 388.2  277.8 / 292.1 / 328.3
+``u_engine1`` (9,272)     466.5 / 488.2 / 536.6  359.4 / 376.0 / 415.6  298.7 / 312.9 / 349.2
+``u_engine2`` (9,272)     428.1 / 449.9 / 498.3  332.7 / 349.3 / 388.8  278.1 / 292.3 / 328.5
+``u_engine3`` (9,272)     453.5 / 475.2 / 523.6  350.5 / 367.1 / 406.6  292.1 / 306.4 / 342.6
+========================  =====================  =====================  =====================
+
+The engines' registers are clocked 55 to 102 ps after the top's mean, the
+south engines (``u_engine1``, ``u_engine3``) latest, an estimate. The
+project's flat timing gives 57 to 107 ps with derates (check-flat on the
+netlists of run C5), and that lag causes the open flat hold miss at FF. The
+cluster of run C5 was balanced against engine views whose insertion was about
+60 ps shorter at SS (140 to 199 ps, against 199 to 270 ps on the sign-off
+SPEF), because those views were written without the engine's wire
+parasitics. The engine views are now written on the sign-off SPEF.
+
+4.2 AXI clock phase
+-------------------
 
 ``axi_clk`` is made inside the cluster from ``clk`` and the ``axi_phase``
 input, by the rule of the Interface Specification, section 3.2. The chip's
-clock controller drives ``axi_phase`` from a flop on ``clk``. The edges run as
-in the example below, in which the fabric's rising edges fall on the even
-``clk`` edges.
+clock controller drives ``axi_phase`` from a flop on ``clk``, high at every
+``clk`` edge that is a rising edge of the fabric's 400 MHz clock and low at
+the edge between. The edges then run as in the example below, in which the
+fabric's rising edges fall on the even ``clk`` edges.
 
 ==========  =====================  =====================  ===================
 ``clk``     ``axi_phase`` after    Registered phase       ``axi_clk`` at
@@ -62,88 +223,158 @@ edge        the edge               after the edge         the edge
 ==========  =====================  =====================  ===================
 
 The registered phase is 1 in the cycle before each even edge, and the clock
-gate passes that edge. A rising edge of ``axi_clk`` therefore comes two
-``clk`` edges after the edge that drove ``axi_phase`` high.
+gate passes that edge, so a rising edge of ``axi_clk`` comes two ``clk``
+edges after the edge that drove ``axi_phase`` high. The phase flop has no
+reset, and the chip keeps driving ``axi_phase`` through both resets, so
+``axi_clk`` keeps running. ``axi_phase`` has the budget of the
+Specification, section 9.4, against ``clk``. In shift mode ``test_mode``
+holds the divider's gate open and ``axi_phase`` is ignored.
 
-``axi_phase`` has the budget of the SpGEMM Cluster Specification, section
-9.4, against ``clk``. The chip keeps driving it through both resets, so
-``axi_clk`` keeps running. In shift mode ``test_mode`` holds the divider open and
-``axi_phase`` is ignored. The tester then drives ``clk`` at 100 MHz.
-
-3. Reset Sequencing
-===================
-
-``rst_n`` and ``axi_rst_n`` are active low, with asynchronous assertion. The
-cluster synchronizes their deassertion, so the chip may release them at any
-time. Their effects and minimum lengths are given in the Interface
-Specification, section 3.3. The chip must observe the following.
-
-* At power-up both resets are asserted together for at least their minimum
-  length, with ``clk`` and ``axi_phase`` running.
-* Either reset can be asserted alone. During a core reset alone the AXI port
-  keeps working, and during an AXI reset alone the streams keep working.
-* ``in_ready`` and the AXI ready outputs are 0 while the logic behind them is
-  in reset, so the fabric needs no reset handshake of its own.
-* In shift mode the reset synchronizers are bypassed, so both resets must be
-  held high while chains shift.
-
-4. Port Budgets
+5. Port Budgets
 ===============
 
-The budgets of the cluster ports are given in the SpGEMM Cluster
-Specification, section 9.4. The outside share is the fabric's. It is counted
-from the mean clock arrival at the cluster's registers, and for the AXI ports
-from the mean arrival at the ``axi_clk`` registers. The budgets assume a driver no weaker
-than ``BUFx2_ASAP7_75t_L`` at each input and a load of at most 10 fF at each
-output. The fabric routers sit next to the north and south edges, so the
-wires between them and the cluster's pins are short.
+5.1 Cluster ports
+-----------------
 
-Every stream input is registered at the edge of the cluster and every stream
+The budgets of the cluster's ports are those of the Specification, section
+9.4, and the hand-off SDC carries them. The outside share is the fabric's. It
+counts from the mean clock arrival at the cluster's registers, and for the
+AXI ports from the mean arrival at the ``axi_clk`` registers. Each input
+must be driven no weaker than ``BUFx2_ASAP7_75t_L``, and each output loaded
+with at most 10 fF. The fabric routers sit next to the north and south
+edges, so their wires to the cluster's pins are short.
+
+A Liberty view holds no generated clock, so in the cluster's view the AXI
+ports take their arcs from ``clk`` through the divider's gate. Timing at the
+chip against that view must give the AXI paths the 2.5 ns period of
+``axi_clk`` on the edges that ``axi_phase`` selects, as the hand-off SDC
+declares it.
+
+Every stream input is registered at the cluster's edge and every stream
 output comes from a flop there, with the handshake outputs gated only by the
 reset. ``in_ready`` is the one output whose flop is fed by a decision on the
-ingress port (SpGEMM Cluster Specification, section 5.1). That path uses most
-of the inside share of the ingress budget, so the fabric must keep to its
-outside share.
+ingress port (Specification, section 5.1). That path uses most of the inside
+share of the ingress budget, so the fabric must keep to its outside share.
 
-5. Power
+In functional mode the resets ``rst_n`` and ``axi_rst_n`` carry no input
+delay. Their paths to the reset synchronizers are bounded to 625 ps from the
+pin, with no hold check, because they assert asynchronously and are released
+through the synchronizers. In shift mode both are held high.
+
+5.2 Engine ports
+----------------
+
+The engine's port budgets bind inside the cluster, between the spine's
+registers and the engines' pin registers. They are those of the
+Specification, section 9.5, and are the same in both orientations, because
+the pins face the spine in both, keep their order along the edge, and the
+spine's registers sit beside them. Flat timing of run E8 found mirroring to
+move the clock offsets between the two sides of a port by at most 5.4 ps, so
+one window serves all four engines. The budgets count from the mean clock
+arrival at the engine's registers, and the minimum is the earliest time
+against that mean at which an input may change or an output must be stable.
+
+===========================================  ===========  =====  =======  ======  =======
+Ports                                        Orientation  Mode   Outside  Inside  Minimum
+                                                                 (ps)     (ps)    (ps)
+===========================================  ===========  =====  =======  ======  =======
+``wr_*``, ``res_credit``, ``rst_n``,         R0 and MY    func   1,000    250     -5
+``scan_in``
+``res_valid``, ``res_last``, ``res_data``,   R0 and MY    func   1,000    250     0
+``status``, ``scan_out``
+Every port                                   R0 and MY    shift  4,000    6,000   0
+===========================================  ===========  =====  =======  ======  =======
+
+6. Resets
+=========
+
+``rst_n`` and ``axi_rst_n`` are active low and assert asynchronously. Each
+is released through a two-flop synchronizer of its own clock, so the chip
+may release them at any time and in either order. Their effects are given
+in the Interface Specification, section 3.3. The chip must observe the
+following.
+
+==========================  ===========================================================
+Item                        Requirement
+==========================  ===========================================================
+Length                      At least 8 ``clk`` cycles low for either reset (4 ``axi_clk``
+                            cycles for ``axi_rst_n``), with ``clk`` and ``axi_phase``
+                            running
+Power-up                    Both asserted together for at least that length
+Order of release            None. The engines leave reset at the fourth ``clk`` edge
+                            after ``rst_n`` rises, and ``in_ready`` rises no earlier
+Either reset alone          Allowed. The AXI port works during a core reset alone, and
+                            the streams during an AXI reset alone
+Handshake                   ``in_ready`` and the AXI ready outputs are 0 while the logic
+                            behind them is in reset, so the fabric needs no reset
+                            handshake of its own
+Shift mode                  Both held high while the chains shift, because
+                            ``test_mode`` bypasses the synchronizers
+==========================  ===========================================================
+
+7. Test
+=======
+
+The cluster has 20 scan chains, shifted at 100 MHz with 4.0 ns of the 10 ns
+period for the tester at every port. Every flop but the reset synchronizers'
+is a scan flop ``SDFHx1_ASAP7_75t_L``, which has only an inverting output,
+so a chain of N flops inverts its data N times. The chains are listed below.
+The lengths come from the shift simulations of the routed engine of run E5
+and the routed cluster of run C4 (make check-scan).
+
+==========================  =====================  ============================
+Chains                      Owner                  Flops
+==========================  =====================  ============================
+0, 1, 2, 3                  Top                    1,339, 1,339, 1,338 and 131
+``4 + 4e`` to ``7 + 4e``    Engine ``e`` (0 to 3)  2,318 each
+==========================  =====================  ============================
+
+The test inputs take the values below in each mode. The specification
+defines only these two modes, and no capture setting was timed.
+
+==============  ===========  =======  ================================================
+Mode            ``scan_en``  ``test   Effect
+                             _mode``
+==============  ===========  =======  ================================================
+``func``        0            0        Functional operation at 800 MHz
+``shift``       1            1        Every flop takes its scan input, every clock gate
+                                      is open, ``axi_clk`` follows ``clk``, and both
+                                      reset synchronizers are bypassed
+==============  ===========  =======  ================================================
+
+8. Power
 ========
 
-The cluster is fed from the chip's bumps, which the chip must place as below.
+The cluster's supply pins are VDD and VSS on its M9 straps. Inside, the M7
+straps join each engine's M6 supply pins, and the engines hold their own
+grids down to their cells and SRAMs. The static drop limit of 3% per rail is
+shared as below (Specification, section 8.2). The measured drops are above
+both shares and are open.
 
-* VDD and VSS bumps each on a 50 um pitch over the cluster.
-* A pad of 16 um on each bump, joined to the cluster's M9 straps beneath it.
+=======  ======  ========  ==============================  ===========================
+Level    Share   At 0.7 V  Measured                        Run
+=======  ======  ========  ==============================  ===========================
+Engine   0.75%   5.25 mV   1.34% (0.45% in a grid trial)   E6 (E7), estimates
+Cluster  2.25%   15.75 mV  2.47% VDD, 2.44% VSS            C5, estimate
+=======  ======  ========  ==============================  ===========================
 
-The cluster's IR analysis takes each bump as feed points spread over the M9
-straps under its pad. That is an assumption about the chip's bump connection,
-and the cluster's drop figures hold only if it is true. The static drop limit
-of 3% per rail is shared as 2.25% in the cluster's own grid and 0.75% inside
-each engine. The limit is taken to cover the drop from the bumps to the
-cells, and the drop in the bumps and the package is left to the chip.
+The cluster draws 245.5 mW at TT, of which 242.8 mW are the four engines at
+the 60.7 mW of the engine's own power run (runs C5 and E6). Both rest on the
+typical-only SRAM views and are estimates.
 
-For the IR analysis the macros draw 60.8 mW in a cluster, and the engines
-draw their power at their M6 supply pins (SpGEMM Cluster Specification,
-sections 8.3 and 8.4). Until the engine's power run exists, the engine power
-and so the cluster's drop are estimates.
+The drop figures assume the chip's bumps below, each a feed point of the
+cluster's grid. This is an assumption about the chip, and the cluster's drop
+holds only if the chip provides it. The drop in the bumps and the package is
+left to the chip.
 
-6. Abstract Views and Corners
-=============================
+* VDD bumps on a 50 um grid, and VSS bumps on the same grid offset by 25 um
+  along both axes.
+* 35 bumps a rail over the cluster, each with its 16 um pad wholly on the die.
+* Each pad joined to the M9 straps of its rail beneath it, which the analysis
+  takes as three feed points on each strap
+  under the pad.
 
-The engine is hardened once. Its LEF has all signal pins on the spine-facing
-edge on M4 and M6, obstructions on M1 to M6 and supply pins on M6. Its
-Liberty views are written for SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-(0.77 V, 0 C). The cluster's Liberty views are written for the same corners.
-
-Each view is written in a session of its own, with only its corner loaded,
-because a session with several corners gives the fast view the slow
-clock-to-output and so hides hold faults. The views are written from
-constraints without a driving cell on the clock port, because that driver
-would otherwise be counted into every arc.
-
-The SRAM macros have typical views only, derated by 10% at every corner.
-Every timing, hold and power figure of a view that rests on them is an
-estimate, and the view says so.
-
-7. What the Chip Must Provide
+9. What the Chip Must Provide
 =============================
 
 The chip's obligations are summarized below.
@@ -152,19 +383,40 @@ The chip's obligations are summarized below.
 Item                  Requirement
 ====================  =========================================================
 Core clock            ``clk`` at 800 MHz from the fabric's balanced tree,
-                      balanced against the cluster's insertion delay, and
-                      100 MHz from the tester in shift mode
+                      balanced against the cluster's insertion (section 4.1),
+                      and 100 MHz from the tester in shift mode
 AXI phase             ``axi_phase`` from the clock controller, aligned to the
-                      fabric's 400 MHz clock as the Interface Specification,
-                      section 3.2, requires
-Resets                ``rst_n`` and ``axi_rst_n`` held low together at power-up
-                      for the minimum length, high during scan shift
+                      fabric's 400 MHz clock (section 4.2)
+Resets                As in section 6
 Test controls         ``scan_en`` and ``test_mode`` at 0 in functional
-                      operation, 1 during shift, with 20 chains
+                      operation and 1 during shift, with 20 chains
 Port timing           Fabric within the outside share of each port budget,
-                      drivers and loads as assumed in section 4
-Power                 VDD and VSS bumps on a 50 um pitch with 16 um pads over
-                      the cluster's M9 straps
+                      drivers and loads as in section 5.1
+Power                 Bumps as in section 8
 Routing               No chip wiring over the cluster on M1 to M9 other than
                       the bump connections
 ====================  =========================================================
+
+10. Not Checked
+===============
+
+The following were not checked, or do not pass, and stand as open items.
+
+* The cluster is not signed off. Both levels' sign-off runs end in SIGNOFF
+  FAIL (runs E6 and C5), and the open items, IR drop, the grid's V6 spacing,
+  shift-mode removal and flat hold at FF among them, stand in the project's
+  pending list.
+* The figures of this document come from the hand-off trial on runs E6 and
+  C5. The hand-off of the ECO databases is written by the same target once
+  they exist, and its figures are to be taken from it.
+* The cluster's timing view is of functional mode only. Shift-mode timing at
+  the chip needs the flat view and the shift SDC.
+* The hand-off SDC was read in OpenROAD only. Its reference pins are taken
+  at SS, and the check reports how far they stand from the mean at TT and FF.
+* No chip-level LVS or DRC was run with the hand-off views. Each level's LVS
+  and DRC are those of its sign-off run.
+* The cluster's pin positions are not frozen (section 3).
+* The cluster's outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are tied
+  low and have no arc in its timing view, so timing at the chip sees them as
+  unclocked.
+* Every SRAM timing and power figure rests on typical-only views.
