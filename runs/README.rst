@@ -38,6 +38,10 @@ E5         engine route             91708ee    +15.2      0        +1.7     0   
 E6         engine sign-off          91708ee    +16.9      0        +5.0     n/a        0       FAIL: ir 1.34%
 E7         engine grid trial        e08143e    +13.4      0        +4.6     0          0       FAIL: slew, clock slew;
                                                                                                ir 0.45%
+E8         engine port windows      2c0707f    n/a        n/a      n/a      n/a        n/a     inputs -5 ps, cluster owns
+                                                                                               63 to 86 ps
+E9         engine sign-off          b86c896    +7.7       0        +3.1     0          0       PASS, ir 0.56%,
+                                                                                               60,587 cells, 68.9%
 C3         cluster clock tree       91708ee    -2.8       0        +5.0     n/a        n/a     4,018 top flops, skew 95.2 ps
 C4         cluster route            91708ee    +12.2      0        +5.0     0          0       19,783 own cells
 C5         cluster sign-off         e08143e    +20.0      0        -72.0    n/a        19,926  FAIL, see signoff/pending
