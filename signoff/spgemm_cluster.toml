@@ -5,10 +5,18 @@
 include = "signoff/spgemm_cluster.limits.toml"
 design  = "designs/spgemm_cluster.json"
 
+# The engine's views and GDS are those the cluster was built and streamed
+# with. A layout kept from an earlier engine names its folder and that
+# engine's files with -D.
+[vars]
+layout       = "build/cluster"
+engine_views = "build/cluster/engine"
+engine_gds   = "build/engine/final.gds"
+
 [files]
 synth = "build/cluster/synth/1_2_yosys.v"
-odb   = "build/cluster/final.odb"
-gds   = "build/cluster/final.gds"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -45,9 +53,9 @@ output_ns = [0.0, 0.625]
 # typical-only SRAM views, so every figure that uses them is an estimate.
 [[macro]]
 name = "spgemm_engine"
-lef  = "build/cluster/engine/spgemm_engine.lef"
-gds  = "build/engine/final.gds"
-lib  = { slow = "build/cluster/engine/spgemm_engine_SS.lib", typical = "build/cluster/engine/spgemm_engine_TT.lib", fast = "build/cluster/engine/spgemm_engine_FF.lib" }
+lef  = "$engine_views/spgemm_engine.lef"
+gds  = "$engine_gds"
+lib  = { slow = "$engine_views/spgemm_engine_SS.lib", typical = "$engine_views/spgemm_engine_TT.lib", fast = "$engine_views/spgemm_engine_FF.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"
