@@ -107,6 +107,10 @@ Verdict                         FAIL (ir, record)   PASS
     PASS  ir           2 of 2 items passed, 761 s
     SIGNOFF PASS spgemm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A further run without ``--record``, into
+``build/signoff/spgemm_engine_check``, passed every check, ``record``
+included (29 passed).
+
 ``make check-measures-engine`` on this database with the SS SPEF of the run
 passed: mean arrival at the flops 280.1 ps (late) against 300 ps, port
 register spread 21.3 ps against 60 ps, SLVT 9.2%. Skew over all flops
