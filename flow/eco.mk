@@ -5,7 +5,7 @@
 ECO_BUILD        ?= build/eco
 ECO_ENGINE       ?= $(ECO_BUILD)/engine
 ECO_CLUSTER      ?= $(ECO_BUILD)/cluster
-ECO_SRC          ?= $(ECO_BUILD)/src
+ECO_SRC          ?= $(ECO_ENGINE)/src
 ECO_CORES        ?= 12-13
 ECO_THREADS      ?= 2
 ECO_OPENROAD      = taskset -c $(ECO_CORES) openroad -exit -no_init -threads $(ECO_THREADS)

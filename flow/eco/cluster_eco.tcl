@@ -15,7 +15,8 @@ read_db $start_db
 set block [ord::get_db_block]
 
 # Functional mode at both corners on the ECO views, with the wires
-# extracted as sign-off extracts them
+# extracted as sign-off extracts them. ASAP7 has one set of extraction
+# rules, so each corner reads the same SPEF.
 set cluster_corners   {SS FF}
 set cluster_scan_free 0
 set ::clock_tree_built 1
@@ -25,6 +26,10 @@ source flow/cluster/summary.tcl
 set_wire_rc -clock -layers $clock_layers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/closed.spef
+foreach corner $cluster_corners {
+    read_spef -corner $corner $eco_dir/closed.spef
+}
 report_stage_slack "closed cluster on the ECO engine views"
 
 # ----------------------------------------------------------------------------

@@ -105,20 +105,18 @@ def cluster(source, goals):
     text = text.replace("\n\ninclude", "\n" + NOTE.format(source="spgemm_cluster.toml", extra="") + "\ninclude", 1)
     text = replace(text, r'^design\s*=\s*"designs/spgemm_cluster\.json"',
                    'design  = "designs/spgemm_cluster_eco.json"', "the design")
-    text = replace(text, r'^odb\s*=\s*"build/cluster/final\.odb"', 'odb   = "build/eco/cluster/final.odb"', "the odb")
-    text = replace(text, r'^gds\s*=\s*"build/cluster/final\.gds"', 'gds   = "build/eco/cluster/final.gds"', "the gds")
-    text = replace(text, r"(# Macros\n# -+\n)(# [^\n]*\n)+\[\[macro\]\]\nname = \"spgemm_engine\"\n.*?\n\n",
+    text = replace(text, r'^\[vars\]\n.*?\n\n',
+                   "[vars]\n"
+                   'layout       = "build/eco/cluster"\n'
+                   'engine_views = "build/eco/engine/views"\n'
+                   'engine_gds   = "build/eco/engine/final.gds"\n\n', "the layout and engine variables")
+    text = replace(text, r"(# Macros\n# -+\n)(# [^\n]*\n)+\[\[macro\]\]\nname = \"spgemm_engine\"\n",
                    "\\1# The four engines are the ECO engine: its LEF and timing views are\n"
                    "# written from the ECO database by flow/cluster/abstract.tcl, one session a\n"
                    "# corner, and rest on typical-only SRAM views, so every figure that uses\n"
                    "# them is an estimate.\n"
                    "[[macro]]\n"
-                   'name = "spgemm_engine"\n'
-                   'lef  = "build/eco/engine/views/spgemm_engine.lef"\n'
-                   'gds  = "build/eco/engine/final.gds"\n'
-                   'lib  = { slow = "build/eco/engine/views/spgemm_engine_SS.lib", '
-                   'typical = "build/eco/engine/views/spgemm_engine_TT.lib", '
-                   'fast = "build/eco/engine/views/spgemm_engine_FF.lib" }\n\n', "the engine macro")
+                   'name = "spgemm_engine"\n', "the engine macro")
     text = text.rstrip("\n") + "\n" + f"""
 # ----------------------------------------------------------------------------
 # Frozen layout
