@@ -62,8 +62,13 @@ cluster-ci:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The function checks and the flows run side by side on separate cores.
+# The late change is checked on its patched copy: its merge bench, and the
+# cluster's bench on the patched RTL with the late change's cases.
 ci-function: model unit bench
 	$(MAKE) check-reset check-latency CHECKS_CORES=0-3
+	$(MAKE) eco-unit ECO_FUNCTION_CORES=0-3
+	signoff run signoff/spgemm_cluster_eco.toml -j $(THREADS) --only lock,design,bench \
+	    --out build/signoff/cluster_eco_bench
 
 ci-flow:
 	taskset -c 4-7 $(MAKE) engine-ci
