@@ -261,14 +261,29 @@ module spgemm_accumulate (
       element_open <= !token_last;
   end
 
-  token_order: assert property (@(posedge clk) disable iff (!rst_n)
+  // The engine's reset is a registered copy with no reset of its own, so the
+  // lane holds random state until the reset first reaches it. The checks are
+  // armed from then on. The flag is kept out of synthesis, because even
+  // logic that is removed later renumbers the netlist.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  token_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !token_valid || token_first == !element_open);
 
-  token_consecutive: assert property (@(posedge clk) disable iff (!rst_n)
+  token_consecutive: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !element_open || token_valid);
 
-  bypass_fresh: assert property (@(posedge clk) disable iff (!rst_n)
+  bypass_fresh: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(pair_slot && token_valid && !token_fresh));
+`endif
 
   logic [ELEMENT_LATENCY-1:0] last_history;
 
@@ -279,7 +294,9 @@ module spgemm_accumulate (
       last_history <= {last_history[ELEMENT_LATENCY-2:0], token_valid && token_last};
   end
 
-  element_latency: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  element_latency: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     element_valid == last_history[ELEMENT_LATENCY-1]);
+`endif
 
 endmodule

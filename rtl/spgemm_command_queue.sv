@@ -59,9 +59,29 @@ module spgemm_command_queue (
   end
 
   // The dispatcher holds one credit per entry, so the tail entry is free.
+  // The engine's reset is a registered copy with no reset of its own, so the
+  // queue holds random state until the reset first reaches it. The check is
+  // armed from then on in simulation. Synthesis reads it as frozen, because
+  // even logic that is removed later renumbers the netlist.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (reset_n && enqueue)
       assert (!entry_valid[tail]);
   end
+`else
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && enqueue)
+      assert (!reset_seen || !entry_valid[tail]);
+  end
+`endif
 
 endmodule

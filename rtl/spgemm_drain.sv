@@ -169,9 +169,29 @@ module spgemm_drain #(
   assign drain_busy = (|tile_ready) || draining;
 
   // The collector sends 33 credits a packet, and only after tile_waiting.
+  // The engine's reset is a registered copy with no reset of its own, so the
+  // drain holds random state until the reset first reaches it. The check is
+  // armed from then on in simulation. Synthesis reads it as frozen, because
+  // even logic that is removed later renumbers the netlist.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (reset_n && credit_q)
       assert (tile_ready[drain_tile]);
   end
+`else
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && credit_q)
+      assert (!reset_seen || tile_ready[drain_tile]);
+  end
+`endif
 
 endmodule

@@ -282,9 +282,29 @@ module spgemm_row_sequencer #(
   // The next close is at least 64 steps away. The tile that would hold the
   // merge queues with its drain must be free before the next tile opens, so
   // a closing tile needs no more than its flight and one queue of issues.
+  // The engine's reset is a registered copy with no reset of its own, so the
+  // sequencer holds random state until the reset first reaches it. The check
+  // is armed from then on in simulation. Synthesis reads it as frozen,
+  // because even logic that is removed later renumbers the netlist.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (reset_n && close)
       assert (!tile_closing);
   end
+`else
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && close)
+      assert (!reset_seen || !tile_closing);
+  end
+`endif
 
 endmodule
