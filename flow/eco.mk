@@ -70,8 +70,15 @@ $(ECO_ENGINE)/scan.odb: $(ECO_ENGINE)/placed.odb flow/eco/engine_scan.tcl
 $(ECO_ENGINE)/global_route.odb: $(ECO_ENGINE)/scan.odb flow/eco/engine_repair.tcl flow/engine/corners.tcl
 	$(call eco_step,engine_repair)
 
+# Exit code 2 asks for another attempt with more nets unrouted.
 $(ECO_ENGINE)/routed.odb: $(ECO_ENGINE)/global_route.odb flow/eco/engine_route.tcl
-	$(call eco_step,engine_route)
+	mkdir -p $(ECO_ENGINE)/logs
+	for attempt in 1 2 3 4; do \
+	    $(ECO_ENV) $(ECO_OPENROAD) flow/eco/engine_route.tcl > $(ECO_ENGINE)/logs/engine_route.log 2>&1; \
+	    status=$$?; cp $(ECO_ENGINE)/logs/engine_route.log $(ECO_ENGINE)/logs/engine_route_$$attempt.log; \
+	    [ $$status -eq 2 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -40 $(ECO_ENGINE)/logs/engine_route.log; exit 1; }
 
 $(ECO_ENGINE)/final.odb $(ECO_ENGINE)/final.def &: $(ECO_ENGINE)/routed.odb flow/eco/engine_finish.tcl
 	$(call eco_step,engine_finish)

@@ -45,6 +45,8 @@ E9         engine sign-off          b86c896    +7.7       0        +3.1     0   
 C3         cluster clock tree       91708ee    -2.8       0        +5.0     n/a        n/a     4,018 top flops, skew 95.2 ps
 C4         cluster route            91708ee    +12.2      0        +5.0     0          0       19,783 own cells
 C5         cluster sign-off         e08143e    +20.0      0        -72.0    n/a        19,926  FAIL, see signoff/pending
+X1         engine ECO trial on E6   16f4d9c    -30.4      n/a      -22.3    0          n/a     +731 / -175 cells,
+                                                                                               stopped in detailed route
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
@@ -54,7 +56,9 @@ extracted parasitics. C3 and C4 figures come from the flow's global-route or
 placement parasitics. The C5 hold figure is the shift-mode removal at SS;
 functional hold is -2.4 ps at FF. The flow files of runs E4 to C5 are those
 committed in e08143e and 7ff611c; the runs were made before those commits
-with the same files.
+with the same files. The ECO rows (X) give the global-route figures of the
+ECO's repair stage until the layout is routed and extracted; X1 ran on the
+ECO stages as committed in 62d3c72 and 16f4d9c.
 
 2. Pictures and Excerpts
 ========================
