@@ -170,21 +170,35 @@ module spgemm_drain #(
 
   // The collector sends 33 credits a packet, and only after tile_waiting.
   // The engine's reset is a registered copy with no reset of its own, so the
-  // drain holds random state until the reset first reaches it. The check is
-  // armed from then on in simulation. Synthesis reads it as frozen, because
-  // even logic that is removed later renumbers the netlist.
+  // drain holds random state until the reset first reaches it. Before the
+  // top's reset arrives, the engine's reset shows the power-up contents of
+  // the pin register, the top's copy and the core synchronizer, one at each
+  // of the first three edges, so a low among them is no reset. The check is
+  // armed at the third low edge in a row, which falls inside the cluster's
+  // reset when that is asserted in the first cycle. Synthesis reads the
+  // check as frozen, because even logic that is removed later renumbers
+  // the netlist.
 `ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (reset_n && credit_q)
       assert (tile_ready[drain_tile]);
   end
 `else
-  logic reset_seen;
+  logic [1:0] reset_edges;
+  logic       reset_seen;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen  = 1'b0;
+  end
 
   always @(posedge clk) begin
-    if (!reset_n)
+    if (reset_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges != 2'd3)
+      reset_edges <= reset_edges + 2'd1;
+
+    if (!reset_n && reset_edges == 2'd2)
       reset_seen <= 1'b1;
   end
 

@@ -112,4 +112,35 @@ for name in value header last pair stall nan count; do
   fi
 done
 
+# ============================================================================
+# Drain credit check
+# ============================================================================
+
+# The check must stay quiet on a credit that arrives while the engine's reset
+# still shows power-up contents, and stop a credit with no tile ready after a
+# reset.
+drain=$root/build/eng/drain_arming
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_drain_arming -Mdir "$drain" tests/unit/engine/tb_drain_arming.sv \
+  rtl/spgemm_drain.sv rtl/spgemm_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v \
+  > "$drain.build.log" 2>&1 || { cat "$drain.build.log"; exit 1; }
+
+"$drain/Vtb_drain_arming" +mode=early_credit > "$drain.early_credit.log" 2>&1 || true
+if passed "$drain.early_credit.log" && ! grep -q "Assertion failed" "$drain.early_credit.log"; then
+  echo "PASS drain check quiet on a credit before the reset"
+else
+  echo "FAIL drain check on a credit before the reset (see $drain.early_credit.log)"
+  status=1
+fi
+
+if "$drain/Vtb_drain_arming" +mode=credit > "$drain.credit.log" 2>&1; then
+  echo "FAIL drain check: a credit with no tile ready ended cleanly (see $drain.credit.log)"
+  status=1
+elif grep -q "Assertion failed in tb_drain_arming.u_drain" "$drain.credit.log"; then
+  echo "PASS drain check fires on a credit with no tile ready"
+else
+  echo "FAIL drain check: stopped without the drain assertion (see $drain.credit.log)"
+  status=1
+fi
+
 exit $status
