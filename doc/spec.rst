@@ -102,6 +102,43 @@ are read by the register block as levels. A write to ``CONTROL`` becomes a
 ``clk``-domain strobe qualified by the registered phase, so it lasts one
 ``clk`` cycle. There are no asynchronous clocks and no synchronizers on data.
 
+3.1.1 Cluster clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's tree drives the top's 4,151 registers and the ``clk`` pins of
+the four engines, behind which each engine has its own tree of 189 to 270 ps
+at SS (the engine's views of run E6, written from its sign-off parasitics).
+The top's registers that exchange data with an engine must be clocked near
+the engine's mean flop arrival (section 9.5.2), so the top's mean arrival is
+the arrival at an engine's ``clk`` pin plus the engine's mean insertion. The
+engine's mean is bounded at 300 ps (section 9.6). The top's trunk reaches the
+engines' pins, up to 250 um from the ``clk`` port, in 300 to 360 ps at SS
+with the delay buffers that centre the engines' hold (run C8, global route),
+so the top's mean register arrival is bounded at 600 ps at SS. Runs C7 and
+C8 placed it at 534 and 531 ps at the global route.
+
+The ports give the same figure from the other side. Every port delay counts
+from the mean arrival (section 9.3), so the chip's tree takes up the
+insertion itself. The port's reference register takes the late derate and the
+capturing register the early one, however, which costs up to 10% of the mean
+insertion from the inside share of each input. At 600 ps that is 60 ps of the
+ingress's 530 ps (570 ps less 40 ps of uncertainty). Run C5 needed 469 ps of
+it for the ingress logic (20.0 ps of slack at a mean of 413 ps), which leaves
+the 60 ps.
+
+Skew between the top's own registers has no bound of its own, because
+sign-off times every path between them with propagated clocks, and hold
+repair pays for it. The registers on port paths are held within 5% of the
+period of the mean by sign-off. The bounds are listed below.
+
+=======================================  ======  ==========
+Figure                                   Corner  Bound (ps)
+=======================================  ======  ==========
+Mean clock arrival at the top's flops    SS      600
+Port registers, farthest from the mean   every   62.5
+Clock slew at a register                 TT      60
+=======================================  ======  ==========
+
 3.2 Resets
 ----------
 

@@ -28,6 +28,11 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# The builder's trunk nets in the spine ran up to 165 um, and extraction
+# clocked their far registers up to 60 ps later than the estimate, which
+# cost 14 ps of hold at FF. Long clock nets are split before the trims.
+repair_clock_nets -max_wire_length $clock_wire_max
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

@@ -30,8 +30,9 @@ report_stage_slack "global route"
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 # Moved and added cells are routed again incrementally. Hold at FF follows
-# in a session of its own. Slew and capacitance keep a margin, because one
-# scan net came out 2% over the slew limit once extracted.
+# in a session of its own. Slew and capacitance keep a margin, because
+# extraction took a long net from an engine's status output 5% over the
+# slew limit at a 10% margin.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -58,6 +58,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_layers      {M5 M6}
 set clock_routing     M5-M6
+set clock_wire_max    60
 set delay_buffer      BUFx4_ASAP7_75t_L
 set delay_step        25
 set setup_margin      10
@@ -65,7 +66,7 @@ set hold_margin       10
 set hold_uncertainty  10
 set engine_hold_extra 12
 set hold_cells        HB*xp67_ASAP7_75t_L
-set slew_margin       10
+set slew_margin       20
 
 # ----------------------------------------------------------------------------
 # Routing
