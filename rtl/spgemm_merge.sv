@@ -333,16 +333,29 @@ module spgemm_merge #(
   end
 
   // The engine's reset is a registered copy with no reset of its own, so the
-  // merge holds random state until the reset first reaches it. The checks are
-  // armed from then on. The flag is kept out of synthesis, because even
-  // logic that is removed later renumbers the netlist.
+  // merge holds random state until the reset first reaches it. Before the
+  // top's reset arrives, the engine's reset shows the power-up contents of
+  // the pin register, the top's copy and the core synchronizer, one at each
+  // of the first three edges, so a low among them is no reset. The checks
+  // are armed at the third low edge in a row. The flag is kept out of
+  // synthesis, because even logic that is removed later renumbers the
+  // netlist.
 `ifndef SYNTHESIS
-  logic reset_seen;
+  logic [1:0] reset_edges;
+  logic       reset_seen;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_edges = 2'd0;
+    reset_seen  = 1'b0;
+  end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      reset_edges <= 2'd0;
+    else if (reset_edges != 2'd3)
+      reset_edges <= reset_edges + 2'd1;
+
+    if (!rst_n && reset_edges == 2'd2)
       reset_seen <= 1'b1;
   end
 
