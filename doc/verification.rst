@@ -178,8 +178,10 @@ Folder                    Checks
 ``tests/unit/engine``     One dense pair in 1,024 cycles, back-to-back pairs
                           without a bubble, an empty row step in one cycle, a LOAD
                           burst during a dense pair costing no cycle, a tile of
-                          two k-tiles, a drain with credits arriving slowly, and
-                          the retire and status bits
+                          two k-tiles, a drain with credits arriving slowly, the
+                          retire and status bits, and the drain's credit check
+                          staying quiet on power-up reset values and firing on a
+                          credit with no tile ready
 ``tests/unit/cluster``    Each packet type on each engine, each malformed class,
                           a stall on a Release pending slot, egress backpressure,
                           every register over AXI, the width of the ``CONTROL``
