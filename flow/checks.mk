@@ -46,7 +46,7 @@ FLAT_CLUSTER_NETLIST ?= $(FLAT_CLUSTER_RUN)/layout/final.v
 FLAT_ENGINE_SPEF     ?= $(FLAT_ENGINE_RUN)/parasitics/%.spef
 FLAT_CLUSTER_SPEF    ?= $(FLAT_CLUSTER_RUN)/parasitics/%.spef
 FLAT_MODES           ?= func shift
-FLAT_CORNERS         ?= SS FF
+FLAT_CORNERS         ?= SS TT FF
 FLAT_UNANNOTATED_MAX ?= 10
 FLAT_TIME_LIMIT      ?= 3600
 

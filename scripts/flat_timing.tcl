@@ -31,11 +31,13 @@ proc finish {} {
     exit 0
 }
 
-# Setup is judged at the slow corner, hold at both.
+# Setup is judged at the slow and typical corners, hold at all three, as
+# sign-off judges each level.
 switch -- $corner {
     SS      { set checks {max min} }
+    TT      { set checks {max min} }
     FF      { set checks {min} }
-    default { fail "corner $corner is neither SS nor FF"; finish }
+    default { fail "corner $corner is none of SS, TT and FF"; finish }
 }
 if {$mode ni {func shift}} {
     fail "mode $mode is neither func nor shift"
