@@ -45,6 +45,10 @@ E9         engine sign-off          b86c896    +7.7       0        +3.1     0   
 C3         cluster clock tree       91708ee    -2.8       0        +5.0     n/a        n/a     4,018 top flops, skew 95.2 ps
 C4         cluster route            91708ee    +12.2      0        +5.0     0          0       19,783 own cells
 C5         cluster sign-off         e08143e    +20.0      0        -72.0    n/a        19,926  FAIL, see signoff/pending
+C6         cluster grid trial       9746674    n/a        n/a      n/a      n/a        n/a     drop 1.59% (estimate)
+C7         cluster route on E6      dc528de    +23.7      0        -14.1    0          0       FAIL: slack, clocks,
+                                                                                               electrical; ir 1.59%
+C8         cluster route on E9      8830669    +23.3      0        -6.5     0          see C8  FAIL: slack, clocks
 X1         engine ECO trial on E6   16f4d9c    -30.4      n/a      -22.3    0          n/a     +731 / -175 cells,
                                                                                                stopped in detailed route
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
@@ -54,8 +58,10 @@ run E4 on, slack has propagated clocks, hold is the worse of SS and FF, and
 the sign-off rows (E6, E7, C5) give the command's own figures with
 extracted parasitics. C3 and C4 figures come from the flow's global-route or
 placement parasitics. The C5 hold figure is the shift-mode removal at SS;
-functional hold is -2.4 ps at FF. The flow files of runs E4 to C5 are those
-committed in e08143e and 7ff611c; the runs were made before those commits
+functional hold is -2.4 ps at FF. Runs C7 and C8 were judged by sign-off
+with its layout, timing and power checks only (``--only``), the RTL checks
+left out, and their hold figure is at FF. The flow files of runs E4 to C5
+are those committed in e08143e and 7ff611c; the runs were made before those commits
 with the same files. The ECO rows (X) give the global-route figures of the
 ECO's repair stage until the layout is routed and extracted; X1 ran on the
 ECO stages as committed in 62d3c72 and 16f4d9c.
@@ -65,6 +71,7 @@ ECO stages as committed in 62d3c72 and 16f4d9c.
 
 The placed layouts of run E3 and C2 are ``images/engine_placed.png`` and
 ``images/cluster_placed.png``, written by ``make pictures``. The routed
-layouts of runs E5 and C4 are ``images/engine_routed.png`` and
-``images/cluster_routed.png``. Report
-excerpts of the same runs are in ``excerpts/``.
+layouts are ``images/engine_routed.png`` (see the engine's records) and
+``images/cluster_routed.png`` (run C8), and ``images/cluster_small.png`` is the
+latter at half size. Report excerpts of the same runs are in
+``excerpts/``, those of run C8 as ``excerpts/cluster_c8_*``.
