@@ -16,7 +16,6 @@ ECO_OPENROAD      = taskset -c $(ECO_CORES) openroad -exit -no_init -threads $(E
 ECO_ENGINE_START  ?= build/engine/final.odb
 ECO_FROZEN_SYNTH  ?= build/engine/orfs/results/asap7/spgemm_engine/base/1_2_yosys.v
 ECO_CLUSTER_START ?= build/cluster/final.odb
-ECO_CLUSTER_SYNTH ?= build/cluster/synth/1_2_yosys.v
 
 ECO_SYNTH         = $(ECO_ENGINE)/synth/results/asap7/spgemm_engine/base/1_2_yosys.v
 ECO_ENV           = ECO_ENGINE_BUILD=$(ECO_ENGINE) ECO_ENGINE_START=$(ECO_ENGINE_START) \
@@ -50,11 +49,6 @@ $(ECO_SYNTH): eco/rtl.patch flow/engine/config.mk
 # ----------------------------------------------------------------------------
 ECO_ENGINE_TCL = flow/eco/engine_settings.tcl flow/engine/settings.tcl
 
-# The cluster's kit files, as its own stream takes them
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CELL_LEFS    ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-CELL_GDS     ?= $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(ECO_ENGINE)/patched.odb: $(ECO_SYNTH) flow/eco/engine_patch.tcl flow/eco/engine_cones.py $(ECO_ENGINE_TCL)
 	$(call eco_require,$(ECO_ENGINE_START) $(ECO_FROZEN_SYNTH))
@@ -127,6 +121,12 @@ eco-engine-views: $(foreach corner,SS TT FF,$(ECO_VIEWS)/spgemm_engine_$(corner)
 # LEF must be the same text.
 ECO_CLUSTER_ENV = ECO_CLUSTER_BUILD=$(ECO_CLUSTER) ECO_CLUSTER_START=$(ECO_CLUSTER_START) ECO_ENGINE_VIEWS=$(ECO_VIEWS)
 ECO_CLUSTER_LEF ?= build/cluster/engine/spgemm_engine.lef
+
+# The cluster's kit files, as its own stream takes them
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS     ?= $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 eco_cluster_step = mkdir -p $(ECO_CLUSTER)/logs && \
     $(ECO_CLUSTER_ENV) $(ECO_OPENROAD) flow/eco/$(1).tcl > $(ECO_CLUSTER)/logs/$(1).log 2>&1 || \

@@ -1,0 +1,106 @@
+.. ============================================================================
+.. X2_engine_eco.rst : the late change as an ECO on the closed engine E9
+.. ============================================================================
+
+=====================================
+X2. Engine ECO on the Closed Engine
+=====================================
+
+The late change was applied with ``make eco-engine`` to the closed engine of
+run E9 (``build/engine/final.odb``), on the ECO flow of commit 16f4d9c and
+the patched RTL of commit b00da5c, on two threads. Every figure is from the
+stage logs and reports under ``build/eco/engine``.
+
+1. Patch
+========
+
+The patch step compared the synthesized netlists of the frozen and the
+patched RTL, and changed the closed layout as below.
+
+=====================================  ==========
+Item                                   Count
+=====================================  ==========
+Register inputs compared               20,040
+Register inputs changed                92
+Registers added                        5
+Output ports changed                   1
+Frozen nets proved equal and reused    347
+Cells added by the patch               731
+Cells removed                          175
+Nets changed                           1,221
+=====================================  ==========
+
+The changed inputs are bits 22 to 0 of ``write_word`` in the four merges,
+the added registers the four ``overflow_stored`` flags and ``status[6]``,
+and the changed output ``status[6]``. The 731 cells hold 72 buffers that
+feed the new logic from frozen nets with three or more new loads. Each new
+register is a scan flop, joined to the clock leaf of its nearest register
+and stitched into the shortest chain after its nearest flop; the chains
+came out at 2,320, 2,319, 2,319 and 2,319 flops. Legalization with every
+frozen cell locked moved the new cells 0.82 um on average and 5.58 um at
+most. The sign-off checks ``equiv``, ``frozen`` and ``structure`` passed on
+the database after the scan step (a configuration outside the repository
+that points ``files.odb`` at ``scan.odb``).
+
+2. Repair
+=========
+
+The table below gives the timing at SS and FF with global-route
+parasitics, in ps.
+
+==============================  ==========  ==========  ==========
+Step                            Setup WNS   Hold SS     Hold FF
+==============================  ==========  ==========  ==========
+Global route, before repair     -275.8      -16.5       -19.3
+Global route, after repair      -36.6       -16.5       -19.3
+==============================  ==========  ==========  ==========
+
+The worst slack to each group of changed inputs after repair reads as
+below.
+
+::
+
+    g_lane[0].u_merge.overflow_stored                            -6.9 ps
+    g_lane[1].u_merge.overflow_stored                            -1.6 ps
+    g_lane[2].u_merge.overflow_stored                           -36.6 ps
+    g_lane[3].u_merge.overflow_stored                           -32.4 ps
+    status                                                      970.8 ps
+    g_lane[0].u_merge.write_word                                 36.6 ps
+    g_lane[1].u_merge.write_word                                -12.1 ps
+    g_lane[2].u_merge.write_word                                -15.2 ps
+    g_lane[3].u_merge.write_word                                 -6.0 ps
+
+Every setup miss is on the new logic, which the patched RTL places behind
+the merge's rounding in the same cycle: the overflow flag and the flush
+test both read the rounded exponent, and the flush then gates the fraction.
+Repair added 9 buffers (2 on a slew miss, 7 for setup) and resized 199
+cells, 145 of them to another threshold flavour of the same cell. The 30
+resizes of frozen cells to another footprint were set back. The hold
+misses are on frozen scan paths whose routed nets carry no global-route
+estimate; they are for the extracted layout to judge.
+
+3. Detailed Route
+=================
+
+Global routing had rerouted the 1,228 changed nets, which lost their
+wires. The first attempt of the detailed route stopped 14 minutes into its
+first pass with DRT-1231 on the scan enable pin of
+``g_lane[2].u_lane.u_accumulate.operand_y[18]``, a frozen flop in lane 2's
+accumulator with no new cell within 2 um of it, on the buffered
+scan-enable net ``net6698``. The route stage now unroutes the net of such a
+pin and runs again. The second attempt unrouted the top ``scan_en`` net
+(1,455 nets to route), which is not the pin's net, and stopped at the same
+pin. The third unrouted ``net6698`` as well (1,456 nets) and passed that
+pin: its first pass stood at 40% with 747 markers at 06:32, after 11
+minutes of pin access.
+
+4. Not Yet Measured
+===================
+
+When this record was written the third route attempt was still running, so
+the routed and extracted timing, the fill, the GDS, the ECO views, the
+cluster ECO and both ECO sign-off runs had not been made on this database.
+The figures above are global-route estimates. The setup misses of the new
+logic (-36.6 ps) are expected to shrink once extracted, as the frozen
+engine's did between global route and extraction (run E5), but that is not
+measured here.
