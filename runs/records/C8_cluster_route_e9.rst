@@ -85,7 +85,9 @@ Top into an engine, FF          -24.1       passes      passes
 ==============================  ==========  ==========  ==========
 
 The 19 misses at FF are the sign-off's, inside the top. No path between the
-top and an engine fails at any corner.
+top and an engine fails at any corner. Shift mode reads the same: SS and TT
+pass (hold +16.2 and +5.9 ps, setup +5,398.7 ps at SS), FF misses hold by
+6.5 ps on the same 19 endpoints, and no removal check fails.
 
 4. Measures
 ===========
