@@ -91,8 +91,8 @@ scan-enable net ``net6698``. The route stage now unroutes the net of such a
 pin and runs again. The second attempt unrouted the top ``scan_en`` net
 (1,455 nets to route), which is not the pin's net, and stopped at the same
 pin. The third unrouted ``net6698`` as well (1,456 nets) and passed that
-pin: its first pass stood at 40% with 747 markers at 06:32, after 11
-minutes of pin access.
+pin. Its first pass ended with 2,324 markers (the trial X1 left 2,058),
+and the second pass was running when this record was written.
 
 4. Not Yet Measured
 ===================
