@@ -881,6 +881,9 @@ Exception                                   Mode    Reason
 ``rst_n`` and ``axi_rst_n`` bounded by      func    Assertion is asynchronous and deassertion
 ``set_max_delay`` to the synchronizers,             is resynchronized by two flops, so the
 without a hold check                                path needs only a bound on its delay
+``rst_n`` and ``axi_rst_n`` held at 1       shift   The test procedure holds both resets
+                                                    inactive while the chains shift, and the
+                                                    scan shift simulation drives them so
 ==========================================  ======  ==========================================
 
 9.3 Port reference
@@ -894,9 +897,9 @@ as the cluster's register clocks, so the fabric launches at the mean register
 arrival. For the AXI ports this is the arrival at the ``axi_clk`` registers,
 not the generated clock's source latency at the gate. The constraints derive
 the delays this way and the run "constraints (signoff --early)" holds them to
-the budgets. A timing report excerpt from the cluster's placement will show
-that the launch at a port equals the mean register arrival. The cluster has
-not yet been placed, so that excerpt does not exist yet.
+the budgets. The timing report excerpt ``runs/excerpts/cluster_axi_launch.rpt``,
+from the cluster's placement, shows the launch at an AXI port equal to the
+mean register arrival.
 
 9.4 Cluster port budgets
 ------------------------

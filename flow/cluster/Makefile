@@ -9,8 +9,9 @@ ENGINE_DB    ?= build/engine/placed.odb
 VIEW         := $(BUILD)/engine
 CORNERS      := SS TT FF
 
-# Every tool runs on four threads pinned to four cores.
-CORES        ?= 0-3
+# Every tool runs on four threads pinned to four cores, apart from the
+# cores that CI gives the function checks.
+CORES        ?= 8-11
 THREADS      := 4
 PIN          := taskset -c $(CORES)
 OPENROAD     := $(PIN) openroad -exit -threads $(THREADS) -no_init
