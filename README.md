@@ -52,7 +52,7 @@ on the typical-only SRAM views (slack, power, IR drop) is an estimate.
 | Engine power | for the top's IR | 59.5 mW, about 42 mW of it SRAMs | E9 |
 | Coverage, lines and branches | at least 90% | cluster 99.3% and 99.3%, engine 98.9% and 98.9% | B2 |
 | Mutants caught | 85% of all, 70% of control | cluster 28 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 | B3 |
-| Gate-level runs | every test, four starts | 24 of 24 on the synthesized cluster netlist and the routed one of run C7; not run on C8 | gatesim_arm |
+| Gate-level runs | every test, four starts | 24 of 24 on the synthesized cluster netlist and on the routed one of run C8 | gatesim_arm, gatesim_c8 |
 | Scan shift, four-state reset | every chain, no unknown control output | both pass on the routed engine and the RTL | K1 |
 
 The statement of work estimated 28,000 cells an engine. Trial synthesis at
