@@ -114,7 +114,7 @@ included (29 passed).
 The engine's assertions were then armed only once the engine has seen its
 reset (commits d568e22, f48a0d9 and 1663606), which changes no synthesized
 cell. The ``levels`` check of the cluster reads the engine's run on the
-current RTL, so the same layout was signed off again on commit 2d5736b into
+current RTL, so the same layout was signed off again on commit 80bfe32 into
 ``build/signoff/spgemm_engine``: SIGNOFF PASS, 29 checks passed, ``record``
 included, with the same figures (setup +7.7 ps, hold +3.1 ps at FF). The
 cluster's ``levels`` check then passed (``build/signoff/levels_c8``).
