@@ -6,8 +6,8 @@ ECO_BUILD        ?= build/eco
 ECO_ENGINE       ?= $(ECO_BUILD)/engine
 ECO_CLUSTER      ?= $(ECO_BUILD)/cluster
 ECO_SRC          ?= $(ECO_ENGINE)/src
-ECO_CORES        ?= 12-13
-ECO_THREADS      ?= 2
+ECO_CORES        ?= 4-11
+ECO_THREADS      ?= 8
 ECO_OPENROAD      = taskset -c $(ECO_CORES) openroad -exit -no_init -threads $(ECO_THREADS)
 
 # The closed databases and the frozen netlist are read, never remade here:

@@ -51,8 +51,8 @@ C7         cluster route on E6      dc528de    +23.7      0        -14.1    0   
 C8         cluster route on E9      8830669    +23.3      0        -6.5     0          see C8  FAIL: slack, clocks
 X1         engine ECO trial on E6   16f4d9c    -30.4      n/a      -22.3    0          n/a     +731 / -175 cells,
                                                                                                stopped in detailed route
-X2         engine ECO on E9         04f1c37    -36.6      n/a      -19.3    0          n/a     +740 / -175 cells,
-                                                                                               routing (see record)
+X2         engine ECO on E9         04f1c37    -99.7      -2195    +5.0     0          0       +740 / -175 cells, routed,
+                                                                                               extracted; setup fails
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

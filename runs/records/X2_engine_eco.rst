@@ -94,13 +94,42 @@ pin. The third unrouted ``net6698`` as well (1,456 nets) and passed that
 pin. Its first pass ended with 2,324 markers (the trial X1 left 2,058),
 and the second pass was running when this record was written.
 
-4. Not Yet Measured
-===================
+4. Routed and Extracted
+=======================
 
-When this record was written the third route attempt was still running, so
-the routed and extracted timing, the fill, the GDS, the ECO views, the
-cluster ECO and both ECO sign-off runs had not been made on this database.
-The figures above are global-route estimates. The setup misses of the new
-logic (-36.6 ps) are expected to shrink once extracted, as the frozen
-engine's did between global route and extraction (run E5), but that is not
-measured here.
+The third attempt was killed with the session that started it, and the
+route was run again from the repaired database by ``make eco-engine
+ECO_CORES=0-3,12-14 ECO_THREADS=7`` (seven threads, not the default two).
+The detailed route ended with no marker after 21 minutes, and the finish
+stage filled, extracted and streamed the GDS.
+
+::
+
+    route         2026-12-25 07:16  nets routed 1456  router markers 0
+    final         2026-12-25 07:19  WNS -99.7 ps  hold ss 18.7 ff 5.0 ps  added 740 removed 175 nets 1237
+
+=====================================  ==============  ==============
+Figure                                 Global route    Extracted
+=====================================  ==============  ==============
+Setup WNS, SS                          -36.6 ps        -99.7 ps
+Setup TNS, SS                          -362.8 ps       -2,195.3 ps
+Hold WNS, SS / FF                      -16.5 / -19.3   +18.7 / +5.0
+Mean clock arrival at the flops, SS    n/a             262.7 ps
+=====================================  ==============  ==============
+
+Extraction did not recover the setup misses, it tripled them. Every failing
+path starts at a merge's ``round_value`` register and ends at
+``overflow_stored`` (-99.7 ps in lane 0, -70.3 and -68.0 ps in lanes 3
+and 2) or at ``write_word`` (-39.1 ps and less), so the flush select and
+the overflow test lengthen the rounding cycle, which the frozen engine
+closed with little margin. Sizing and buffering cannot close 100 ps there.
+The fix belongs in the RTL patch: take the overflow test and the flush
+from the registered word a stage later, in parallel with the SRAM write,
+which moves the flag by one cycle and needs the change's timing rule
+(specification, section 14.1) to be restated.
+
+5. Not Run
+==========
+
+The ECO views, the cluster ECO and both ECO sign-off runs were not made on
+this database, because its setup fails.

@@ -79,9 +79,10 @@ hold at FF on 19 endpoints inside the top (-6.5 ps) and port skew at SS
 (79.0 ps against 62.5 ps), with the levels and record rows that follow its
 passing run; the late change on the closed engine, whose patch and
 placement are made (92 register inputs changed, 740 cells added, 175
-removed, chains and outline kept) but whose new overflow logic misses
-setup by 36.6 ps at global route and whose detailed route had not ended
-(run X2); the late change on the cluster, the two ECO sign-off runs and
+removed, chains and outline kept, routed with no marker) but whose
+patch puts the flush and the overflow test in the merge's rounding cycle,
+so setup misses by 99.7 ps at SS once extracted (run X2), and the patch
+must move them a stage later; the late change on the cluster, the two ECO sign-off runs and
 the hand-off views built from them (`make handoff` has run on trial
 databases only); and one `make signoff` from a clean checkout, which has
 not been run.
