@@ -128,6 +128,11 @@ from the registered word a stage later, in parallel with the SRAM write,
 which moves the flag by one cycle and needs the change's timing rule
 (specification, section 14.1) to be restated.
 
+``make check-scan-engine ENGINE_SCAN_DB=build/eco/engine/final.odb``
+shifted 256 bits through each of the four chains of the routed ECO
+database (2,320, 2,319, 2,319 and 2,319 flops, every one inverting) with
+no mismatch.
+
 5. Not Run
 ==========
 
