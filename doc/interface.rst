@@ -615,9 +615,11 @@ Bit    Name            Meaning
 7      spare           Zero
 =====  ==============  ===============================================================
 
-The flag is set in the cycle after the overflowing result is written to the
-engine's accumulator, which is before the output packet holding that element
-starts. It holds through every later tile and packet. Only a core reset
+The flag is set two cycles after the cycle in which the overflowing result
+is written to the engine's accumulator. If that merge was the engine's last
+pending work, the flag rises on the same edge as bit 0 falls, so a reader
+never sees the engine idle without the flag. Both happen before the output
+packet holding that element starts. It holds through every later tile and packet. Only a core reset
 (``rst_n``) clears it. ``axi_rst_n``, a ``CONTROL`` write and a new tile with
 First leave it set.
 

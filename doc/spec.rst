@@ -1180,9 +1180,10 @@ here for the structure that carries them.
   sums and the stored value) are finite and its rounded result is an
   infinity. An infinite or NaN operand gives the result of the Interface
   Specification, section 7, as before and does not set the flag.
-  ``status[6]`` is set in the cycle after the overflowing result is written to
-  the accumulator, so it is set before the output packet holding the element
-  starts. It holds through later tiles and is cleared only by the engine's
+  ``status[6]`` is set two cycles after the cycle in which the overflowing
+  result is written to the accumulator, on the same edge as ``status[0]``
+  falls if the merge was the last pending work, and before the output packet
+  holding the element starts. It holds through later tiles and is cleared only by the engine's
   reset, which follows the core reset ``rst_n``.
 
 The bits that change are listed below.
@@ -1196,9 +1197,13 @@ Engine ``status[7]``           Zero                   Zero
 ``ENGINE_STATUS`` bit 8e+6     Zero                   ``status[6]`` of engine ``e``
 =============================  =====================  ==============================
 
-In each merge the flush is a select on the rounded word before the stage 5
-register, and the overflow test is taken from the same word and the class of
-the merged value, beside the NaN test of section 4.7. The engine ORs the four
+In each merge the flush and the overflow test read the stage 5 register,
+because the rounding carry of stage 4 leaves no room for them (run X2 missed
+setup by 99.7 ps with both in stage 4). The flush is a select between the
+registered word and the accumulator's write data. The overflow test takes the
+registered word and a registered copy of the merged value's class into a
+register of its own, one cycle after the write, beside the NaN test of
+section 4.7. The engine ORs the four
 lanes' overflow outputs into ``status[6]`` as it does for ``status[4]``. The
 top already reads all eight status bits of each engine into
 ``ENGINE_STATUS``, so the top's RTL does not change.

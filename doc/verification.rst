@@ -324,7 +324,7 @@ Command                         Checks
                                 fresh run of the generator, and a bench of the
                                 patched merge that checks each stored word and
                                 requires ``overflow_stored`` exactly in the
-                                cycle of an overflowing write
+                                cycle after an overflowing write
 ``make eco-bench``              Lock, design, bench, coverage and mutants of
                                 both ECO configurations on the patched copy
 ==============================  ==================================================
@@ -337,7 +337,8 @@ patch with a changed line and on sources moved by one line. ``make eco-unit``
 fails on a copy of a case with one digit changed and on merge vectors with
 one overflow flag flipped, and its merge bench was seen to fail on merges
 that flush to ``0x00000000``, that flag infinite operands, and that raise
-the flag a cycle late.
+the flag a cycle late. Once the flag moved a cycle later, the bench was seen
+to fail on the earlier patch, whose flag rose in the cycle of the write.
 
 7.3 Known miss
 --------------

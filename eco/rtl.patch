@@ -40,7 +40,7 @@ index 70c5696..f49f29f 100644
  
    always_ff @(posedge clk) begin
 diff --git a/rtl/spgemm_merge.sv b/rtl/spgemm_merge.sv
-index 59ba55c..b9c4b6e 100644
+index bebf793..ebcd177 100644
 --- a/rtl/spgemm_merge.sv
 +++ b/rtl/spgemm_merge.sv
 @@ -22,11 +22,13 @@ module spgemm_merge #(
@@ -58,43 +58,48 @@ index 59ba55c..b9c4b6e 100644
    localparam logic [1:0]  CLASS_NAN     = 2'd2;
    localparam logic [31:0] HALF_ONES     = 32'hFFFF_FFFF;
  
-@@ -248,21 +250,34 @@ module spgemm_merge #(
+@@ -248,7 +250,13 @@ module spgemm_merge #(
    // Stage 5: write the word half
    // ==========================================================================
  
-+  // A subnormal result is stored as a zero of its sign. Its exponent field
-+  // is already 0, so only the fraction is cleared, and a rounded zero passes
-+  // unchanged. An infinity from a finite merged value is an overflow, since
-+  // the merged value is finite only when all three operands are.
-+  logic        subnormal_result;
-+  logic        overflow_result;
-+  logic [31:0] flushed_word;
++  // The flush and the overflow test read the registered word, because the
++  // rounding carry leaves no room for them in stage 4. The flush is a select
++  // on the accumulator's write data, and the flag is registered one cycle
++  // after the write. A subnormal word has exponent field 0, so only its
++  // fraction is cleared, and a rounded zero passes unchanged.
    logic [31:0] write_word;
++  logic        write_finite;
  
-+  assign subnormal_result = rounded_word[30:23] == 8'd0;
-+  assign overflow_result  = round_value[44:43] == CLASS_FINITE && rounded_word[30:23] == 8'hFF;
-+  assign flushed_word     = {rounded_word[31:23], subnormal_result ? 23'd0 : rounded_word[22:0]};
-+
    always_ff @(posedge clk) begin
      if (!rst_n) begin
--      stage_valid[5] <= 1'b0;
--      nan_stored     <= 1'b0;
-+      stage_valid[5]  <= 1'b0;
-+      nan_stored      <= 1'b0;
-+      overflow_stored <= 1'b0;
-     end else begin
--      stage_valid[5] <= stage_valid[4];
--      nan_stored     <= stage_valid[4] && round_value[44:43] == CLASS_NAN;
-+      stage_valid[5]  <= stage_valid[4];
-+      nan_stored      <= stage_valid[4] && round_value[44:43] == CLASS_NAN;
-+      overflow_stored <= stage_valid[4] && overflow_result;
-     end
-   end
- 
+@@ -263,13 +271,29 @@ module spgemm_merge #(
    always_ff @(posedge clk) begin
      stage_element[5] <= stage_element[4];
--    write_word       <= rounded_word;
-+    write_word       <= flushed_word;
+     write_word       <= rounded_word;
++    write_finite     <= round_value[44:43] == CLASS_FINITE;
    end
  
++  logic        subnormal_result;
++  logic [31:0] flushed_word;
++
++  assign subnormal_result = write_word[30:23] == 8'd0;
++  assign flushed_word     = {write_word[31:23], subnormal_result ? 23'd0 : write_word[22:0]};
++
    assign write_enable  = stage_valid[5];
+   assign write_address = stage_element[5][6:1];
+-  assign write_data    = {write_word, write_word};
++  assign write_data    = {flushed_word, flushed_word};
+   assign write_mask    = stage_element[5][0] ? {HALF_ONES, 32'd0} : {32'd0, HALF_ONES};
+ 
++  // An infinity from a finite merged value is an overflow, since the merged
++  // value is finite only when all three operands are.
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      overflow_stored <= 1'b0;
++    else
++      overflow_stored <= stage_valid[5] && write_finite && write_word[30:23] == 8'hFF;
++  end
++
+   // ==========================================================================
+   // Drain data
+   // ==========================================================================

@@ -114,14 +114,30 @@ module tb_merge_late_change;
   // Per-cycle checks
   // ==========================================================================
 
-  // The flag output is high exactly in the cycle of the overflowing write.
+  // The flag output is high exactly in the cycle after the overflowing write.
+  logic flag_expected;
+  logic flag_written;
+
   always @(negedge clk) begin
     logic [95:0] want;
     logic [31:0] word;
 
-    if (running) begin
+    if (!running) begin
+      flag_expected = 1'b0;
+      flag_written  = 1'b0;
+    end else begin
+      if (overflow_stored != flag_expected)
+        mismatch($sformatf("overflow_stored %b, expected %b in the cycle after the write",
+                           overflow_stored, flag_expected));
+      if (!flag_written && overflow_stored)
+        mismatch("overflow_stored without a write in the cycle before");
+      overflows += int'(overflow_stored);
+      flag_expected = 1'b0;
+      flag_written  = 1'b0;
+
       if (u_merge.u_acc.write_enable) begin
         writes++;
+        flag_written = 1'b1;
         if (pending.size() == 0) begin
           mismatch("write without a request");
         end else begin
@@ -130,15 +146,10 @@ module tb_merge_late_change;
           if (u_merge.u_acc.write_address != want[90:85] || word != want[35:4])
             mismatch($sformatf("element %02h: wrote %08h at %02h, expected %08h", want[90:84], word,
                                u_merge.u_acc.write_address, want[35:4]));
-          if (overflow_stored != want[0])
-            mismatch($sformatf("element %02h word %08h: overflow_stored %b, expected %b", want[90:84],
-                               want[35:4], overflow_stored, want[0]));
           if (nan_stored != (want[35:4] == 32'h7FC0_0000))
             mismatch($sformatf("element %02h: nan_stored %b with word %08h", want[90:84], nan_stored, want[35:4]));
-          overflows += int'(overflow_stored);
+          flag_expected = want[0];
         end
-      end else if (overflow_stored) begin
-        mismatch("overflow_stored without a write");
       end
     end
   end
