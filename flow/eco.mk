@@ -162,12 +162,16 @@ eco-cluster: $(ECO_CLUSTER)/final.gds
 # Sign-off configurations
 # ----------------------------------------------------------------------------
 # Both are written from the frozen ones and the ECO's list of removed cells.
-# The bounds on the change follow from its size: 92 fraction bits, five new
-# registers and one output rewired, about ten new cells for each of these 98
-# inputs, the old logic that fed only the fraction bits, and the nets of
-# those cells. The top may add a few hold buffers on the four status[6] nets.
+# The bounds on the change follow from its size. The write data of the four
+# accumulators takes a flush select on 184 fraction pins (23 bits, two
+# halves, four lanes), and nine registers are new. The frozen path from each
+# of the 92 fraction registers to its two pins holds up to three cells (the
+# inverter after the scan flop's QN and a buffer for each half), which the
+# select replaces, so at most 276 are removed. About ten new cells and their
+# nets for each changed input, with hold and repair buffers, bound the rest.
+# The top may add a few hold buffers on the four status[6] nets.
 ECO_CONFIG_ARGUMENTS = --removed $(ECO_ENGINE)/removed_cells.txt \
-    --cells-added 1000 --cells-removed 250 --nets-rerouted 2000 \
+    --cells-added 1000 --cells-removed 280 --nets-rerouted 2000 \
     --cluster-cells-added 16 --cluster-nets-rerouted 20
 
 .PHONY: eco-configs eco-configs-current

@@ -745,7 +745,7 @@ reason = "the register block answers OKAY or SLVERR only, whose codes both have 
 [[allow]]
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "the registers are 32-bit words and the interface specification ignores the low two address bits"
+reason = "the registers are 32-bit words: the register index is address bits 11:2 and bits 1:0 are not read, so an unaligned address reaches the word that holds it, as the interface specification states"
 
 # ----------------------------------------------------------------------------
 # Scan

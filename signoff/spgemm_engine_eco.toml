@@ -128,188 +128,268 @@ reason = "flops become scan flops after the floorplan and are stitched into four
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The closed engine is the start. The change removes the gates that fed
-# only the old merge results, as the ECO's patch step lists them.
+# The closed engine is the start. The change removes the cells that fed
+# only the old write data, as the ECO's patch step lists them.
 [frozen]
 start  = "build/engine/final.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
-reason = "the late change replaces these gates of the merge's rounding, which fed only the old fraction bits and the tied status[6]"
+reason = "the late change replaces these inverters and buffers between the merges' 92 registered fraction bits and the accumulators' write data, which the flush select now drives"
 except = [
-    "_068783_",
-    "_068784_",
-    "_068785_",
-    "_068787_",
-    "_068788_",
-    "_068789_",
-    "_068790_",
-    "_068791_",
-    "_068792_",
-    "_068793_",
-    "_068794_",
-    "_068795_",
-    "_068796_",
-    "_068797_",
-    "_068798_",
-    "_068799_",
-    "_068800_",
-    "_068801_",
-    "_068802_",
-    "_068803_",
-    "_068804_",
-    "_068805_",
-    "_068806_",
-    "_068807_",
-    "_068808_",
-    "_068809_",
-    "_068810_",
-    "_068812_",
-    "_068814_",
-    "_068816_",
-    "_068817_",
-    "_068818_",
-    "_068819_",
-    "_068820_",
-    "_068821_",
-    "_068822_",
-    "_068823_",
-    "_068825_",
-    "_068826_",
-    "_068827_",
-    "_068829_",
-    "_068832_",
-    "_068834_",
-    "_068837_",
-    "_068838_",
-    "_068840_",
-    "_068869_",
-    "_068871_",
-    "_075295_",
-    "_075553_",
-    "_075555_",
-    "_075557_",
-    "_075577_",
-    "_075579_",
-    "_075582_",
-    "_075583_",
-    "_075584_",
-    "_075585_",
-    "_075586_",
-    "_075587_",
-    "_075588_",
-    "_075589_",
-    "_075590_",
-    "_075591_",
-    "_075592_",
-    "_075593_",
-    "_075594_",
-    "_075595_",
-    "_075596_",
-    "_075597_",
-    "_075598_",
-    "_075599_",
-    "_075600_",
-    "_075601_",
-    "_075602_",
-    "_075603_",
-    "_075604_",
-    "_075605_",
-    "_075608_",
-    "_075609_",
-    "_075610_",
-    "_075612_",
-    "_075613_",
-    "_075614_",
-    "_075620_",
-    "_075621_",
-    "_075622_",
-    "_075624_",
-    "_075626_",
-    "_075634_",
-    "_075636_",
-    "_075745_",
-    "_075788_",
-    "_075789_",
-    "_080479_",
-    "_080480_",
-    "_080481_",
-    "_080482_",
-    "_080483_",
-    "_080484_",
-    "_080486_",
-    "_080489_",
-    "_080490_",
-    "_080492_",
-    "_080493_",
-    "_080494_",
-    "_080495_",
-    "_080496_",
-    "_080497_",
-    "_080498_",
-    "_080499_",
-    "_080500_",
-    "_080501_",
-    "_080502_",
-    "_080503_",
-    "_080505_",
-    "_080506_",
-    "_080507_",
-    "_080509_",
-    "_080511_",
-    "_080514_",
-    "_080515_",
-    "_080516_",
-    "_080520_",
-    "_080522_",
-    "_080523_",
-    "_080524_",
-    "_080525_",
-    "_080526_",
-    "_080527_",
-    "_080557_",
-    "_080558_",
-    "_080560_",
-    "_083205_",
-    "_083221_",
-    "_083223_",
-    "_083226_",
-    "_083227_",
-    "_083228_",
-    "_083229_",
-    "_083231_",
-    "_083234_",
-    "_083235_",
-    "_083236_",
-    "_083238_",
-    "_083240_",
-    "_083242_",
-    "_083244_",
-    "_083246_",
-    "_083249_",
-    "_083250_",
-    "_083251_",
-    "_083252_",
-    "_083253_",
-    "_083257_",
-    "_083258_",
-    "_083259_",
-    "_083262_",
-    "_083264_",
-    "_083267_",
-    "_083270_",
-    "_083271_",
-    "_083386_",
-    "_083424_",
-    "_083425_",
-    "_083427_",
-    "_099132_",
-    "_099457_",
-    "_099529_",
-    "_099530_",
-    "_099573_",
-    "_099574_",
-    "place4021",
-    "place4484",
-    "place5104",
+    "_053268_",
+    "_053271_",
+    "_053277_",
+    "_053297_",
+    "_053325_",
+    "_053333_",
+    "_053334_",
+    "_053335_",
+    "_053336_",
+    "_053337_",
+    "_053338_",
+    "_053339_",
+    "_053340_",
+    "_053341_",
+    "_053342_",
+    "_053343_",
+    "_053344_",
+    "_053345_",
+    "_053346_",
+    "_053347_",
+    "_053348_",
+    "_053349_",
+    "_053350_",
+    "_053351_",
+    "_053352_",
+    "_053353_",
+    "_053354_",
+    "_053362_",
+    "_053363_",
+    "_053364_",
+    "_053365_",
+    "_053366_",
+    "_053367_",
+    "_053368_",
+    "_053369_",
+    "_053370_",
+    "_053371_",
+    "_053372_",
+    "_053373_",
+    "_053374_",
+    "_053375_",
+    "_053376_",
+    "_053377_",
+    "_053378_",
+    "_053379_",
+    "_053380_",
+    "_053381_",
+    "_053382_",
+    "_053383_",
+    "_053391_",
+    "_053392_",
+    "_053393_",
+    "_053394_",
+    "_053395_",
+    "_053396_",
+    "_053397_",
+    "_053398_",
+    "_053399_",
+    "_053400_",
+    "_053401_",
+    "_053402_",
+    "_053403_",
+    "_053404_",
+    "_053405_",
+    "_053406_",
+    "_053407_",
+    "_053408_",
+    "_053409_",
+    "_053410_",
+    "_053411_",
+    "_053426_",
+    "_053434_",
+    "_053435_",
+    "_053436_",
+    "_053437_",
+    "_053438_",
+    "_053439_",
+    "_053440_",
+    "_053441_",
+    "_053442_",
+    "_053443_",
+    "_053444_",
+    "_053445_",
+    "_053446_",
+    "_053447_",
+    "_053448_",
+    "_053449_",
+    "_053450_",
+    "_053451_",
+    "_053452_",
+    "_053453_",
+    "_053454_",
+    "hold11580",
+    "hold11619",
+    "hold11624",
+    "hold11640",
+    "hold11657",
+    "hold11658",
+    "hold11718",
+    "hold11727",
+    "hold11743",
+    "hold11756",
+    "hold11761",
+    "hold11767",
+    "hold11793",
+    "hold11796",
+    "hold8160",
+    "hold8161",
+    "hold8206",
+    "hold8260",
+    "hold8261",
+    "hold8323",
+    "hold8390",
+    "hold8401",
+    "hold8424",
+    "hold8428",
+    "hold8436",
+    "hold8442",
+    "hold8444",
+    "hold8447",
+    "hold8452",
+    "hold8459",
+    "hold8466",
+    "hold8469",
+    "hold8471",
+    "hold8473",
+    "hold8476",
+    "hold8477",
+    "hold8488",
+    "hold8489",
+    "hold8492",
+    "hold8496",
+    "hold8501",
+    "hold8508",
+    "hold8516",
+    "hold8518",
+    "hold8540",
+    "hold8542",
+    "hold8548",
+    "hold8563",
+    "hold8573",
+    "hold8591",
+    "hold8602",
+    "hold8629",
+    "hold8650",
+    "hold8651",
+    "hold8658",
+    "hold8685",
+    "hold8691",
+    "hold8708",
+    "hold8719",
+    "hold8735",
+    "hold9162",
+    "hold9428",
+    "hold9443",
+    "hold9505",
+    "hold9514",
+    "hold9551",
+    "hold9582",
+    "hold9818",
+    "hold9823",
+    "hold9869",
+    "hold9888",
+    "place5575",
+    "place5576",
+    "place5577",
+    "place5578",
+    "place5579",
+    "place5580",
+    "place5581",
+    "place5582",
+    "place5583",
+    "place5584",
+    "place5585",
+    "place5586",
+    "place5587",
+    "place5588",
+    "place5589",
+    "place5590",
+    "place5591",
+    "place5592",
+    "place5593",
+    "place5594",
+    "place5595",
+    "place5603",
+    "place5604",
+    "place5605",
+    "place5606",
+    "place5607",
+    "place5608",
+    "place5609",
+    "place5610",
+    "place5611",
+    "place5612",
+    "place5613",
+    "place5614",
+    "place5615",
+    "place5616",
+    "place5617",
+    "place5618",
+    "place5619",
+    "place5620",
+    "place5621",
+    "place5622",
+    "place5623",
+    "place5624",
+    "place5632",
+    "place5633",
+    "place5634",
+    "place5635",
+    "place5636",
+    "place5637",
+    "place5638",
+    "place5639",
+    "place5640",
+    "place5641",
+    "place5642",
+    "place5643",
+    "place5644",
+    "place5645",
+    "place5646",
+    "place5647",
+    "place5648",
+    "place5649",
+    "place5650",
+    "place5651",
+    "place5652",
+    "place5653",
+    "place5661",
+    "place5662",
+    "place5663",
+    "place5664",
+    "place5665",
+    "place5666",
+    "place5667",
+    "place5668",
+    "place5669",
+    "place5670",
+    "place5671",
+    "place5672",
+    "place5673",
+    "place5674",
+    "place5675",
+    "place5676",
+    "place5677",
+    "place5678",
+    "place5679",
+    "place5680",
+    "place5681",
+    "place5682",
+    "place5690",
+    "place5696",
+    "place5700",
+    "place5703",
+    "place5706",
 ]
 
 # ----------------------------------------------------------------------------
@@ -323,7 +403,7 @@ max    = 1000
 
 [[goal]]
 figure = "cells_removed"
-max    = 250
+max    = 280
 
 [[goal]]
 figure = "cells_moved"

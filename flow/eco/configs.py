@@ -64,12 +64,12 @@ def engine(source, removed, goals):
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The closed engine is the start. The change removes the gates that fed
-# only the old merge results, as the ECO's patch step lists them.
+# The closed engine is the start. The change removes the cells that fed
+# only the old write data, as the ECO's patch step lists them.
 [frozen]
 start  = "build/engine/final.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
-reason = "the late change replaces these gates of the merge's rounding, which fed only the old fraction bits and the tied status[6]"
+reason = "the late change replaces these inverters and buffers between the merges' 92 registered fraction bits and the accumulators' write data, which the flush select now drives"
 except = {toml_list(removed)}
 
 # ----------------------------------------------------------------------------
