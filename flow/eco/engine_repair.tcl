@@ -142,7 +142,36 @@ foreach round {1 2} {
     repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     puts "Frozen cells set back after setup repair, round $round: [restore_frozen_masters]"
 }
-repair_engine_hold 6
+
+# The frozen endpoints met hold in the closed engine, but the estimate at
+# global route reads some of them up to 19 ps short, on nets that the ECO
+# may not touch, and the repair stalls on them. They are left out, so that
+# hold is repaired at the inputs that the change drives. The new write data
+# lost the frozen path's buffers, and routed it missed hold at FF by 1.8 ps
+# with a margin of 6 ps (run X3), so the margin here is 15 ps.
+set sink_names [dict create]
+foreach pin $sink_pins {
+    dict set sink_names [get_full_name $pin] 1
+}
+set eco_hold_margin 15
+set frozen_endpoints {}
+foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        set endpoint [get_property $path_end endpoint]
+        if {![dict exists $sink_names [get_full_name $endpoint]]} {
+            lappend frozen_endpoints $endpoint
+        }
+    }
+}
+puts "Frozen endpoints left out of hold repair: [llength $frozen_endpoints]"
+if {[llength $frozen_endpoints] > 0} {
+    set_false_path -hold -to $frozen_endpoints
+}
+repair_engine_hold $eco_hold_margin
+if {[llength $frozen_endpoints] > 0} {
+    unset_path_exceptions -hold -to $frozen_endpoints
+}
 puts "Frozen cells set back after hold repair: [restore_frozen_masters]"
 
 # Repair cells are new cells too; the frozen layout stays locked while
@@ -174,6 +203,10 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
     > $report_dir/paths_after_repair.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 >> $report_dir/paths_after_repair.rpt
 report_sinks $report_dir/sinks_after_repair.rpt
+foreach corner {ss ff} {
+    set path [lindex [find_timing_paths -to $sink_pins -path_delay min -corner $corner -group_path_count 1] 0]
+    puts [format "Changed inputs, hold at %s: %.1f ps" $corner [sta::time_sta_ui [$path slack]]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 
 # ----------------------------------------------------------------------------
