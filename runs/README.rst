@@ -53,6 +53,8 @@ X1         engine ECO trial on E6   16f4d9c    -30.4      n/a      -22.3    0   
                                                                                                stopped in detailed route
 X2         engine ECO on E9         04f1c37    -99.7      -2195    +5.0     0          0       +740 / -175 cells, routed,
                                                                                                extracted; setup fails
+X3         engine ECO on E9         ba44fdf    +7.2       0        +3.2     0          0       PASS, +266 / -255 cells,
+                                                                                               flush after stage 5
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

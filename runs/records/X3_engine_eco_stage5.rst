@@ -88,3 +88,37 @@ The worst setup path is frozen, as in run E9, and the worst hold paths are
 the frozen engine's own at 4.9 ps. ``make check-scan-engine
 ENGINE_SCAN_DB=build/eco/engine/final.odb`` shifted 256 bits through each
 of the four chains (2,321, 2,320, 2,320 and 2,320 flops) with no mismatch.
+
+4. Sign-off
+===========
+
+``make eco-engine-signoff`` ran the whole sign-off of
+``signoff/spgemm_engine_eco.toml`` on the final database, with the bench,
+coverage, mutants and gate-level runs on the patched RTL and netlist. Every
+check passed but ``slack``, whose only failure was the pending row of run
+X2, and ``record``. With the row removed, a second whole run with
+``--record`` (flow commit ba44fdf) ended as below.
+
+::
+
+    PASS  frozen       5 of 5 items passed, 200 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS spgemm_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The sign-off figures are given below against the frozen engine's.
+
+=====================================  ==============  ==============
+Figure                                 Run E9          This run
+=====================================  ==============  ==============
+Setup WNS, SS (ps)                     +7.7            +7.2
+Hold WNS, SS / FF (ps)                 +18.0 / +3.1    +17.9 / +3.2
+Output hold, ``status[6]``, FF (ps)    n/a             +55.8
+IR drop, VDD / VSS                     0.41% / 0.56%   0.41% / 0.56%
+Power, TT (mW)                         59.5            59.5
+=====================================  ==============  ==============
+
+The worst setup path (``wr_data[207]`` into ``u_ingress``) and the worst
+hold path at FF (``wr_data[119]``) are the frozen engine's input paths. The
+ECO's engine views were then written from this run's SPEF, one corner a
+session (``make eco-engine-views``), with a register arc on ``status[6]``
+and a LEF equal to the frozen one.
