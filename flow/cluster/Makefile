@@ -22,7 +22,7 @@ ORFS_NETLIST := $(ORFS_WORK)/results/asap7/spgemm_cluster/base/1_2_yosys.v
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: views synth floorplan scan pdn place report launch congestion check early drop \
-        cts global_route route final corners picture signoff
+        cts global_route route closed final corners picture signoff
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -91,6 +91,7 @@ $(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/cluster/place.tcl flow/cluster/scan_s
 cts:          $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route:        $(BUILD)/route.odb
+closed:       $(BUILD)/closed.odb
 final:        $(BUILD)/final.gds
 
 STAGE_TCL    := flow/cluster/settings.tcl flow/cluster/timing.tcl flow/cluster/summary.tcl
@@ -119,7 +120,37 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/cluster/global_route.tcl
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/cluster/route.tcl
 	$(OPENROAD) flow/cluster/route.tcl $(call RUN,route)
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/cluster/finish.tcl
+# Post-route closing: the split trunks above late port registers at SS,
+# then hold in both modes at SS and FF, one corner a session, all routed
+# in one pass and judged one corner a session on OpenRCX parasitics.
+CLOSING       = CLOSING_STEP=$(1) CLOSING_INPUT=$(2) CLOSING_OUTPUT=$(3) CLOSING_CORNER="$(4)" CLOSING_MODE=$(5) \
+                CLOSING_LOG=$(BUILD)/$(3).log $(OPENROAD) flow/cluster/closing.tcl
+
+# The route step exits with 2 while DRT-1231 names nets that must lose
+# their wires too, and is then run again. Here it routes every signal net
+# again, which the router took 60 to 80 minutes for in runs C8 and C9.
+CLOSING_ROUTE = rm -f $(BUILD)/$(2).log $(BUILD)/$(2).access; \
+                for attempt in 1 2 3 4; do \
+                    CLOSING_REROUTE=all $(call CLOSING,route,$(1),$(2),SS,func) >> $(BUILD)/$(2).log 2>&1; status=$$?; \
+                    [ $$status -eq 2 ] || break; \
+                done; \
+                [ $$status -eq 0 ] || { tail -20 $(BUILD)/$(2).log; exit 1; }
+
+$(BUILD)/closed.odb: $(BUILD)/route.odb flow/cluster/closing.tcl $(STAGE_TCL) $(ENGINE_VIEWS) \
+                     constraints/spgemm_cluster.shift.sdc
+	rm -f $(BUILD)/closing_*.nets
+	$(call CLOSING,skew,route,closing_skew,SS,func) $(call RUN,closing_skew)
+	$(call CLOSING,hold,closing_skew,closing_hold,SS FF,func) $(call RUN,closing_hold)
+	CLOSING_CLOCK=axi_clk $(call CLOSING,hold,closing_hold,closing_hold_axi,FF,func) $(call RUN,closing_hold_axi)
+	$(call CLOSING,hold,closing_hold_axi,closing_shift_ff,FF,shift) $(call RUN,closing_shift_ff)
+	$(call CLOSING,hold,closing_shift_ff,closing_shift_ss,SS,shift) $(call RUN,closing_shift_ss)
+	$(call CLOSING_ROUTE,closing_shift_ss,closing_routed)
+	$(foreach mode,func shift,$(foreach corner,$(CORNERS),\
+	    $(call CLOSING,judge,closing_routed,closing_judge_$(corner)_$(mode),$(corner),$(mode)) \
+	    $(call RUN,closing_judge_$(corner)_$(mode));))
+	cp $(BUILD)/closing_routed.odb $@
+
+$(BUILD)/final.odb: $(BUILD)/closed.odb flow/cluster/finish.tcl
 	$(OPENROAD) flow/cluster/finish.tcl $(call RUN,finish)
 
 $(BUILD)/final.def: $(BUILD)/final.odb

@@ -4,7 +4,7 @@
 
 source flow/cluster/settings.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/closed.odb
 
 # ----------------------------------------------------------------------------
 # Fill
