@@ -121,8 +121,9 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/cluster/route.tcl
 	$(OPENROAD) flow/cluster/route.tcl $(call RUN,route)
 
 # Post-route closing: the split trunks above late port registers at SS,
-# then hold in both modes at SS and FF, one corner a session, all routed
-# in one pass and judged one corner a session on OpenRCX parasitics.
+# then hold in both modes at SS and FF, all routed in one pass, threshold
+# swaps on the hold paths that the route moved, and the result judged one
+# corner and mode a session on OpenRCX parasitics.
 CLOSING       = CLOSING_STEP=$(1) CLOSING_INPUT=$(2) CLOSING_OUTPUT=$(3) CLOSING_CORNER="$(4)" CLOSING_MODE=$(5) \
                 CLOSING_LOG=$(BUILD)/$(3).log $(OPENROAD) flow/cluster/closing.tcl
 
@@ -145,10 +146,11 @@ $(BUILD)/closed.odb: $(BUILD)/route.odb flow/cluster/closing.tcl $(STAGE_TCL) $(
 	$(call CLOSING,hold,closing_hold_axi,closing_shift_ff,FF,shift) $(call RUN,closing_shift_ff)
 	$(call CLOSING,hold,closing_shift_ff,closing_shift_ss,SS,shift) $(call RUN,closing_shift_ss)
 	$(call CLOSING_ROUTE,closing_shift_ss,closing_routed)
+	$(call CLOSING,swap,closing_routed,closing_swap,SS FF,func) $(call RUN,closing_swap)
 	$(foreach mode,func shift,$(foreach corner,$(CORNERS),\
-	    $(call CLOSING,judge,closing_routed,closing_judge_$(corner)_$(mode),$(corner),$(mode)) \
+	    $(call CLOSING,judge,closing_swap,closing_judge_$(corner)_$(mode),$(corner),$(mode)) \
 	    $(call RUN,closing_judge_$(corner)_$(mode));))
-	cp $(BUILD)/closing_routed.odb $@
+	cp $(BUILD)/closing_swap.odb $@
 
 $(BUILD)/final.odb: $(BUILD)/closed.odb flow/cluster/finish.tcl
 	$(OPENROAD) flow/cluster/finish.tcl $(call RUN,finish)
