@@ -147,10 +147,11 @@ $(BUILD)/closed.odb: $(BUILD)/route.odb flow/cluster/closing.tcl $(STAGE_TCL) $(
 	$(call CLOSING,hold,closing_shift_ff,closing_shift_ss,SS,shift) $(call RUN,closing_shift_ss)
 	$(call CLOSING_ROUTE,closing_shift_ss,closing_routed)
 	$(call CLOSING,swap,closing_routed,closing_swap,SS FF,func) $(call RUN,closing_swap)
+	CLOSING_SWAPS=closing_swap $(call CLOSING,apply,closing_routed,closing_swapped,SS,func) $(call RUN,closing_apply)
 	$(foreach mode,func shift,$(foreach corner,$(CORNERS),\
-	    $(call CLOSING,judge,closing_swap,closing_judge_$(corner)_$(mode),$(corner),$(mode)) \
+	    $(call CLOSING,judge,closing_swapped,closing_judge_$(corner)_$(mode),$(corner),$(mode)) \
 	    $(call RUN,closing_judge_$(corner)_$(mode));))
-	cp $(BUILD)/closing_swap.odb $@
+	cp $(BUILD)/closing_swapped.odb $@
 
 $(BUILD)/final.odb: $(BUILD)/closed.odb flow/cluster/finish.tcl
 	$(OPENROAD) flow/cluster/finish.tcl $(call RUN,finish)

@@ -39,7 +39,7 @@ set leaf_buffer          BUFx6f_ASAP7_75t_SL
 # Hold repair leaves the test inputs free as hold.tcl does, so that shift
 # paths are repaired at the functional period too. The other steps time
 # the mode as signed off.
-if {$step ne "route"} {
+if {$step ni {route apply}} {
     set cluster_corners   $corners
     set cluster_scan_free [expr {$step eq "hold"}]
     set ::clock_tree_built 0
@@ -539,7 +539,26 @@ if {$step eq "swap"} {
     }
     write_names $build_dir/$output.swaps $swaps
     report_stage_slack "threshold swaps"
-    write_names $build_dir/$output.nets $pending
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Step apply: the swaps on the routed database
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches, and a database written after it
+# lost six M2 shapes in the GDS of run C9. The swaps are therefore listed
+# in the extracted session and made here, in one that extracts nothing.
+if {$step eq "apply"} {
+    set swaps [read_names $build_dir/$::env(CLOSING_SWAPS).swaps]
+    foreach line $swaps {
+        lassign [split $line " "] name master slower
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            error "Swap $line does not match $input"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+    }
+    puts "Swaps made: [llength $swaps]"
     write_db $build_dir/$output.odb
     exit
 }
