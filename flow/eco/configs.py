@@ -123,8 +123,11 @@ def cluster(source, goals):
 # ----------------------------------------------------------------------------
 # The closed cluster is the start. Outline, pins and the engines' places
 # stay; the top changes at most on the nets from the engines' status[6].
+# Where those paths meet, the top's database comes out byte for byte the
+# closed one, which the command refuses as a start, so the start is the
+# closed layout's DEF, written with it by the same finish step.
 [frozen]
-start  = "build/cluster/final.odb"
+start  = "build/cluster/final.def"
 keep   = ["outline", "pins", "pin_order", "placement"]
 
 # ----------------------------------------------------------------------------
