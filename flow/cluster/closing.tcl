@@ -388,9 +388,10 @@ if {$step eq "hold"} {
 # ----------------------------------------------------------------------------
 # Step route: detailed route of the changed nets
 # ----------------------------------------------------------------------------
-# The router keeps every other net's wires. It can stop with DRT-1231 on an
-# untouched net's pin beside a new cell that has no access point left. That
-# net then loses its wire too and the step runs again (exit code 2).
+# The changed nets lose their wires and get new guides from a full global
+# route. The router can stop with DRT-1231 on an untouched net's pin beside
+# a new cell that has no access point left. That net then loses its wire
+# too and the step runs again (exit code 2).
 if {$step eq "route"} {
     set access_file $build_dir/$output.access
     foreach name [read_names $access_file] {
@@ -399,11 +400,10 @@ if {$step eq "route"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    # With guides kept from the incremental global routes, the router took
-    # every net as new beside the old wires and reached 400,000 markers in
-    # its first pass. A full global route in the session, as the engine's
-    # ECO route has, is the normal case. CLOSING_REROUTE=all drops every
-    # signal wire and routes the block from the new guides.
+    # On this block the router took every net as new beside the kept wires,
+    # with or without the full global route, and its first pass reached
+    # 247,000 and 405,000 markers (run C9). CLOSING_REROUTE=all, which the
+    # make rule sets, drops every signal wire and routes the block again.
     if {[info exists ::env(CLOSING_REROUTE)] && $::env(CLOSING_REROUTE) eq "all"} {
         foreach net [$block getNets] {
             if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
