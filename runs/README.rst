@@ -49,6 +49,8 @@ C6         cluster grid trial       9746674    n/a        n/a      n/a      n/a 
 C7         cluster route on E6      dc528de    +23.7      0        -14.1    0          0       FAIL: slack, clocks,
                                                                                                electrical; ir 1.59%
 C8         cluster route on E9      8830669    +23.3      0        -6.5     0          see C8  FAIL: slack, clocks
+C9         cluster closing on C8    c0d17c2    +29.6      0        +5.8     0          open    slack, clocks pass;
+                                                                                               +591 delay cells, 94 swaps
 X1         engine ECO trial on E6   16f4d9c    -30.4      n/a      -22.3    0          n/a     +731 / -175 cells,
                                                                                                stopped in detailed route
 X2         engine ECO on E9         04f1c37    -99.7      -2195    +5.0     0          0       +740 / -175 cells, routed,
@@ -68,7 +70,8 @@ left out, and their hold figure is at FF. The flow files of runs E4 to C5
 are those committed in e08143e and 7ff611c; the runs were made before those commits
 with the same files. The ECO rows (X) give the global-route figures of the
 ECO's repair stage until the layout is routed and extracted; X1 ran on the
-ECO stages as committed in 62d3c72 and 16f4d9c. The X hold figures are on
+ECO stages as committed in 62d3c72 and 16f4d9c. Run C9 is the closing stage on the
+layout of run C8, routed again in full, and its figures are sign-off's. The X hold figures are on
 frozen scan nets that carry no global-route estimate.
 
 2. Pictures and Excerpts
