@@ -261,7 +261,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 # from the net above its own tree buffer, which sits beside the chain's
 # first buffer, and the chain and the leaf buffers below it take stronger
 # cells. That takes one tree stage and part of each chain stage off the
-# late registers, which placement estimates put 50 to 60 ps earlier at SS.
+# late registers, which came 42 ps earlier at SS once routed (run C9).
 if {$step eq "skew"} {
     extract_routed $build_dir/${output}_before.spef
     lassign [report_port_skew "before"] offsets worst
