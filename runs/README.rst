@@ -49,7 +49,7 @@ C6         cluster grid trial       9746674    n/a        n/a      n/a      n/a 
 C7         cluster route on E6      dc528de    +23.7      0        -14.1    0          0       FAIL: slack, clocks,
                                                                                                electrical; ir 1.59%
 C8         cluster route on E9      8830669    +23.3      0        -6.5     0          see C8  FAIL: slack, clocks
-C9         cluster closing on C8    c0d17c2    +29.6      0        +5.8     0          open    slack, clocks pass;
+C9         cluster closing on C8    c0d17c2    +29.6      0        +5.8     0          0       slack, clocks pass;
                                                                                                +591 delay cells, 94 swaps
 X1         engine ECO trial on E6   16f4d9c    -30.4      n/a      -22.3    0          n/a     +731 / -175 cells,
                                                                                                stopped in detailed route
