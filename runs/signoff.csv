@@ -1,4 +1,18 @@
 name,figure,value
+spgemm_cluster,bench_dense_pair_cycles,1024
+spgemm_cluster,cell_area_um2,3041.75
+spgemm_cluster,core_area_um2,89008
+spgemm_cluster,die_area_um2,89281.9
+spgemm_cluster,excepted_endpoints,8
+spgemm_cluster,exceptions,9
+spgemm_cluster,hold_slack_ns,0.005781
+spgemm_cluster,max_delays_ns,0.625
+spgemm_cluster,period_ns,1.25
+spgemm_cluster,power_mw,245.748
+spgemm_cluster,setup_slack_ns,0.029613
+spgemm_cluster,synth_cells,13293
+spgemm_cluster,timed_endpoints,19434
+spgemm_cluster,wire_length_um,235947
 spgemm_engine,bench_dense_pair_cycles,1024
 spgemm_engine,cell_area_um2,8294.5
 spgemm_engine,core_area_um2,18212.2
