@@ -129,8 +129,8 @@ CELL_LEFS    ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS     ?= $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 eco_cluster_step = mkdir -p $(ECO_CLUSTER)/logs && \
-    $(ECO_CLUSTER_ENV) $(ECO_OPENROAD) flow/eco/$(1).tcl > $(ECO_CLUSTER)/logs/$(1).log 2>&1 || \
-    { tail -40 $(ECO_CLUSTER)/logs/$(1).log; exit 1; }
+    $(3) $(ECO_CLUSTER_ENV) $(ECO_OPENROAD) flow/eco/$(1).tcl > $(ECO_CLUSTER)/logs/$(or $(2),$(1)).log 2>&1 || \
+    { tail -40 $(ECO_CLUSTER)/logs/$(or $(2),$(1)).log; exit 1; }
 
 $(ECO_CLUSTER)/global_route.odb: $(ECO_VIEWS)/spgemm_engine_SS.lib $(ECO_VIEWS)/spgemm_engine_FF.lib \
                                  flow/eco/cluster_eco.tcl flow/cluster/timing.tcl flow/cluster/settings.tcl
@@ -138,10 +138,19 @@ $(ECO_CLUSTER)/global_route.odb: $(ECO_VIEWS)/spgemm_engine_SS.lib $(ECO_VIEWS)/
 	cmp -s $(ECO_VIEWS)/spgemm_engine.lef $(ECO_CLUSTER_LEF) || \
 	    { echo "the ECO engine's LEF differs from the one in the closed cluster"; exit 1; }
 	rm -f $(ECO_CLUSTER)/STATUS
-	$(call eco_cluster_step,cluster_eco)
+	$(call eco_cluster_step,cluster_eco,cluster_judge,ECO_CLUSTER_STEP=judge)
+	$(call eco_cluster_step,cluster_eco,cluster_repair,ECO_CLUSTER_STEP=repair)
 
+# Exit code 2 asks for another attempt with more nets unrouted.
 $(ECO_CLUSTER)/routed.odb: $(ECO_CLUSTER)/global_route.odb flow/eco/cluster_route.tcl
-	$(call eco_cluster_step,cluster_route)
+	mkdir -p $(ECO_CLUSTER)/logs
+	rm -f $(ECO_CLUSTER)/route_access_nets.txt
+	for attempt in 1 2 3 4; do \
+	    $(ECO_CLUSTER_ENV) $(ECO_OPENROAD) flow/eco/cluster_route.tcl > $(ECO_CLUSTER)/logs/cluster_route.log 2>&1; \
+	    status=$$?; cp $(ECO_CLUSTER)/logs/cluster_route.log $(ECO_CLUSTER)/logs/cluster_route_$$attempt.log; \
+	    [ $$status -eq 2 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -40 $(ECO_CLUSTER)/logs/cluster_route.log; exit 1; }
 
 $(ECO_CLUSTER)/final.odb $(ECO_CLUSTER)/final.def &: $(ECO_CLUSTER)/routed.odb flow/eco/cluster_finish.tcl
 	$(call eco_cluster_step,cluster_finish)

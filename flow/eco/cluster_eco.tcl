@@ -14,53 +14,14 @@ set build_dir $eco_dir
 read_db $start_db
 set block [ord::get_db_block]
 
-# Functional mode at both corners on the ECO views, with the wires
-# extracted as sign-off extracts them. ASAP7 has one set of extraction
-# rules, so each corner reads the same SPEF.
+# Functional mode at both corners on the ECO views
 set cluster_corners   {SS FF}
 set cluster_scan_free 0
 set ::clock_tree_built 1
 source flow/cluster/timing.tcl
 source flow/cluster/summary.tcl
-
 set_wire_rc -clock -layers $clock_layers
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/closed.spef
-foreach corner $cluster_corners {
-    read_spef -corner $corner $eco_dir/closed.spef
-}
-report_stage_slack "closed cluster on the ECO engine views"
-
-# ----------------------------------------------------------------------------
-# Paths from status[6]
-# ----------------------------------------------------------------------------
-# The bit was a constant at the frozen top. Its paths to the spine are the
-# ones the change adds: each must meet setup, hold and the slew limit.
 set status_pins [get_pins u_engine*/status\[6\]]
-set report [open $eco_dir/reports/status6.rpt w]
-set failing {}
-foreach pin $status_pins {
-    foreach corner $cluster_corners {
-        foreach side {max min} {
-            set paths [find_timing_paths -through $pin -path_delay $side -scenes $corner -group_path_count 1]
-            if {![llength $paths]} {
-                error "no $side path through [get_full_name $pin] at $corner"
-            }
-            set path  [lindex $paths 0]
-            set slack [sta::time_sta_ui [$path slack]]
-            puts $report [format "%-22s %-3s %-4s %8.1f ps  %s" [get_full_name $pin] $corner $side $slack \
-                [get_full_name [$path pin]]]
-            if {$slack < 0} {
-                lappend failing [$path pin]
-            }
-        }
-    }
-}
-close $report
-report_checks -through $status_pins -path_delay min_max -group_path_count 8 -fields {slew cap fanout} \
-    -digits 1 >> $eco_dir/reports/status6.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/reports/electrical.rpt
 
 # The nets from each status[6] pin to its spine register
 set changed [dict create]
@@ -68,12 +29,88 @@ foreach pin $status_pins {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     dict set changed [$net getName] $net
 }
-set write_list [open $eco_dir/changed_nets.txt w]
-if {![llength $failing]} {
-    close $write_list
-    puts "Every status\[6\] path meets timing on the ECO views; the top is unchanged."
-    write_db $eco_dir/global_route.odb
-    write_status eco "status\[6\] paths met, no change"
+
+# Extraction drops the router's patches from the database, so the paths
+# are judged in a session of their own (ECO_CLUSTER_STEP=judge), and the
+# repair session reads the closed database again and extracts nothing.
+set step         [expr {[info exists ::env(ECO_CLUSTER_STEP)] ? $::env(ECO_CLUSTER_STEP) : "judge"}]
+set failing_file $eco_dir/status6_failing.txt
+
+if {$step eq "repair"} {
+    set channel [open $failing_file]
+    set failing [split [string trim [read $channel]] \n]
+    close $channel
+    set failing [lsearch -all -inline -not -exact $failing ""]
+    if {![llength $failing]} {
+        close [open $eco_dir/changed_nets.txt w]
+        file copy -force $start_db $eco_dir/global_route.odb
+        puts "Every status\[6\] path meets timing on the ECO views; the top is unchanged."
+        write_status eco "status\[6\] paths met, no change"
+        exit
+    }
+    puts "status\[6\] loads to repair: $failing"
+}
+
+if {$step eq "judge"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $eco_dir/closed.spef
+    foreach corner $cluster_corners {
+        read_spef -corner $corner $eco_dir/closed.spef
+    }
+    report_stage_slack "closed cluster on the ECO engine views"
+
+    # ----------------------------------------------------------------------------
+    # Paths from status[6]
+    # ----------------------------------------------------------------------------
+    # The bit was a constant at the frozen top. Its paths to the spine are the
+    # ones the change adds: each must meet setup and hold.
+    set report [open $eco_dir/reports/status6.rpt w]
+    set failing {}
+    foreach pin $status_pins {
+        foreach corner $cluster_corners {
+            foreach side {max min} {
+                set paths [find_timing_paths -through $pin -path_delay $side -scenes $corner -group_path_count 1]
+                if {![llength $paths]} {
+                    error "no $side path through [get_full_name $pin] at $corner"
+                }
+                set path  [lindex $paths 0]
+                set slack [sta::time_sta_ui [$path slack]]
+                puts $report [format "%-22s %-3s %-4s %8.1f ps  %s" [get_full_name $pin] $corner $side $slack \
+                    [get_full_name [$path pin]]]
+                if {$slack < 0} {
+                    lappend failing [$path pin]
+                }
+            }
+        }
+    }
+
+    # The bit was a constant when the top was repaired, so its nets were never
+    # buffered for slew, and the long one from u_engine3 reached 343.6 ps at SS
+    # against the library's 320 ps (run X4). A load whose slew comes within the
+    # flow's slew margin of that limit is repaired like a failing path.
+    set slew_bound [expr {320.0 * (1.0 - $slew_margin / 100.0)}]
+    foreach pin $status_pins {
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            puts $report [format "%-22s slew %8.1f ps at %s (bound %.1f ps)" [get_full_name $pin] $slew \
+                [get_full_name $load] $slew_bound]
+            if {$slew > $slew_bound} {
+                lappend failing $load
+            }
+        }
+    }
+    close $report
+    report_checks -through $status_pins -path_delay min_max -group_path_count 8 -fields {slew cap fanout} \
+        -digits 1 >> $eco_dir/reports/status6.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/reports/electrical.rpt
+
+    set channel [open $failing_file w]
+    foreach pin $failing {
+        puts $channel [get_full_name $pin]
+    }
+    close $channel
+    write_status judge "status\[6\] loads failing: [llength $failing]"
     exit
 }
 
@@ -82,16 +119,17 @@ if {![llength $failing]} {
 # ----------------------------------------------------------------------------
 # Only these nets may be buffered; every other net is held, and the new
 # buffers are legalized with the frozen cells locked.
+set write_list [open $eco_dir/changed_nets.txt w]
 foreach name [dict keys $changed] {
     puts $write_list $name
 }
 close $write_list
+remove_fillers
 foreach net [$block getNets] {
-    if {![dict exists $changed [$net getName]]} {
+    if {![dict exists $changed [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
         $net setDoNotTouch 1
     }
 }
-remove_fillers
 foreach name [dict keys $changed] {
     set wire [[dict get $changed $name] getWire]
     if {$wire ne "NULL"} {

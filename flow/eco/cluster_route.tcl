@@ -8,22 +8,33 @@ set eco_dir [expr {[info exists ::env(ECO_CLUSTER_BUILD)] ? $::env(ECO_CLUSTER_B
 read_db $eco_dir/global_route.odb
 set block [ord::get_db_block]
 
+# The changed nets lose their wires. The router can stop with DRT-1231 on
+# the pin of an untouched net beside a new cell that is left without an
+# access point; that net then loses its wire as well, and the step is run
+# again (exit code 2 asks for that).
+set access_file $eco_dir/route_access_nets.txt
+set route_log   [expr {[info exists ::env(ECO_ROUTE_LOG)] ? $::env(ECO_ROUTE_LOG) : "$eco_dir/logs/cluster_route.log"}]
 set changed {}
-set channel [open $eco_dir/changed_nets.txt]
-foreach name [split [string trim [read $channel]] \n] {
-    if {$name ne ""} {
-        lappend changed $name
+foreach file [list $eco_dir/changed_nets.txt $access_file] {
+    if {![file exists $file]} {
+        continue
     }
+    set channel [open $file]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {$name ne ""} {
+            lappend changed $name
+        }
+    }
+    close $channel
 }
-close $channel
 
 if {![llength $changed]} {
     puts "No changed nets: the routed top is the closed one."
-    write_db $eco_dir/routed.odb
+    file copy -force $eco_dir/global_route.odb $eco_dir/routed.odb
     exit
 }
 
-foreach name $changed {
+foreach name [lsort -unique $changed] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -31,10 +42,39 @@ foreach name $changed {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing
 set_thread_count $thread_count
-detailed_route \
-    -output_drc           $eco_dir/route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose              1
+set log_start [expr {[file exists $route_log] ? [file size $route_log] : 0}]
+if {[catch {
+    detailed_route \
+        -output_drc           $eco_dir/route_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose              1
+} message]} {
+    set access_nets {}
+    set channel [open $route_log]
+    seek $channel $log_start
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin, which is not in the block"
+        }
+        lappend access_nets [[[$inst findITerm $pin_name] getNet] getName]
+    }
+    close $channel
+    if {![llength $access_nets]} {
+        error $message
+    }
+    set channel [open $access_file a]
+    foreach name [lsort -unique $access_nets] {
+        puts $channel $name
+    }
+    close $channel
+    puts "Pins without access point on nets [lsort -unique $access_nets]; the step runs again"
+    exit 2
+}
 
 set violations 0
 if {[file exists $eco_dir/route_drc.rpt]} {
@@ -43,4 +83,7 @@ if {[file exists $eco_dir/route_drc.rpt]} {
     close $drc
 }
 puts "Router violations: $violations"
+if {$violations > 0} {
+    error "Detailed route left $violations markers"
+}
 write_db $eco_dir/routed.odb
