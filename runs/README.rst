@@ -80,6 +80,7 @@ frozen scan nets that carry no global-route estimate.
 The placed layouts of run E3 and C2 are ``images/engine_placed.png`` and
 ``images/cluster_placed.png``, written by ``make pictures``. The routed
 layouts are ``images/engine_routed.png`` (see the engine's records) and
-``images/cluster_routed.png`` (run C8), and ``images/cluster_small.png`` is the
+``images/cluster_routed.png`` (run C9), and ``images/cluster_small.png`` is the
 latter at half size. Report excerpts of the same runs are in
-``excerpts/``, those of run C8 as ``excerpts/cluster_c8_*``.
+``excerpts/``, those of runs C8 and C9 as ``excerpts/cluster_c8_*`` and
+``excerpts/cluster_c9_*``.
