@@ -348,18 +348,19 @@ Mode            ``scan_en``  ``test   Effect
 The cluster's supply pins are VDD and VSS on its M9 straps. Inside, the M7
 straps join each engine's M6 supply pins, and the engines hold their own
 grids down to their cells and SRAMs. The static drop limit of 3% per rail is
-shared as below (Specification, section 8.2). The measured drops are above
-both shares and are open.
+shared as below (Specification, section 8.2). Both levels are within their
+shares.
 
 =======  ======  ========  ==============================  ===========================
 Level    Share   At 0.7 V  Measured                        Run
 =======  ======  ========  ==============================  ===========================
-Engine   0.75%   5.25 mV   1.34% (0.45% in a grid trial)   E6 (E7), estimates
-Cluster  2.25%   15.75 mV  2.47% VDD, 2.44% VSS            C5, estimate
+Engine   0.75%   5.25 mV   0.41% VDD, 0.56% VSS            E9 and X3, estimates
+Cluster  2.25%   15.75 mV  1.59% VDD, 1.57% VSS            C9, estimate
 =======  ======  ========  ==============================  ===========================
 
-The cluster draws 245.5 mW at TT, of which 242.8 mW are the four engines at
-the 60.7 mW of the engine's own power run (runs C5 and E6). Both rest on the
+The cluster draws 245.7 mW at TT, of which 242.8 mW are the four engines at
+60.7 mW each, as the cluster's sign-off configuration gives them, against
+59.5 mW in the engine's own power run (runs C9 and E9). Both rest on the
 typical-only SRAM views and are estimates.
 
 The drop figures assume the chip's bumps below, each a feed point of the
@@ -402,13 +403,15 @@ Routing               No chip wiring over the cluster on M1 to M9 other than
 
 The following were not checked, or do not pass, and stand as open items.
 
-* The cluster is not signed off. Both levels' sign-off runs end in SIGNOFF
-  FAIL (runs E6 and C5), and the open items, IR drop, the grid's V6 spacing,
-  shift-mode removal and flat hold at FF among them, stand in the project's
-  pending list.
-* The figures of this document come from the hand-off trial on runs E6 and
-  C5. The hand-off of the ECO databases is written by the same target once
-  they exist, and its figures are to be taken from it.
+* The engine (run E9), the cluster (run C9) and the engine with the late
+  change (run X3) each pass a whole sign-off run. The cluster with the late
+  change (run X4) is not signed off, and the design has not been rebuilt by
+  one ``make signoff`` from a clean checkout. The open items stand in the
+  project's pending list.
+* Outside section 8, the figures of this document come from the hand-off
+  trial on runs E6 and C5. The hand-off of the ECO databases is written by
+  the same target once the cluster with the late change is finished, and its
+  figures are to be taken from it.
 * The cluster's timing view is of functional mode only. Shift-mode timing at
   the chip needs the flat view and the shift SDC.
 * The hand-off SDC was read in OpenROAD only. Its reference pins are taken

@@ -21,39 +21,39 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 
 ## Targets and measured results
 
-The design is not signed off. The engine passes the sign-off command
-(SIGNOFF PASS, run E9, recorded in `runs/signoff.csv`); the cluster does
-not yet, and every open item stands in `signoff/pending`. The figures come
-from the runs named, recorded in `runs/`: run E9 on commit b86c896, run C8
-on commit 8830669 (the cluster rebuilt on the engine of run E9, judged by
-every layout, timing and power check of the sign-off command), run X2 (the
-late change on the closed engine, commit 04f1c37), and the bench and
-coverage runs on the RTL frozen at f808f98 with the checks armed as in
-commit 1663606. Slack is the sign-off command's, with 5% OCV, 40 ps setup
-and 10 ps hold uncertainty and extracted parasitics. Every figure resting
-on the typical-only SRAM views (slack, power, IR drop) is an estimate.
+Both levels pass the sign-off command on their closed databases, each in a
+whole run recorded in `runs/signoff.csv`: the engine (run E9, flow commit
+b86c896), the cluster (run C9, closing stage of commits 4b8dc45 to c0d17c2, whole
+run on commit 494888c), and the engine with the late change (run X3, flow
+commit ba44fdf). The cluster with the
+late change (run X4) is not yet signed off, and no `make signoff` has run
+from a clean checkout, so the design is not signed off by the project's own
+rule. Every open item stands in `signoff/pending`. Slack is the sign-off
+command's, with 5% OCV, 40 ps setup and 10 ps hold uncertainty and
+extracted parasitics. Every figure resting on the typical-only SRAM views
+(slack, power, IR drop) is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns | slack at least 0 | engine +7.7 ps; cluster +23.3 ps; flat +21.0 ps | E9, C8 |
-| Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps; cluster -6.5 ps at FF on 19 endpoints inside the top, both modes (open); flat the same 19 endpoints at FF, SS and TT passing, no path between the top and an engine failing | E9, C8 |
-| Dense tile pair | at most 1,024 cycles | 1,024 on every engine, frozen RTL and with the late change | B3, eco_function |
+| Setup at SS, 1.25 ns | slack at least 0 | engine +7.7 ps, with the late change +7.2 ps; cluster +29.6 ps; flat +21.0 ps | E9, X3, C9 |
+| Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps, with the late change +17.9 / +3.2 ps; cluster +26.1 / +5.8 ps; flat +21.5 ps at SS and +5.0 ps at FF | E9, X3, C9 |
+| Dense tile pair | at most 1,024 cycles | 1,024 on every engine, frozen RTL and with the late change | B3, X3 |
 | Ingress latency | at most 6 cycles | 4 edges, every engine and bank | K1 |
-| Static IR drop | 3% in all: engine 0.75%, top 2.25% | engine 0.56%; cluster 1.59%; sum 2.15% | E9, C8 |
+| Static IR drop | 3% in all: engine 0.75%, top 2.25% | engine 0.56%; cluster 1.59%; sum 2.15% | E9, C9 |
 | Engine utilization | 56% at floorplan | 55.8% at floorplan, 68.9% routed | E3, E9 |
-| Engine outline | about 1.4:1, tall, frozen | 114.804 x 160.920 um (1.40), 18,474.3 um2 | E3, E9 |
-| Cluster outline | about 1.4:1, tall, frozen | 253.584 x 352.080 um (1.39), 89,281.9 um2 | C2, C8 |
+| Engine outline | about 1.4:1, tall, frozen | 114.804 x 160.920 um (1.40), 18,474.3 um2, unchanged by the late change | E3, X3 |
+| Cluster outline | about 1.4:1, tall, frozen | 253.584 x 352.080 um (1.39), 89,281.9 um2 | C2, C9 |
 | Channels between engines | at most 10 um | 5.928 um | C4 |
-| Placed cells | about 128,000 and 32 SRAM macros | 264,367: 4 x 60,587 in the engines and 22,019 in the top, and 32 macros | E9, C8 |
+| Placed cells | about 128,000 and 32 SRAM macros | 264,958: 4 x 60,587 in the engines and 22,610 in the top, and 32 macros; 60,598 an engine with the late change | E9, C9, X3 |
 | SLVT share | at most 35% | engine 9.2%, cluster 4.2% | check-measures on E9 and C8 |
-| Clock slew at TT | at most 60 ps | engine 43.9 ps, cluster 34.2 ps | E9, C8 |
-| Cluster port skew | 5% of the period | 79.0 ps at SS at 13 of 756 port registers (open); TT and FF pass | C8 |
-| DRC, LVS | no error beyond a stock block's | clean at both levels (all 188 windows of the cluster); LVS passes at both | E9, C8 |
-| Engine power | for the top's IR | 59.5 mW, about 42 mW of it SRAMs | E9 |
-| Coverage, lines and branches | at least 90% | cluster 99.3% and 99.3%, engine 98.9% and 98.9% | B2 |
-| Mutants caught | 85% of all, 70% of control | cluster 28 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 | B3 |
-| Gate-level runs | every test, four starts | 24 of 24 on the synthesized cluster netlist and on the routed one of run C8 | gatesim_arm, gatesim_c8 |
-| Scan shift, four-state reset | every chain, no unknown control output | both pass on the routed engine and the RTL | K1 |
+| Clock slew at TT | at most 60 ps | engine 43.9 ps, cluster 32.4 ps | E9, C9 |
+| Cluster port skew | 5% of the period | 37.1 ps at SS, 35.8 ps at TT, 37.2 ps at FF | C9 |
+| DRC, LVS | no error beyond a stock block's | clean at both levels (all 188 windows of the cluster); LVS passes at both | E9, X3, C9 |
+| Engine power | for the top's IR | 59.5 mW, about 42 mW of it SRAMs | E9, X3 |
+| Coverage, lines and branches | at least 90% | cluster 99.3% and 99.3%, engine 99.0% and 99.0%; with the late change, cluster 99.1% and 99.1%, engine 98.7% and 98.6% | C9, E9, eco-bench, X3 |
+| Mutants caught | 85% of all, 70% of control | cluster 28 of 30 and 20 of 20, engine 30 of 30 and 20 of 20; with the late change, cluster 27 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 | C9, E9, eco-bench, X3 |
+| Gate-level runs | every test, four starts | 24 of 24 on the routed cluster and engine netlists, and on the engine with the late change | C9, E9, X3 |
+| Scan shift, four-state reset | every chain, no unknown control output | both pass on the routed engine and the RTL; scan shift passes on the engine with the late change | K1, X3 |
 
 The statement of work estimated 28,000 cells an engine. Trial synthesis at
 four lanes gave 56,243 engine cells, and three lanes miss the 1,024-cycle
@@ -66,26 +66,22 @@ repair at the SRAM inputs bring the routed engine to 60,587 cells.
 Closed: the RTL, frozen with both outlines and the engine's pins
 (specification, sections 7.6 and 13), the reference model, the
 self-checking testbench (twelve runs at 99% coverage, and 24 gate-level
-runs), the engine signed off (run E9), the cluster routed on it with no
-router or DRC marker and its IR drop, crossings, slew, clock slew and
-shift-mode reset timing met (run C8), the engine's port budgets derived in
-both orientations (specification, section 9.5) and confirmed by flat timing
-(no path between the top and an engine fails), and the late change
-specified, patched in `eco/`, and passing the bench, coverage and mutants
-on the patched RTL.
+runs), the engine signed off (run E9), the cluster signed off on it after a
+post-route closing stage that moved the late port registers' clock chains
+and repaired hold at FF (run C9), flat timing across both levels at SS, TT
+and FF in both modes (run C9 with engine E9), the engine's port budgets
+derived in both orientations (specification, section 9.5), and the late
+change specified, patched in `eco/`, passing the bench, coverage and
+mutants on the patched RTL, and applied to the closed engine as a scripted
+ECO that passes sign-off with outline, pins and SRAM placement unchanged
+(run X3).
 
-Open, each with its figure and cause in `signoff/pending`: at the cluster,
-hold at FF on 19 endpoints inside the top (-6.5 ps) and port skew at SS
-(79.0 ps against 62.5 ps), with the levels and record rows that follow its
-passing run; the late change on the closed engine, whose patch and
-placement are made (92 register inputs changed, 740 cells added, 175
-removed, chains and outline kept, routed with no marker) but whose
-patch puts the flush and the overflow test in the merge's rounding cycle,
-so setup misses by 99.7 ps at SS once extracted (run X2), and the patch
-must move them a stage later; the late change on the cluster, the two ECO sign-off runs and
-the hand-off views built from them (`make handoff` has run on trial
-databases only); and one `make signoff` from a clean checkout, which has
-not been run.
+Open, each with its figure and cause in `signoff/pending`: the late change
+on the closed cluster (run X4), whose only change at the top is two buffers
+on the status[6] net from `u_engine3`, long enough to break the slew limit
+(343.6 ps against 320 ps) once the bit is driven; its sign-off, flat timing
+on the ECO databases and the hand-off views built from them; and one
+`make signoff` from a clean checkout, which has not been run.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
@@ -94,7 +90,10 @@ frozen design, because the count costs only that logic and five SRAM bits
 that the 64x21 macro has anyway (specification, section 4.1). A survivor on
 the aligned adder's zero compare is judged redundant by reading only. The
 engine checks arm at the third low reset edge in a row, which relies on the
-reset being asserted from the first cycle, as the testbench does.
+reset being asserted from the first cycle, as the testbench does. The
+closing stage of the cluster routes every signal net again, because an
+incremental route met hundreds of thousands of router markers, so it costs
+about an hour.
 
 ## Tools
 
