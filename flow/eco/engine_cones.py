@@ -397,6 +397,15 @@ def read_database(path):
     return instances, drivers
 
 
+# A new net or cell is named after its synthesized name, with every
+# character outside [A-Za-z0-9_] replaced. A name such as
+# g_lane[3].u_merge.flushed_word[7] would otherwise reach the SPEF without
+# escapes, where a reader takes its brackets for a bus and its dots for
+# hierarchy and leaves the net without parasitics.
+def eco_name(prefix, name):
+    return prefix + re.sub(r"[^A-Za-z0-9_]", "_", name.strip("_"))
+
+
 def function_of(master):
     return re.sub(r"x[0-9p]+(f|_)?.*$", "", master)
 
@@ -529,15 +538,15 @@ def main():
             if not complement:
                 references[net] = quote("net", frozen_net)
                 return references[net]
-            cell = "eco_inverter" + net.strip("_")
-            references[net] = quote("net", "eco_net" + net.strip("_"))
+            cell = eco_name("eco_inverter", net)
+            references[net] = quote("net", eco_name("eco_net", net))
             new_cells[cell] = INVERTER
             lines.append("cell " + quote(cell, INVERTER))
             lines.append("connect " + quote(cell, "Y") + " " + references[net])
             lines.append("connect " + quote(cell, "A") + " " + quote("net", frozen_net))
             return references[net]
-        cell = "eco" + name.strip("_")
-        references[net] = quote("port", port) if port else quote("net", "eco_net" + net.strip("_"))
+        cell = eco_name("eco", name)
+        references[net] = quote("port", port) if port else quote("net", eco_name("eco_net", net))
         if cell not in new_cells:
             master, pins = new.cells[name]
             new_cells[cell] = master
@@ -545,7 +554,7 @@ def main():
             for output_pin, output_net in pins.items():
                 if directions[master][output_pin] == "OUTPUT":
                     if output_net != net:
-                        references.setdefault(output_net, quote("net", "eco_net" + output_net.strip("_")))
+                        references.setdefault(output_net, quote("net", eco_name("eco_net", output_net)))
                     lines.append("connect " + quote(cell, output_pin) + " " + references[output_net])
             for input_pin, input_net in new.inputs(name):
                 lines.append("connect " + quote(cell, input_pin) + " " + reference(input_net))
