@@ -57,6 +57,8 @@ X2         engine ECO on E9         04f1c37    -99.7      -2195    +5.0     0   
                                                                                                extracted; setup fails
 X3         engine ECO on E9         ba44fdf    +7.2       0        +3.2     0          0       PASS, +266 / -255 cells,
                                                                                                flush after stage 5
+X4         cluster ECO on C9        e9353f5    +30.0      0        +5.3     0          0       FAIL: goals (73 nets
+                                                                                               rerouted), +2 cells
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

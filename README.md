@@ -26,9 +26,10 @@ whole run recorded in `runs/signoff.csv`: the engine (run E9, flow commit
 b86c896), the cluster (run C9, closing stage of commits 4b8dc45 to c0d17c2, whole
 run on commit 494888c), and the engine with the late change (run X3, flow
 commit ba44fdf). The cluster with the
-late change (run X4) is not yet signed off, and no `make signoff` has run
-from a clean checkout, so the design is not signed off by the project's own
-rule. Every open item stands in `signoff/pending`. Slack is the sign-off
+late change (run X4) passes every check but its own goal on rerouted nets,
+flat timing on the ECO databases could not judge 92 engine nets that the
+ECO named badly, and no `make signoff` has run from a clean checkout, so
+the design is not signed off by the project's own rule. Every open item stands in `signoff/pending`. Slack is the sign-off
 command's, with 5% OCV, 40 ps setup and 10 ps hold uncertainty and
 extracted parasitics. Every figure resting on the typical-only SRAM views
 (slack, power, IR drop) is an estimate.
@@ -79,9 +80,14 @@ ECO that passes sign-off with outline, pins and SRAM placement unchanged
 Open, each with its figure and cause in `signoff/pending`: the late change
 on the closed cluster (run X4), whose only change at the top is two buffers
 on the status[6] net from `u_engine3`, long enough to break the slew limit
-(343.6 ps against 320 ps) once the bit is driven; its sign-off, flat timing
-on the ECO databases and the hand-off views built from them; and one
-`make signoff` from a clean checkout, which has not been run.
+(343.6 ps against 320 ps) once the bit is driven. Its sign-off passes 29
+checks, DRC, LVS, timing and frozen outline, pins and placement among them,
+and fails the ECO's own bound of 20 rerouted nets (73, since the detailed
+router moves neighbours of the unrouted nets). Flat timing on the ECO
+databases and the hand-off views built from them stop on 92 nets in each
+engine that the ECO named with brackets and dots, which the SPEF carries
+unescaped; the patch step now names them plainly, and the ECO is to be run
+again. One `make signoff` from a clean checkout has not been run.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
