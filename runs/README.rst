@@ -59,6 +59,8 @@ X3         engine ECO on E9         ba44fdf    +7.2       0        +3.2     0   
                                                                                                flush after stage 5
 X4         cluster ECO on C9        e9353f5    +30.0      0        +5.3     0          0       FAIL: goals (73 nets
                                                                                                rerouted), +2 cells
+X5         engine ECO, plain names  0afdb65    +7.2       0        +3.2     0          0       PASS; flat with X4's top
+                                                                                               passes, hold +5.0 ps
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

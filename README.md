@@ -27,17 +27,16 @@ b86c896), the cluster (run C9, closing stage of commits 4b8dc45 to c0d17c2, whol
 run on commit 494888c), and the engine with the late change (run X3, flow
 commit ba44fdf). The cluster with the
 late change (run X4) passes every check but its own goal on rerouted nets,
-flat timing on the ECO databases could not judge 92 engine nets that the
-ECO named badly, and no `make signoff` has run from a clean checkout, so
-the design is not signed off by the project's own rule. Every open item stands in `signoff/pending`. Slack is the sign-off
+and no `make signoff` has run from a clean checkout, so the design is not
+signed off by the project's own rule. Every open item stands in `signoff/pending`. Slack is the sign-off
 command's, with 5% OCV, 40 ps setup and 10 ps hold uncertainty and
 extracted parasitics. Every figure resting on the typical-only SRAM views
 (slack, power, IR drop) is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns | slack at least 0 | engine +7.7 ps, with the late change +7.2 ps; cluster +29.6 ps; flat +21.0 ps | E9, X3, C9 |
-| Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps, with the late change +17.9 / +3.2 ps; cluster +26.1 / +5.8 ps; flat +21.5 ps at SS and +5.0 ps at FF | E9, X3, C9 |
+| Setup at SS, 1.25 ns | slack at least 0 | engine +7.7 ps, with the late change +7.2 ps; cluster +29.6 ps, with the late change +30.0 ps; flat +21.0 ps, with the late change +21.4 ps | E9, X3, C9, X4, X5 |
+| Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps, with the late change +17.9 / +3.2 ps; cluster +26.1 / +5.8 ps, with the late change +5.3 ps at FF; flat +21.5 ps at SS and +5.0 ps at FF, the same with the late change | E9, X3, C9, X4, X5 |
 | Dense tile pair | at most 1,024 cycles | 1,024 on every engine, frozen RTL and with the late change | B3, X3 |
 | Ingress latency | at most 6 cycles | 4 edges, every engine and bank | K1 |
 | Static IR drop | 3% in all: engine 0.75%, top 2.25% | engine 0.56%; cluster 1.59%; sum 2.15% | E9, C9 |
@@ -83,11 +82,13 @@ on the status[6] net from `u_engine3`, long enough to break the slew limit
 (343.6 ps against 320 ps) once the bit is driven. Its sign-off passes 29
 checks, DRC, LVS, timing and frozen outline, pins and placement among them,
 and fails the ECO's own bound of 20 rerouted nets (73, since the detailed
-router moves neighbours of the unrouted nets). Flat timing on the ECO
-databases and the hand-off views built from them stop on 92 nets in each
-engine that the ECO named with brackets and dots, which the SPEF carries
-unescaped; the patch step now names them plainly, and the ECO is to be run
-again. One `make signoff` from a clean checkout has not been run.
+router moves neighbours of the unrouted nets). The engine ECO was run again
+with plain names for its new nets (run X5, SIGNOFF PASS with the figures of
+run X3), because the first names carried brackets and dots that the SPEF
+leaves unescaped, and flat timing of the top of run X4 with that engine
+passes at SS, TT and FF in both modes. The cluster ECO and `make handoff`
+are still to be run on it, and one `make signoff` from a clean checkout
+has not been run.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
