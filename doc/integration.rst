@@ -22,9 +22,10 @@ Ports and registers are specified in the SpGEMM Cluster Interface
 Specification.
 
 Unless named otherwise, figures below come from the hand-off views that
-``make handoff`` wrote from the routed engine of run E6 and the routed
-cluster of run C5, with the netlists and parasitics of their sign-off runs.
-Figures that rest on the typical-only SRAM views are marked as estimates.
+``make handoff`` wrote on commit a7028fd from the engine with the late
+change (run X5) and the cluster with the late change (run X6), with the
+netlists and parasitics of their sign-off runs. Figures that rest on the
+typical-only SRAM views are marked as estimates.
 
 2. Hand-off Views
 =================
@@ -85,28 +86,28 @@ as it must, on a copy of the cluster's functional SDC with the port
 ``in_last`` renamed, and on one with the delays of ``in_last`` and
 ``out_ready`` removed (make handoff-check-bad).
 
-The slack read in these checks is given below. In functional mode at SS it
-equals that of the sign-off runs E6 and C5. At the cluster it rests on the
-hand-off engine views, whose insertion is longer than that of the views the
-cluster was signed off on (section 4.1), and its functional hold at FF comes
-within 1 ps of the flat timing's -24.1 ps. The cluster's shift rows rest on
-the current shift constraints, which hold both resets high while the chains
-shift, so the removal miss of run C5 at the reset synchronizers does not
-arise there. Every figure rests on the typical-only SRAM views and is an
-estimate.
+The slack read in these checks is given below. At the cluster every row
+equals that of the sign-off run X6. At the engine the functional hold at FF
+reads +1.4 ps against +3.2 ps in the sign-off run X5, and the other rows
+agree. The hand-off SDC names reference pins picked at SS (section 10), and
+this difference was not traced further. Every figure rests on the
+typical-only SRAM views and is an estimate.
 
 ========  =====  ======  ==========  =========
 Level     Mode   Corner  Setup (ps)  Hold (ps)
 ========  =====  ======  ==========  =========
-Engine    func   SS      16.9        16.1
-Engine    func   TT      76.9        11.3
-Engine    func   FF      108.2       3.0
-Engine    shift  FF      5858.2      5.0
-Cluster   func   SS      20.0        15.2
-Cluster   func   TT      152.6       -8.1
-Cluster   func   FF      222.9       -23.1
-Cluster   shift  SS      5423.8      7.5
-Cluster   shift  FF      5613.6      -24.3
+Engine    func   SS      7.2         17.9
+Engine    func   TT      74.1        10.9
+Engine    func   FF      108.2       1.4
+Engine    shift  SS      5,757.2     17.9
+Engine    shift  TT      5,824.1     10.9
+Engine    shift  FF      5,858.2     5.0
+Cluster   func   SS      29.6        26.1
+Cluster   func   TT      159.4       15.3
+Cluster   func   FF      224.6       5.8
+Cluster   shift  SS      5,424.0     26.1
+Cluster   shift  TT      5,572.3     15.3
+Cluster   shift  FF      5,652.2     5.8
 ========  =====  ======  ==========  =========
 
 OpenSTA passes no rising edge through an ICG whose SE or ENA input is held
@@ -136,8 +137,8 @@ Cluster        253.584 x 352.080    R0           (0.000, 0.000)
 The position and layer of each of the 676 signal pins is listed in
 ``doc/cluster_pins.csv``, which ``make doc/cluster_pins.csv`` writes from
 the cluster's final database with the script that writes the engine's table.
-The table now in the repository was written from the cluster of run C5. The
-pin groups are summarized below. Pins alternate between the two layers.
+The table was first written from the cluster of run C5 and came out the same
+from the cluster of run X6. The pin groups are summarized below. Pins alternate between the two layers.
 
 ====================================  =====  ======  ====  ======================
 Group                                 Side   Layers  Pins  x range (um)
@@ -173,7 +174,7 @@ spine to the top's registers and the engines' ``clk`` pins. The chip must
 drive it from the same balanced tree as the fabric routers' clocks, so that
 the fabric's registers see the mean arrival at the cluster's registers. The
 cluster's port budgets count from that mean, and the hand-off SDC names a
-register at it as the reference pin. The ``clk`` pin presents 11.0 fF at SS.
+register at it as the reference pin. The ``clk`` pin presents 6.3 fF at SS.
 
 The insertion from the ``clk`` pin to the registers at each corner is given
 below, from the flat view with an ideal edge at the pin and without derates.
@@ -184,22 +185,18 @@ clock pins, whose views are typical only.
 Registers                 SS (ps)                TT (ps)                FF (ps)
                           min / mean / max       min / mean / max       min / mean / max
 ========================  =====================  =====================  =====================
-Top on ``clk`` (4,151)    341.4 / 386.1 / 437.2  259.4 / 291.7 / 338.1  212.1 / 237.6 / 281.1
-Top on ``axi_clk`` (133)  364.0 / 365.1 / 366.5  276.4 / 277.7 / 279.0  226.5 / 227.9 / 229.3
-``u_engine0`` (9,272)     427.4 / 449.1 / 497.6  332.1 / 348.7 / 388.2  277.8 / 292.1 / 328.3
-``u_engine1`` (9,272)     466.5 / 488.2 / 536.6  359.4 / 376.0 / 415.6  298.7 / 312.9 / 349.2
-``u_engine2`` (9,272)     428.1 / 449.9 / 498.3  332.7 / 349.3 / 388.8  278.1 / 292.3 / 328.5
-``u_engine3`` (9,272)     453.5 / 475.2 / 523.6  350.5 / 367.1 / 406.6  292.1 / 306.4 / 342.6
+Top on ``clk`` (4,151)    431.7 / 478.7 / 513.7  324.7 / 357.3 / 391.7  265.1 / 288.2 / 324.6
+Top on ``axi_clk`` (133)  473.8 / 475.9 / 498.2  353.1 / 355.0 / 371.3  284.9 / 286.7 / 299.9
+``u_engine0`` (9,281)     464.3 / 499.7 / 541.1  352.8 / 381.5 / 408.1  290.3 / 315.2 / 337.1
+``u_engine1`` (9,281)     479.8 / 515.3 / 556.6  364.5 / 393.3 / 419.9  299.9 / 324.7 / 346.5
+``u_engine2`` (9,281)     481.6 / 517.1 / 558.4  365.1 / 393.9 / 420.5  300.0 / 324.8 / 346.6
+``u_engine3`` (9,281)     479.9 / 515.4 / 556.7  364.6 / 393.3 / 420.0  299.9 / 324.7 / 346.6
 ========================  =====================  =====================  =====================
 
-The engines' registers are clocked 55 to 102 ps after the top's mean, the
-south engines (``u_engine1``, ``u_engine3``) latest, an estimate. The
-project's flat timing gives 57 to 107 ps with derates (check-flat on the
-netlists of run C5), and that lag causes the open flat hold miss at FF. The
-cluster of run C5 was balanced against engine views whose insertion was about
-60 ps shorter at SS (140 to 199 ps, against 199 to 270 ps on the sign-off
-SPEF), because those views were written without the engine's wire
-parasitics. The engine views are now written on the sign-off SPEF.
+The engines' registers are clocked 21.0 to 38.4 ps after the top's mean at
+SS, 24.2 to 36.6 ps at TT and 27.0 to 36.6 ps at FF, ``u_engine0`` earliest,
+an estimate. With this lag, flat timing across the four engines and the top
+passes at SS, TT and FF in both modes (runs X5 and X6, make check-flat).
 
 4.2 AXI clock phase
 -------------------
@@ -319,15 +316,16 @@ The cluster has 20 scan chains, shifted at 100 MHz with 4.0 ns of the 10 ns
 period for the tester at every port. Every flop but the reset synchronizers'
 is a scan flop ``SDFHx1_ASAP7_75t_L``, which has only an inverting output,
 so a chain of N flops inverts its data N times. The chains are listed below.
-The lengths come from the shift simulations of the routed engine of run E5
-and the routed cluster of run C4 (make check-scan).
+The lengths come from the shift simulations of the engine and the cluster
+with the late change (runs X5 and X6, make check-scan). The change added
+nine flops to the engine's chains, which held 2,318 flops each before it.
 
-==========================  =====================  ============================
+==========================  =====================  ==============================
 Chains                      Owner                  Flops
-==========================  =====================  ============================
+==========================  =====================  ==============================
 0, 1, 2, 3                  Top                    1,339, 1,339, 1,338 and 131
-``4 + 4e`` to ``7 + 4e``    Engine ``e`` (0 to 3)  2,318 each
-==========================  =====================  ============================
+``4 + 4e`` to ``7 + 4e``    Engine ``e`` (0 to 3)  2,321, 2,320, 2,320 and 2,320
+==========================  =====================  ==============================
 
 The test inputs take the values below in each mode. The specification
 defines only these two modes, and no capture setting was timed.
@@ -403,15 +401,12 @@ Routing               No chip wiring over the cluster on M1 to M9 other than
 
 The following were not checked, or do not pass, and stand as open items.
 
-* The engine (run E9), the cluster (run C9) and the engine with the late
-  change (run X3) each pass a whole sign-off run. The cluster with the late
-  change (run X4) is not signed off, and the design has not been rebuilt by
-  one ``make signoff`` from a clean checkout. The open items stand in the
-  project's pending list.
-* Outside section 8, the figures of this document come from the hand-off
-  trial on runs E6 and C5. The hand-off of the ECO databases is written by
-  the same target once the cluster with the late change is finished, and its
-  figures are to be taken from it.
+* The engine (run E9), the cluster (run C9) and both levels with the late
+  change (runs X3, X5 and X6) each pass a whole sign-off run, but the design
+  has not yet been rebuilt by one ``make signoff`` from a clean checkout.
+  The open items stand in the project's pending list.
+* The hand-off of this document rests on databases built stage by stage,
+  not on those of a ``make signoff`` run.
 * The cluster's timing view is of functional mode only. Shift-mode timing at
   the chip needs the flat view and the shift SDC.
 * The hand-off SDC was read in OpenROAD only. Its reference pins are taken

@@ -61,6 +61,8 @@ X4         cluster ECO on C9        e9353f5    +30.0      0        +5.3     0   
                                                                                                rerouted), +2 cells
 X5         engine ECO, plain names  0afdb65    +7.2       0        +3.2     0          0       PASS; flat with X4's top
                                                                                                passes, hold +5.0 ps
+X6         cluster ECO on X5        a7028fd    +29.6      0        +5.8     0          0       PASS, +2 cells, 7 nets
+                                                                                               rerouted; flat passes
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

@@ -13,6 +13,20 @@ spgemm_cluster,setup_slack_ns,0.029613
 spgemm_cluster,synth_cells,13293
 spgemm_cluster,timed_endpoints,19434
 spgemm_cluster,wire_length_um,235947
+spgemm_cluster_eco,bench_dense_pair_cycles,1024
+spgemm_cluster_eco,cell_area_um2,3041.96
+spgemm_cluster_eco,core_area_um2,89008
+spgemm_cluster_eco,die_area_um2,89281.9
+spgemm_cluster_eco,excepted_endpoints,8
+spgemm_cluster_eco,exceptions,9
+spgemm_cluster_eco,hold_slack_ns,0.005787
+spgemm_cluster_eco,max_delays_ns,0.625
+spgemm_cluster_eco,period_ns,1.25
+spgemm_cluster_eco,power_mw,245.748
+spgemm_cluster_eco,setup_slack_ns,0.029614
+spgemm_cluster_eco,synth_cells,13293
+spgemm_cluster_eco,timed_endpoints,19434
+spgemm_cluster_eco,wire_length_um,235949
 spgemm_engine,bench_dense_pair_cycles,1024
 spgemm_engine,cell_area_um2,8294.5
 spgemm_engine,core_area_um2,18212.2

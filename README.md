@@ -21,22 +21,26 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 
 ## Targets and measured results
 
-Both levels pass the sign-off command on their closed databases, each in a
-whole run recorded in `runs/signoff.csv`: the engine (run E9, flow commit
-b86c896), the cluster (run C9, closing stage of commits 4b8dc45 to c0d17c2, whole
-run on commit 494888c), and the engine with the late change (run X3, flow
-commit ba44fdf). The cluster with the
-late change (run X4) passes every check but its own goal on rerouted nets,
-and no `make signoff` has run from a clean checkout, so the design is not
-signed off by the project's own rule. Every open item stands in `signoff/pending`. Slack is the sign-off
+Both levels pass the sign-off command on their closed databases and with
+the late change, each in a whole run recorded in `runs/signoff.csv`: the
+engine (run E9, flow commit b86c896), the cluster (run C9, closing stage of
+commits 4b8dc45 to c0d17c2, whole run on commit 494888c), the engine with
+the late change (run X5, commit 0afdb65, with the figures of run X3) and the
+cluster with the late change (run X6, commit a7028fd). Flat timing and the
+hand-off pass on the databases with the late change. These databases were
+built stage by stage, and no `make signoff` has yet run to its end from a
+clean checkout, so the design is not signed off by the project's own rule.
+The first such run, on commit 32284f0, rebuilt the engine with the figures
+of run E9 and its sign-off passed, and it was stopped in the cluster's
+route. Every open item stands in `signoff/pending`. Slack is the sign-off
 command's, with 5% OCV, 40 ps setup and 10 ps hold uncertainty and
 extracted parasitics. Every figure resting on the typical-only SRAM views
 (slack, power, IR drop) is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns | slack at least 0 | engine +7.7 ps, with the late change +7.2 ps; cluster +29.6 ps, with the late change +30.0 ps; flat +21.0 ps, with the late change +21.4 ps | E9, X3, C9, X4, X5 |
-| Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps, with the late change +17.9 / +3.2 ps; cluster +26.1 / +5.8 ps, with the late change +5.3 ps at FF; flat +21.5 ps at SS and +5.0 ps at FF, the same with the late change | E9, X3, C9, X4, X5 |
+| Setup at SS, 1.25 ns | slack at least 0 | engine +7.7 ps, with the late change +7.2 ps; cluster +29.6 ps, the same with the late change; flat +21.0 ps, with the late change +21.4 ps | E9, X3, C9, X6 |
+| Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps, with the late change +17.9 / +3.2 ps; cluster +26.1 / +5.8 ps, the same with the late change; flat +21.5 ps at SS and +5.0 ps at FF, the same with the late change | E9, X3, C9, X6 |
 | Dense tile pair | at most 1,024 cycles | 1,024 on every engine, frozen RTL and with the late change | B3, X3 |
 | Ingress latency | at most 6 cycles | 4 edges, every engine and bank | K1 |
 | Static IR drop | 3% in all: engine 0.75%, top 2.25% | engine 0.56%; cluster 1.59%; sum 2.15% | E9, C9 |
@@ -44,7 +48,7 @@ extracted parasitics. Every figure resting on the typical-only SRAM views
 | Engine outline | about 1.4:1, tall, frozen | 114.804 x 160.920 um (1.40), 18,474.3 um2, unchanged by the late change | E3, X3 |
 | Cluster outline | about 1.4:1, tall, frozen | 253.584 x 352.080 um (1.39), 89,281.9 um2 | C2, C9 |
 | Channels between engines | at most 10 um | 5.928 um | C4 |
-| Placed cells | about 128,000 and 32 SRAM macros | 264,958: 4 x 60,587 in the engines and 22,610 in the top, and 32 macros; 60,598 an engine with the late change | E9, C9, X3 |
+| Placed cells | about 128,000 and 32 SRAM macros | 264,958: 4 x 60,587 in the engines and 22,610 in the top, and 32 macros; with the late change 60,598 an engine and 22,612 in the top | E9, C9, X3, X6 |
 | SLVT share | at most 35% | engine 9.2%, cluster 4.2% | check-measures on E9 and C8 |
 | Clock slew at TT | at most 60 ps | engine 43.9 ps, cluster 32.4 ps | E9, C9 |
 | Cluster port skew | 5% of the period | 37.1 ps at SS, 35.8 ps at TT, 37.2 ps at FF | C9 |
@@ -53,7 +57,7 @@ extracted parasitics. Every figure resting on the typical-only SRAM views
 | Coverage, lines and branches | at least 90% | cluster 99.3% and 99.3%, engine 99.0% and 99.0%; with the late change, cluster 99.1% and 99.1%, engine 98.7% and 98.6% | C9, E9, eco-bench, X3 |
 | Mutants caught | 85% of all, 70% of control | cluster 28 of 30 and 20 of 20, engine 30 of 30 and 20 of 20; with the late change, cluster 27 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 | C9, E9, eco-bench, X3 |
 | Gate-level runs | every test, four starts | 24 of 24 on the routed cluster and engine netlists, and on the engine with the late change | C9, E9, X3 |
-| Scan shift, four-state reset | every chain, no unknown control output | both pass on the routed engine and the RTL; scan shift passes on the engine with the late change | K1, X3 |
+| Scan shift, four-state reset | every chain, no unknown control output | both pass on the routed engine and the RTL; scan shift passes on both levels with the late change | K1, X3, X6 |
 
 The statement of work estimated 28,000 cells an engine. Trial synthesis at
 four lanes gave 56,243 engine cells, and three lanes miss the 1,024-cycle
@@ -72,23 +76,22 @@ and repaired hold at FF (run C9), flat timing across both levels at SS, TT
 and FF in both modes (run C9 with engine E9), the engine's port budgets
 derived in both orientations (specification, section 9.5), and the late
 change specified, patched in `eco/`, passing the bench, coverage and
-mutants on the patched RTL, and applied to the closed engine as a scripted
-ECO that passes sign-off with outline, pins and SRAM placement unchanged
-(run X3).
+mutants on the patched RTL, and applied as scripted ECOs to the closed
+engine (run X5) and the closed cluster (run X6), each passing sign-off with
+outline and pins unchanged. At the cluster the change adds two buffers on
+the status[6] net from `u_engine3`, whose slew would otherwise reach
+343.6 ps against 320 ps, and reroutes seven nets. Flat timing of the four
+ECO engines with the ECO top passes at SS, TT and FF in both modes (hold
++5.0 ps at FF), and `make handoff` writes every view from the ECO databases
+and reads each SDC back cleanly.
 
-Open, each with its figure and cause in `signoff/pending`: the late change
-on the closed cluster (run X4), whose only change at the top is two buffers
-on the status[6] net from `u_engine3`, long enough to break the slew limit
-(343.6 ps against 320 ps) once the bit is driven. Its sign-off passes 29
-checks, DRC, LVS, timing and frozen outline, pins and placement among them,
-and fails the ECO's own bound of 20 rerouted nets (73, since the detailed
-router moves neighbours of the unrouted nets). The engine ECO was run again
-with plain names for its new nets (run X5, SIGNOFF PASS with the figures of
-run X3), because the first names carried brackets and dots that the SPEF
-leaves unescaped, and flat timing of the top of run X4 with that engine
-passes at SS, TT and FF in both modes. The cluster ECO and `make handoff`
-are still to be run on it, and one `make signoff` from a clean checkout
-has not been run.
+Open, each with its figure and cause in `signoff/pending`: one `make
+signoff` from a clean checkout to its end, and the release that rests on
+it. The run takes longer than a working session (the engine about 80
+minutes with its sign-off, the cluster's route and closing stage about three
+hours, then both ECOs, every project check and the hand-off). Run again on the
+same build folder, it remakes no stage whose database is up to date, and it
+runs every sign-off and check again.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
@@ -100,7 +103,12 @@ engine checks arm at the third low reset edge in a row, which relies on the
 reset being asserted from the first cycle, as the testbench does. The
 closing stage of the cluster routes every signal net again, because an
 incremental route met hundreds of thousands of router markers, so it costs
-about an hour.
+about an hour. The cluster ECO's route sees the clock nets' double-spacing
+rule at default spacing, because the router reads the closed clock wires
+back without their tapers and finds false markers at the pins, so the new
+wires keep only default spacing to clock wires (run X6). The conversion of
+a subnormal stored value is left without a use by the late change, and its
+mutant survives on the patched RTL (SpGEMM Cluster Verification Plan, section 7.3).
 
 ## Tools
 
