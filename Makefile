@@ -109,7 +109,7 @@ SIGNOFF_STEPS = \
     "$(MAKE) eco-src check-reset RESET_RTL=build/eco/src/rtl $(ECO_CHECKS)" \
     "$(MAKE) check-scan ENGINE_SCAN_DB=build/eco/engine/final.odb CLUSTER_SCAN_DB=build/eco/cluster/final.odb $(ECO_CHECKS)" \
     "$(MAKE) check-flat FLAT_CORNERS=SS\ TT\ FF FLAT_ENGINE_RUN=build/signoff/spgemm_engine_eco FLAT_CLUSTER_RUN=build/signoff/spgemm_cluster_eco $(ECO_CHECKS)" \
-    "$(MAKE) check-measures MEASURE_ENGINE_DB=build/eco/engine/final.odb MEASURE_CLUSTER_DB=build/eco/cluster/final.odb MEASURE_ENGINE_VIEW=build/eco/engine/views/spgemm_engine_SS.lib IR_ENGINE_REPORT=build/signoff/spgemm_engine_eco/report.json IR_CLUSTER_REPORT=build/signoff/spgemm_cluster_eco/report.json $(ECO_CHECKS)" \
+    "$(MAKE) check-measures MEASURE_ENGINE_DB=build/eco/engine/final.odb MEASURE_CLUSTER_DB=build/eco/cluster/final.odb MEASURE_ENGINE_SPEF=build/signoff/spgemm_engine_eco/parasitics/SS.spef MEASURE_CLUSTER_SPEF=build/signoff/spgemm_cluster_eco/parasitics/SS.spef MEASURE_ENGINE_VIEW=build/eco/engine/views/spgemm_engine_SS.lib IR_ENGINE_REPORT=build/signoff/spgemm_engine_eco/report.json IR_CLUSTER_REPORT=build/signoff/spgemm_cluster_eco/report.json $(ECO_CHECKS)" \
     "$(MAKE) handoff"
 
 signoff:

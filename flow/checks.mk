@@ -78,9 +78,11 @@ check-flat:
 # ----------------------------------------------------------------------------
 # Measures of each level
 # ----------------------------------------------------------------------------
-# The final databases are not rebuilt here. Without a SPEF the clock figures
-# rest on placement parasitics, and MEASURE_TRIAL_TREE=1 builds a trial tree
-# in the session for a database that has none, so both are trials only.
+# The final databases are not rebuilt here. The clock figures are read on
+# each level's sign-off SPEF at SS. With MEASURE_*_SPEF set empty they rest
+# on placement parasitics, which put the routed engine's mean 27 ps late
+# (307.2 against 280.5 ps), and MEASURE_TRIAL_TREE=1 builds a trial tree in
+# the session for a database that has none, so both are trials only.
 # The cell utilization ceiling comes from each flow's settings unless
 # MEASURE_CELL_UTILIZATION is set, and the total has no limit unless
 # MEASURE_UTILIZATION is set.
@@ -94,8 +96,8 @@ check-flat:
 # MEASURE_*_INSERTION bounds judge them again where they are set.
 MEASURE_ENGINE_DB         ?= build/engine/final.odb
 MEASURE_CLUSTER_DB        ?= build/cluster/final.odb
-MEASURE_ENGINE_SPEF       ?=
-MEASURE_CLUSTER_SPEF      ?=
+MEASURE_ENGINE_SPEF       ?= build/signoff/spgemm_engine/parasitics/SS.spef
+MEASURE_CLUSTER_SPEF      ?= build/signoff/spgemm_cluster/parasitics/SS.spef
 MEASURE_ENGINE_VIEW       ?= build/cluster/engine/spgemm_engine_SS.lib
 MEASURE_TRIAL_TREE        ?= 0
 MEASURE_SLVT              ?= 35

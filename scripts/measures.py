@@ -182,8 +182,9 @@ def ir_figure(verdict, level, path):
     except (OSError, ValueError) as error:
         verdict.fail(f"{level} report {path} cannot be read: {error}")
         return None
-    if report.get("name") != LEVEL_NAMES[level]:
-        verdict.fail(f"{path} is the report of {report.get('name')}, not {LEVEL_NAMES[level]}")
+    # The ECO configurations judge the same top under their own names.
+    if report.get("top") != LEVEL_NAMES[level]:
+        verdict.fail(f"{path} is the report of {report.get('top')}, not {LEVEL_NAMES[level]}")
         return None
     check = report.get("checks", {}).get("ir")
     if check is None:

@@ -49,7 +49,8 @@ extracted parasitics. Every figure resting on the typical-only SRAM views
 | Cluster outline | about 1.4:1, tall, frozen | 253.584 x 352.080 um (1.39), 89,281.9 um2 | C2, C9 |
 | Channels between engines | at most 10 um | 5.928 um | C4 |
 | Placed cells | about 128,000 and 32 SRAM macros | 264,958: 4 x 60,587 in the engines and 22,610 in the top, and 32 macros; with the late change 60,598 an engine and 22,612 in the top | E9, C9, X3, X6 |
-| SLVT share | at most 35% | engine 9.2%, cluster 4.2% | check-measures on E9 and C8 |
+| SLVT share | at most 35% | engine 9.2%, 9.3% with the late change; cluster 4.1% | check-measures on E9, C9, X5, X6 |
+| Mean clock arrival at the registers, SS | engine at most 300 ps, cluster at most 600 ps | engine 280.1 ps, 280.5 ps with the late change; cluster 526.9 ps | check-measures on E9, C9, X5, X6 |
 | Clock slew at TT | at most 60 ps | engine 43.9 ps, cluster 32.4 ps | E9, C9 |
 | Cluster port skew | 5% of the period | 37.1 ps at SS, 35.8 ps at TT, 37.2 ps at FF | C9 |
 | DRC, LVS | no error beyond a stock block's | clean at both levels (all 188 windows of the cluster); LVS passes at both | E9, X3, C9 |
