@@ -120,6 +120,10 @@ eco-engine-views: $(foreach corner,SS TT FF,$(ECO_VIEWS)/spgemm_engine_$(corner)
 # The closed cluster holds the engine's abstract as it was, so the ECO's
 # LEF must be the same text.
 ECO_CLUSTER_ENV = ECO_CLUSTER_BUILD=$(ECO_CLUSTER) ECO_CLUSTER_START=$(ECO_CLUSTER_START) ECO_ENGINE_VIEWS=$(ECO_VIEWS)
+
+# Run X6 was made on four threads, the cluster flow's own count.
+ECO_CLUSTER_THREADS  ?= 4
+ECO_CLUSTER_OPENROAD  = taskset -c $(ECO_CORES) openroad -exit -no_init -threads $(ECO_CLUSTER_THREADS)
 ECO_CLUSTER_LEF ?= build/cluster/engine/spgemm_engine.lef
 
 # The cluster's kit files, as its own stream takes them
@@ -129,7 +133,7 @@ CELL_LEFS    ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS     ?= $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 eco_cluster_step = mkdir -p $(ECO_CLUSTER)/logs && \
-    $(3) $(ECO_CLUSTER_ENV) $(ECO_OPENROAD) flow/eco/$(1).tcl > $(ECO_CLUSTER)/logs/$(or $(2),$(1)).log 2>&1 || \
+    $(3) $(ECO_CLUSTER_ENV) $(ECO_CLUSTER_OPENROAD) flow/eco/$(1).tcl > $(ECO_CLUSTER)/logs/$(or $(2),$(1)).log 2>&1 || \
     { tail -40 $(ECO_CLUSTER)/logs/$(or $(2),$(1)).log; exit 1; }
 
 $(ECO_CLUSTER)/global_route.odb: $(ECO_VIEWS)/spgemm_engine_SS.lib $(ECO_VIEWS)/spgemm_engine_FF.lib \
@@ -146,7 +150,7 @@ $(ECO_CLUSTER)/routed.odb: $(ECO_CLUSTER)/global_route.odb flow/eco/cluster_rout
 	mkdir -p $(ECO_CLUSTER)/logs
 	rm -f $(ECO_CLUSTER)/route_access_nets.txt
 	for attempt in 1 2 3 4; do \
-	    $(ECO_CLUSTER_ENV) $(ECO_OPENROAD) flow/eco/cluster_route.tcl > $(ECO_CLUSTER)/logs/cluster_route.log 2>&1; \
+	    $(ECO_CLUSTER_ENV) $(ECO_CLUSTER_OPENROAD) flow/eco/cluster_route.tcl > $(ECO_CLUSTER)/logs/cluster_route.log 2>&1; \
 	    status=$$?; cp $(ECO_CLUSTER)/logs/cluster_route.log $(ECO_CLUSTER)/logs/cluster_route_$$attempt.log; \
 	    [ $$status -eq 2 ] || break; \
 	done; \
