@@ -62,14 +62,30 @@ File                                           Contents
 ``flat/spgemm_cluster_flat.v``                 Engine and cluster netlists in one file
 ``flat/read_flat.tcl``                         Reads the cluster SPEF and the engine SPEF once for
                                                each engine instance, at one corner
+``flat/spgemm_cluster_flat.odb``, ``.def``     Flat database of the cluster: the top's cells and
+                                               wires and each engine's cells, wires and grid moved
+                                               into place, the engines' pins left as shapes
 =============================================  ====================================================
 
-The flat view of the cluster is the flat netlist with its set of SPEF files,
-one for the top and one for each engine instance, as the project's flat
-timing reads them. No single database with the engines' contents in place
-is written. The netlist with ``read_flat.tcl`` was linked in sta at each
-corner, with all four engines linked to the engine netlist, every loaded
-driver annotated and every register clocked.
+The flat timing view of the cluster is the flat netlist with its set of
+SPEF files, one for the top and one for each engine instance, as the
+project's flat timing reads them. The netlist with ``read_flat.tcl`` was
+linked in sta at each corner, with all four engines linked to the engine
+netlist, every loaded driver annotated and every register clocked.
+
+The flat database is written by ``flow/handoff/flat_db.py`` from the two
+ECO databases. Each engine net takes the name of its instance as a prefix
+(``u_engine2/clk_regs``), except that a net on an engine pin joins the top's
+net on that pin and the supplies join ``VDD`` and ``VSS``. The engines'
+non-default clock rules are not carried over, since their widths are the
+defaults. The flat DEF was streamed to GDS with the cell libraries and
+compared with the hand-off cluster GDS, which holds the engines' GDS in
+place (``make handoff-flat-check``). Every drawn layer matched, and every
+pin shape of the flat layout is a pin of the cluster. The 2,420 pin shapes
+of the four engines are no pins in the flat layout, because their nets run
+through them. The same comparison with the GDS of the cluster before the
+late change found differences on every layer that the change touched, as
+it must.
 
 The project's constraints take their port references from a helper of the
 sign-off installation. The hand-off SDC is written out of a timing session

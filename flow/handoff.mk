@@ -13,7 +13,8 @@ HANDOFF_ENGINE_GDS  ?= $(basename $(HANDOFF_ENGINE_DB)).gds
 HANDOFF_CLUSTER_GDS ?= $(basename $(HANDOFF_CLUSTER_DB)).gds
 HANDOFF_ENGINE_RUN  ?= build/signoff/spgemm_engine_eco
 HANDOFF_CLUSTER_RUN ?= build/signoff/spgemm_cluster_eco
-HANDOFF_CORES       ?= 14
+HANDOFF_CORES       ?= 12-14
+HANDOFF_XOR_THREADS ?= 3
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
@@ -40,7 +41,7 @@ HANDOFF_VIEWS = \
     $(addprefix $(HANDOFF_CLUSTER)/spgemm_cluster,.gds .lef .v .pg.v \
         $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
         $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) \
-    $(HANDOFF_FLAT)/spgemm_cluster_flat.v $(HANDOFF_FLAT)/read_flat.tcl
+    $(HANDOFF_FLAT)/spgemm_cluster_flat.v $(HANDOFF_FLAT)/read_flat.tcl $(HANDOFF_FLAT)/spgemm_cluster_flat.odb
 
 HANDOFF_SDC_CHECKS = $(foreach level,engine cluster,$(foreach mode,$(HANDOFF_MODES), \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(level).$(mode).$(corner).pass)))
@@ -63,7 +64,7 @@ handoff-inputs:
 
 handoff-views: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_SDC_CHECKS) $(HANDOFF_CHECKS)/flat.pass
+$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_SDC_CHECKS) $(HANDOFF_CHECKS)/flat.pass $(HANDOFF_CHECKS)/flat_xor.pass
 	{ echo "# hand-off of spgemm_cluster at commit $$(git rev-parse --short HEAD)"; \
 	  for file in $(HANDOFF_INPUTS); do echo "# from $$file"; done; \
 	  cd $(HANDOFF) && find engine cluster flat -type f | sort | xargs md5sum; } > $@
@@ -164,6 +165,32 @@ $(HANDOFF_FLAT)/read_flat.tcl: flow/handoff/read_flat.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The flat database holds the top's cells and wires and each engine's, moved
+# into place, with the engines' pins as plain shapes. Its DEF is written with
+# it and streamed to GDS, which must match the cluster's GDS on every drawn
+# layer.
+HANDOFF_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+HANDOFF_SRAM_LEFS = $(foreach ram,fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64,$(HANDOFF_PLATFORM)/lef/$(ram).lef)
+HANDOFF_CELL_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach flavour,L R SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+HANDOFF_CELL_GDS  = $(foreach flavour,L R SL,$(HANDOFF_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(HANDOFF_FLAT)/spgemm_cluster_flat.odb $(HANDOFF_FLAT)/spgemm_cluster_flat.def &: flow/handoff/flat_db.py
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	taskset -c $(HANDOFF_CORES) openroad -python -no_init flow/handoff/flat_db.py $(HANDOFF_CLUSTER_DB) \
+	    $(HANDOFF_ENGINE_DB) $(HANDOFF_FLAT)/spgemm_cluster_flat.odb $(HANDOFF_SRAM_LEFS) $(call HANDOFF_RUN,flat_db)
+	grep -q '^FLAT DB written' $(HANDOFF)/logs/flat_db.log
+
+$(HANDOFF_CHECKS)/spgemm_cluster_flat.gds: $(HANDOFF_FLAT)/spgemm_cluster_flat.def
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(HANDOFF_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(HANDOFF_CHECKS)/flat.lyt --lef-files $(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEFS) \
+	    --reference-dir $(abspath $(HANDOFF_CHECKS))
+	GDS_ALLOW_EMPTY='fake.*' taskset -c $(HANDOFF_CORES) klayout -zz -rd design_name=spgemm_cluster \
+	    -rd in_def=$< -rd in_files="$(HANDOFF_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(HANDOFF_CHECKS)/flat.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    $(call HANDOFF_RUN,flat_stream)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -204,7 +231,14 @@ handoff-check-bad: $(HANDOFF_CLUSTER)/spgemm_cluster.func.sdc $(HANDOFF_CLUSTER)
 # The flat set is linked in sta at each corner, every loaded driver must be
 # annotated, and every register must see its clock. The clock insertion of
 # each level is reported.
-handoff-flat-check: $(HANDOFF_CHECKS)/flat.pass
+handoff-flat-check: $(HANDOFF_CHECKS)/flat.pass $(HANDOFF_CHECKS)/flat_xor.pass
+
+$(HANDOFF_CHECKS)/flat_xor.pass: $(HANDOFF_CHECKS)/spgemm_cluster_flat.gds $(HANDOFF_CLUSTER)/spgemm_cluster.gds \
+                                 flow/handoff/flat_xor.py
+	taskset -c $(HANDOFF_CORES) klayout -zz -rd flat_gds=$< -rd cluster_gds=$(HANDOFF_CLUSTER)/spgemm_cluster.gds \
+	    -rd threads=$(HANDOFF_XOR_THREADS) -r flow/handoff/flat_xor.py > $(HANDOFF)/logs/flat_xor.log 2>&1
+	grep -E '^(flat xor|FLAT XOR)' $(HANDOFF)/logs/flat_xor.log
+	grep -qx 'FLAT XOR PASS' $(HANDOFF)/logs/flat_xor.log && touch $@
 
 $(HANDOFF_CHECKS)/flat.pass: $(HANDOFF_FLAT)/spgemm_cluster_flat.v $(HANDOFF_FLAT)/read_flat.tcl flow/handoff/check_flat.tcl \
                              $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE)/spgemm_engine_$(corner).spef \

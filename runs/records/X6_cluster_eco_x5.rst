@@ -146,3 +146,31 @@ through every chain: the engine's four chains hold 2,321, 2,320, 2,320 and
 change adds), and the top's four chains
 hold 1,339, 1,339, 1,338 and 131 flops, with each engine's chains passed
 through the engine's stub. Both shift simulations passed.
+
+5. Flat Database
+================
+
+``make handoff`` now also writes the flat database of the cluster
+(``flow/handoff/flat_db.py`` under ``openroad -python``): the top's cells and
+wires of this run and the 247,370 cells, wires and grid of each engine of
+run X5 moved into place, with the engines' pins kept as shapes on the nets
+that reach them. The script ran in under two minutes and wrote 1,339,287
+cells and 268,006 nets. Its DEF was streamed to GDS with the cell libraries
+and compared with the hand-off cluster GDS layer by layer (``make
+handoff-flat-check``).
+
+::
+
+    flat xor layer 40/0: flat 652649 shapes, cluster 652649, differing 0 (0.0000 um2)
+    flat xor layer 40/251: flat 0 shapes, cluster 1096, differing 0 (0.0000 um2), 1096 cluster pin shapes not pins in the flat layout
+    flat xor layer 60/251: flat 0 shapes, cluster 1324, differing 0 (0.0000 um2), 1324 cluster pin shapes not pins in the flat layout
+    FLAT XOR PASS
+
+Every drawn layer matched shape for shape, and the top's pins are pins in
+both. The first comparison failed on the pin layers 40/251 and 60/251,
+where the engines' pins are pins in the cluster GDS and plain wire in the
+flat one, so the pin layers are now held to one side only: every pin of the
+flat layout must be a pin of the cluster. The comparison took 20 minutes on
+four threads. Against the GDS of run C9, which has neither change,
+it found differences on every metal and via layer that the change touched
+(for example 16,159 shapes on layer 18/0).

@@ -83,12 +83,13 @@ outline and pins unchanged. At the cluster the change adds two buffers on
 the status[6] net from `u_engine3`, whose slew would otherwise reach
 343.6 ps against 320 ps, and reroutes seven nets. Flat timing of the four
 ECO engines with the ECO top passes at SS, TT and FF in both modes (hold
-+5.0 ps at FF), and `make handoff` writes every view from the ECO databases
-and reads each SDC back cleanly.
++5.0 ps at FF), and `make handoff` writes every view from the ECO databases,
+reads each SDC back cleanly, and writes the flat database of the cluster,
+whose layout matches the cluster's GDS on every drawn layer.
 
 Open, each with its figure and cause in `signoff/pending`: one `make
 signoff` from a clean checkout to its end, and the release that rests on
-it. The run takes longer than a working session (the engine about 80
+it. Run in sequence, its steps take about nine hours (the engine about 80
 minutes with its sign-off, the cluster's route and closing stage about three
 hours, then both ECOs, every project check and the hand-off). Run again on the
 same build folder, it remakes no stage whose database is up to date, and it
@@ -132,7 +133,7 @@ Icarus Verilog, GNU patch, KLayout and Python 3 with `numpy` and `pytest`
 | `make engine-place` | Engine from RTL to the placed database in `build/engine/` |
 | `make cluster-place` | Cluster placed on views of the placed engine in `build/cluster/` |
 | `make signoff` | Both levels from RTL to GDS, the whole `signoff` run at each, the late change on both closed databases with its own sign-off runs, the project's own checks on the closed and the changed databases (reset, latency, scan shift, flat timing, measures), and the hand-off; it takes hours |
-| `make handoff` | The hand-off views in `build/handoff/` from the ECO databases and their sign-off runs: GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels, and the flat netlist with its SPEF set, each SDC read back with the netlist and SPEF of every corner |
+| `make handoff` | The hand-off views in `build/handoff/` from the ECO databases and their sign-off runs: GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels, the flat netlist with its SPEF set, and the flat database of the cluster with the engines' contents in place, each SDC read back with the netlist and SPEF of every corner and the flat database's layout compared with the cluster's GDS |
 | `make check-reset`, `check-latency`, `check-scan`, `check-flat`, `check-measures` | The project's own checks one by one |
 
 `build/` holds every output. It may be a link to a folder elsewhere.
