@@ -84,8 +84,7 @@ place (``make handoff-flat-check``). Every drawn layer matched, and every
 pin shape of the flat layout is a pin of the cluster. The 2,420 pin shapes
 of the four engines are no pins in the flat layout, because their nets run
 through them. The same comparison with the GDS of the cluster before the
-late change found differences on every layer that the change touched, as
-it must.
+late change failed on 21 layers, as it must.
 
 The project's constraints take their port references from a helper of the
 sign-off installation. The hand-off SDC is written out of a timing session

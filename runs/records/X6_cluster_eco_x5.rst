@@ -171,6 +171,6 @@ both. The first comparison failed on the pin layers 40/251 and 60/251,
 where the engines' pins are pins in the cluster GDS and plain wire in the
 flat one, so the pin layers are now held to one side only: every pin of the
 flat layout must be a pin of the cluster. The comparison took 20 minutes on
-four threads. Against the GDS of run C9, which has neither change,
-it found differences on every metal and via layer that the change touched
-(for example 16,159 shapes on layer 18/0).
+four threads. Against the GDS of run C9, which has neither change, it
+failed as it must, with ``FLAT XOR FAIL: 21 layers differ`` (16,159 shapes
+on layer 18/0, for example).
