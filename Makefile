@@ -85,40 +85,12 @@ ci-function-pinned:
 # ----------------------------------------------------------------------------
 # Every level from RTL to GDS, the sign-off command at each level, the late
 # change on both closed databases, the project's own checks on the closed
-# and on the changed databases, and the hand-off views. The engine comes
-# first, since the cluster reads its views, written on the engine's own
-# sign-off parasitics. A failing step does not stop the later ones, and the
-# target fails at the end if any failed.
-ENGINE_RUN_SPEF = build/signoff/spgemm_engine/parasitics/%.spef
-ECO_RUN_SPEF    = build/signoff/spgemm_engine_eco/parasitics/%.spef
-ECO_CHECKS      = CHECKS_BUILD=build/checks_eco
-
-SIGNOFF_STEPS = \
-    "$(MAKE) -f flow/engine.mk engine-final" \
-    "$(MAKE) -f flow/engine.mk engine-signoff" \
-    "$(MAKE) -f flow/cluster/Makefile ENGINE_DB=build/engine/final.odb ENGINE_SPEF=$(ENGINE_RUN_SPEF) views final picture" \
-    "$(MAKE) -f flow/cluster/Makefile ENGINE_DB=build/engine/final.odb signoff" \
-    "$(MAKE) check-reset check-latency" \
-    "$(MAKE) check-scan ENGINE_SCAN_DB=build/engine/final.odb CLUSTER_SCAN_DB=build/cluster/final.odb" \
-    "$(MAKE) check-flat FLAT_CORNERS=SS\ TT\ FF" \
-    "$(MAKE) check-measures" \
-    "$(MAKE) eco-engine eco-configs-current" \
-    "$(MAKE) eco-engine-signoff" \
-    "$(MAKE) eco-engine-views ECO_ENGINE_SPEF=$(ECO_RUN_SPEF)" \
-    "$(MAKE) eco-cluster-signoff" \
-    "$(MAKE) eco-src check-reset RESET_RTL=build/eco/src/rtl $(ECO_CHECKS)" \
-    "$(MAKE) check-scan ENGINE_SCAN_DB=build/eco/engine/final.odb CLUSTER_SCAN_DB=build/eco/cluster/final.odb $(ECO_CHECKS)" \
-    "$(MAKE) check-flat FLAT_CORNERS=SS\ TT\ FF FLAT_ENGINE_RUN=build/signoff/spgemm_engine_eco FLAT_CLUSTER_RUN=build/signoff/spgemm_cluster_eco $(ECO_CHECKS)" \
-    "$(MAKE) check-measures MEASURE_ENGINE_DB=build/eco/engine/final.odb MEASURE_CLUSTER_DB=build/eco/cluster/final.odb MEASURE_ENGINE_SPEF=build/signoff/spgemm_engine_eco/parasitics/SS.spef MEASURE_CLUSTER_SPEF=build/signoff/spgemm_cluster_eco/parasitics/SS.spef MEASURE_ENGINE_VIEW=build/eco/engine/views/spgemm_engine_SS.lib IR_ENGINE_REPORT=build/signoff/spgemm_engine_eco/report.json IR_CLUSTER_REPORT=build/signoff/spgemm_cluster_eco/report.json $(ECO_CHECKS)" \
-    "$(MAKE) handoff"
-
+# and on the changed databases, and the hand-off. flow/signoff.sh runs the
+# cluster, the engine ECO and the checks side by side once the engine is
+# signed off, since the cluster reads the engine's views. A failing step
+# does not stop the others, and the target fails at the end if any failed.
 signoff:
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
-	done; \
-	exit $$failed
+	bash flow/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Frozen pin table

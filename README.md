@@ -89,11 +89,15 @@ whose layout matches the cluster's GDS on every drawn layer.
 
 Open, each with its figure and cause in `signoff/pending`: one `make
 signoff` from a clean checkout to its end, and the release that rests on
-it. Run in sequence, its steps take about nine hours (the engine about 80
-minutes with its sign-off, the cluster's route and closing stage about three
-hours, then both ECOs, every project check and the hand-off). Run again on the
-same build folder, it remakes no stage whose database is up to date, and it
-runs every sign-off and check again.
+it. Its steps take about nine hours of machine time (the engine about 80
+minutes with its sign-off, the cluster's flow with its closing stage about
+two hours and twenty minutes, then the cluster's sign-off, both ECOs, every
+project check and the hand-off). `flow/signoff.sh` now runs the cluster,
+the engine ECO and the checks side by side once the engine is signed off,
+which leaves about six hours on the longest chain, an estimate from the
+stage times of the first run. Run again on the same build folder, it remakes
+no stage whose database is up to date, and it runs every sign-off and check
+again.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
