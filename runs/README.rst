@@ -63,6 +63,8 @@ X5         engine ECO, plain names  0afdb65    +7.2       0        +3.2     0   
                                                                                                passes, hold +5.0 ps
 X6         cluster ECO on X5        a7028fd    +29.6      0        +5.8     0          0       PASS, +2 cells, 7 nets
                                                                                                rerouted; flat passes
+S1         make signoff, clean      32284f0    +29.6      0        +5.8     0          0       both levels PASS as E9, C9;
+                                                                                               measures failed, stopped
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

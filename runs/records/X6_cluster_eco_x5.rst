@@ -174,3 +174,8 @@ flat layout must be a pin of the cluster. The comparison took 20 minutes on
 four threads. Against the GDS of run C9, which has neither change, it
 failed as it must, with ``FLAT XOR FAIL: 21 layers differ`` (16,159 shapes
 on layer 18/0, for example).
+
+A whole ``make handoff`` then ran again from an empty hand-off folder with
+the flat database and its comparison in it (``HANDOFF_CORES=0-3
+HANDOFF_XOR_THREADS=4``). Every check passed, and it took 33 minutes, 20 of
+them in the comparison.

@@ -28,11 +28,10 @@ commits 4b8dc45 to c0d17c2, whole run on commit 494888c), the engine with
 the late change (run X5, commit 0afdb65, with the figures of run X3) and the
 cluster with the late change (run X6, commit a7028fd). Flat timing and the
 hand-off pass on the databases with the late change. These databases were
-built stage by stage, and no `make signoff` has yet run to its end from a
-clean checkout, so the design is not signed off by the project's own rule.
-The first such run, on commit 32284f0, rebuilt the engine with the figures
-of run E9 and its sign-off passed, and it was stopped in the cluster's
-route. Every open item stands in `signoff/pending`. Slack is the sign-off
+built stage by stage. The first `make signoff` from a clean checkout (run
+S1) rebuilt both closed levels with the same figures, but has not yet run
+to its end, so the design is not signed off by the project's own rule.
+Every open item stands in `signoff/pending`. Slack is the sign-off
 command's, with 5% OCV, 40 ps setup and 10 ps hold uncertainty and
 extracted parasitics. Every figure resting on the typical-only SRAM views
 (slack, power, IR drop) is an estimate.
@@ -89,15 +88,15 @@ whose layout matches the cluster's GDS on every drawn layer.
 
 Open, each with its figure and cause in `signoff/pending`: one `make
 signoff` from a clean checkout to its end, and the release that rests on
-it. Its steps take about nine hours of machine time (the engine about 80
-minutes with its sign-off, the cluster's flow with its closing stage about
-two hours and twenty minutes, then the cluster's sign-off, both ECOs, every
-project check and the hand-off). `flow/signoff.sh` now runs the cluster,
-the engine ECO and the checks side by side once the engine is signed off,
-which leaves about six hours on the longest chain, an estimate from the
-stage times of the first run. Run again on the same build folder, it remakes
-no stage whose database is up to date, and it runs every sign-off and check
-again.
+it. The first such run (run S1, commit 32284f0) rebuilt both levels with
+the figures of runs E9 and C9, each passing its whole sign-off, and passed
+the reset, latency, scan and flat timing checks. It failed the measures
+step on a fault of that step, since fixed, and was stopped in its engine
+ECO step. Its steps take about seven hours in sequence. `flow/signoff.sh`
+now runs the cluster, the engine ECO and the checks side by side once the
+engine is signed off, which leaves about five hours on the longest chain,
+an estimate. Run again on the same build folder, it remakes no stage whose
+database is up to date, and it runs every sign-off and check again.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
