@@ -42,7 +42,7 @@ extracted parasitics. Every figure resting on the typical-only SRAM views
 | Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps, with the late change +17.9 / +3.2 ps; cluster +26.1 / +5.8 ps, the same with the late change; flat +21.5 ps at SS and +5.0 ps at FF, the same with the late change | E9, X3, C9, X6 |
 | Dense tile pair | at most 1,024 cycles | 1,024 on every engine, frozen RTL and with the late change | B3, X3 |
 | Ingress latency | at most 6 cycles | 4 edges, every engine and bank | K1 |
-| Static IR drop | 3% in all: engine 0.75%, top 2.25% | engine 0.56%; cluster 1.59%; sum 2.15% | E9, C9 |
+| Static IR drop | 3% in all: engine 0.75%, top 2.25% | engine 0.56%; cluster 1.59%; sum 2.15%, the same with the late change | E9, C9, X6 |
 | Engine utilization | 56% at floorplan | 55.8% at floorplan, 68.9% routed | E3, E9 |
 | Engine outline | about 1.4:1, tall, frozen | 114.804 x 160.920 um (1.40), 18,474.3 um2, unchanged by the late change | E3, X3 |
 | Cluster outline | about 1.4:1, tall, frozen | 253.584 x 352.080 um (1.39), 89,281.9 um2 | C2, C9 |
@@ -52,11 +52,11 @@ extracted parasitics. Every figure resting on the typical-only SRAM views
 | Mean clock arrival at the registers, SS | engine at most 300 ps, cluster at most 600 ps | engine 280.1 ps, 280.5 ps with the late change; cluster 526.9 ps | check-measures on E9, C9, X5, X6 |
 | Clock slew at TT | at most 60 ps | engine 43.9 ps, cluster 32.4 ps | E9, C9 |
 | Cluster port skew | 5% of the period | 37.1 ps at SS, 35.8 ps at TT, 37.2 ps at FF | C9 |
-| DRC, LVS | no error beyond a stock block's | clean at both levels (all 188 windows of the cluster); LVS passes at both | E9, X3, C9 |
+| DRC, LVS | no error beyond a stock block's | clean at both levels, with and without the late change (the command ran the cluster's deck on 188 of its 936 windows); LVS passes at both | E9, X3, C9, X6 |
 | Engine power | for the top's IR | 59.5 mW, about 42 mW of it SRAMs | E9, X3 |
 | Coverage, lines and branches | at least 90% | cluster 99.3% and 99.3%, engine 99.0% and 99.0%; with the late change, cluster 99.1% and 99.1%, engine 98.7% and 98.6% | C9, E9, eco-bench, X3 |
 | Mutants caught | 85% of all, 70% of control | cluster 28 of 30 and 20 of 20, engine 30 of 30 and 20 of 20; with the late change, cluster 27 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 | C9, E9, eco-bench, X3 |
-| Gate-level runs | every test, four starts | 24 of 24 on the routed cluster and engine netlists, and on the engine with the late change | C9, E9, X3 |
+| Gate-level runs | every test, four starts | 24 of 24 on the routed cluster and engine netlists, and on both with the late change | C9, E9, X3, X6 |
 | Scan shift, four-state reset | every chain, no unknown control output | both pass on the routed engine and the RTL; scan shift passes on both levels with the late change | K1, X3, X6 |
 
 The statement of work estimated 28,000 cells an engine. Trial synthesis at
