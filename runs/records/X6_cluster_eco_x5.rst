@@ -69,14 +69,25 @@ holds such nets to the LEF's spacing in any case.
 2. Judge Session
 ================
 
-The judge step's summary line reads hold -167.0 ps at FF. Its worst paths
-are all on ``axi_clk`` (``u_axi_regs.aw_index[2]`` from ``scan_in[3]``),
-whose registers that session clocks at 495.5 ps against about 228 ps in
-the hand-off and flat timing, while the worst ``clk`` endpoint is +5.8 ps,
-the closed cluster's figure. The judge only decides on the ``status[6]``
-paths, which are on ``clk``, and the repair session holds every other net,
-so the figure changed nothing. The session's ``axi_clk`` arrival was not
-traced further.
+The judge step's summary line read setup +18.0 ps at SS and hold -167.0 ps
+at FF. Its worst hold paths were all on ``axi_clk`` (``u_axi_regs.aw_index[2]``
+from ``scan_in[3]``), whose registers that session clocked at 495.5 ps
+against about 287 ps in the hand-off and flat timing, while the worst
+``clk`` endpoint was +5.8 ps, the closed cluster's figure. The judge only
+decides on the ``status[6]`` paths, which are on ``clk``, and the repair
+session holds every other net, so the figure changed nothing.
+
+Two causes were found after this run, both known from the closing stage.
+The judge read the constraints once, before extraction, so its port
+references were picked without parasitics (setup +18.0 ps against
+sign-off's +29.6 ps), and with SS and FF loaded together ``axi_clk`` takes
+the slow latency up to its gate at FF as well. The judge now reads the
+constraints again after extraction and leaves the hold of ``axi_clk`` to
+sign-off, as the closing stage does. A judge-only run of the new script
+(commit after this run, scratch folder) read setup +29.7 ps at SS and hold
++26.1 / +5.8 ps at SS and FF, and wrote a ``status[6]`` report and a list
+of failing loads byte for byte equal to this run's, so the repair and the
+route of this run stand.
 
 3. Sign-off
 ===========
