@@ -204,11 +204,13 @@ eco-configs-current: $(ECO_ENGINE)/patched.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-eco-engine-signoff: $(ECO_ENGINE)/final.gds eco-configs-current
+# Both configurations read the patched sources that eco-src writes, which
+# a clean build has not made by then (run S1).
+eco-engine-signoff: $(ECO_ENGINE)/final.gds eco-configs-current eco-src
 	taskset -c $(ECO_CORES) signoff run signoff/spgemm_engine_eco.toml -j $(ECO_THREADS) \
 	    --out build/signoff/spgemm_engine_eco
 
-eco-cluster-signoff: $(ECO_CLUSTER)/final.gds eco-engine-views eco-configs-current
+eco-cluster-signoff: $(ECO_CLUSTER)/final.gds eco-engine-views eco-configs-current eco-src
 	taskset -c $(ECO_CORES) signoff run signoff/spgemm_cluster_eco.toml -j $(ECO_THREADS) \
 	    --out build/signoff/spgemm_cluster_eco
 

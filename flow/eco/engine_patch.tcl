@@ -170,7 +170,9 @@ foreach line [split [read $channel] \n] {
         register {
             lassign $fields name master
             set inst [odb::dbInst_create $block [master_of $master] [database_name $name]]
-            [$inst findITerm SE] connect [[$block findBTerm scan_en] getNet]
+            set scan_enable [[$block findBTerm scan_en] getNet]
+            [$inst findITerm SE] connect $scan_enable
+            touch $scan_enable
             lappend new_cells $name
         }
         clock {

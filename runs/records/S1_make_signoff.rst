@@ -28,6 +28,9 @@ Reset and latency checks                      1         pass
 Scan shift, engine and cluster                4         pass
 Flat timing, SS, TT and FF, both modes        12        pass
 Measures                                      1         fail, engine mean clock arrival
+Engine ECO, synthesis to GDS                  29        built, ``scan_en`` open
+Engine ECO sign-off                           7         SIGNOFF FAIL, 13 checks
+Engine ECO views                              2         written
 ============================================  ========  ===================================
 
 Both levels came out as the stage-built runs. The engine's sign-off gave
@@ -62,6 +65,33 @@ scripts, both fixed in commit aaa5c01.
 * The IR split refused the ECO runs' reports, because it took a report by
   its configuration's name. It now takes a report by its top and still
   fails on the other level's report.
+
+The engine ECO's sign-off failed on two more faults, both fixed after the
+run.
+
+::
+
+    fail files: 19 named files do not exist: build/eco/src/rtl/spgemm_sram_64x256.sv, ...
+    fail opens: 1 of 61684 nets open: scan_en (g_lane[0].u_merge.overflow_stored$_SDFF_PN0_/SE on V1 at 97.605 67.455 um does not reach port scan_en)
+
+* The ECO configurations read the patched sources in ``build/eco/src``,
+  which only ``make eco-src`` writes, and a clean build had not made them
+  by then. The design, bench, coverage, mutants, gate-level and RTL checks
+  failed on the missing files. Both ECO sign-off targets now make
+  ``eco-src`` first.
+* The patch step connects each new register's scan enable to ``scan_en``
+  but did not mark the net as changed, so the route kept its old wire and
+  the nine new SE pins stayed open (the routing, LVS and parasitics checks
+  failed). In runs X3 and X5 the router had stopped on DRT-1231 at a
+  ``scan_en`` pin, and the step then routed the whole net again, which hid
+  the fault. This run's route met DRT-1231 on ``net6698`` only. The patch
+  step now marks ``scan_en`` as changed. Run again on the inputs of run X5,
+  it listed the same 276 nets and ``scan_en``, and the same 141 cells
+  added and 255 removed. The engine ECO has not been rebuilt through its
+  route and sign-off with this step.
+
+Its timing differed slightly from run X3 (setup +7.199 ps against
++7.184 ps, hold +3.316 ps against +3.159 ps), as the route differed.
 
 At commit 32284f0 the cluster ECO also still met the bound of 20 rerouted
 nets with 73 (run X4), which the route step of run X6 fixed.

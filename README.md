@@ -91,8 +91,12 @@ signoff` from a clean checkout to its end, and the release that rests on
 it. The first such run (run S1, commit 32284f0) rebuilt both levels with
 the figures of runs E9 and C9, each passing its whole sign-off, and passed
 the reset, latency, scan and flat timing checks. It failed the measures
-step on a fault of that step, since fixed, and was stopped in its engine
-ECO step. Its steps take about seven hours in sequence. `flow/signoff.sh`
+step and the engine ECO's sign-off on three faults of the project's own
+steps, since fixed, and was stopped in its cluster ECO step. One of them
+was in the engine ECO's patch step, which left the new registers' scan
+enable pins open unless the router happened to route `scan_en` again, as
+it did in runs X3 and X5, so the engine ECO is to be rebuilt with the
+fixed step. Its steps take about seven hours in sequence. `flow/signoff.sh`
 now runs the cluster, the engine ECO and the checks side by side once the
 engine is signed off, which leaves about five hours on the longest chain,
 an estimate. Run again on the same build folder, it remakes no stage whose
