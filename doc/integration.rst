@@ -421,7 +421,9 @@ The following were not checked, or do not pass, and stand as open items.
   has not yet been rebuilt by one ``make signoff`` from a clean checkout.
   The open items stand in the project's pending list.
 * The hand-off of this document rests on databases built stage by stage,
-  not on those of a ``make signoff`` run.
+  not on those of a ``make signoff`` run. The engine ECO's patch step was
+  changed after runs X5 and X6 (it now routes ``scan_en`` again whenever
+  it adds registers), and the engine ECO has not been rebuilt with it.
 * The cluster's timing view is of functional mode only. Shift-mode timing at
   the chip needs the flat view and the shift SDC.
 * The hand-off SDC was read in OpenROAD only. Its reference pins are taken
