@@ -22,9 +22,9 @@ Ports and registers are specified in the SpGEMM Cluster Interface
 Specification.
 
 Unless named otherwise, figures below come from the hand-off views that
-``make handoff`` wrote on commit a7028fd from the engine with the late
-change (run X5) and the cluster with the late change (run X6), with the
-netlists and parasitics of their sign-off runs. Figures that rest on the
+``make handoff`` wrote in run S2, one ``make signoff`` from a clean checkout
+of commit 944311f, from the engine and the cluster with the late change,
+with the netlists and parasitics of their sign-off runs. Figures that rest on the
 typical-only SRAM views are marked as estimates.
 
 2. Hand-off Views
@@ -102,8 +102,8 @@ as it must, on a copy of the cluster's functional SDC with the port
 ``out_ready`` removed (make handoff-check-bad).
 
 The slack read in these checks is given below. At the cluster every row
-equals that of the sign-off run X6. At the engine the functional hold at FF
-reads +1.4 ps against +3.2 ps in the sign-off run X5, and the other rows
+equals that of the sign-off run. At the engine the functional hold at FF
+reads +1.4 ps against +2.8 ps in the sign-off run, and the other rows
 agree. The hand-off SDC names reference pins picked at SS (section 10), and
 this difference was not traced further. Every figure rests on the
 typical-only SRAM views and is an estimate.
@@ -153,7 +153,7 @@ The position and layer of each of the 676 signal pins is listed in
 ``doc/cluster_pins.csv``, which ``make doc/cluster_pins.csv`` writes from
 the cluster's final database with the script that writes the engine's table.
 The table was first written from the cluster of run C5 and came out the same
-from the cluster of run X6. The pin groups are summarized below. Pins alternate between the two layers.
+from both cluster databases of run S2, with and without the late change. The pin groups are summarized below. Pins alternate between the two layers.
 
 ====================================  =====  ======  ====  ======================
 Group                                 Side   Layers  Pins  x range (um)
@@ -203,7 +203,7 @@ Registers                 SS (ps)                TT (ps)                FF (ps)
 Top on ``clk`` (4,151)    431.7 / 478.7 / 513.7  324.7 / 357.3 / 391.7  265.1 / 288.2 / 324.6
 Top on ``axi_clk`` (133)  473.8 / 475.9 / 498.2  353.1 / 355.0 / 371.3  284.9 / 286.7 / 299.9
 ``u_engine0`` (9,281)     464.3 / 499.7 / 541.1  352.8 / 381.5 / 408.1  290.3 / 315.2 / 337.1
-``u_engine1`` (9,281)     479.8 / 515.3 / 556.6  364.5 / 393.3 / 419.9  299.9 / 324.7 / 346.5
+``u_engine1`` (9,281)     479.8 / 515.3 / 556.6  364.6 / 393.3 / 419.9  299.9 / 324.7 / 346.5
 ``u_engine2`` (9,281)     481.6 / 517.1 / 558.4  365.1 / 393.9 / 420.5  300.0 / 324.8 / 346.6
 ``u_engine3`` (9,281)     479.9 / 515.4 / 556.7  364.6 / 393.3 / 420.0  299.9 / 324.7 / 346.6
 ========================  =====================  =====================  =====================
@@ -211,7 +211,7 @@ Top on ``axi_clk`` (133)  473.8 / 475.9 / 498.2  353.1 / 355.0 / 371.3  284.9 / 
 The engines' registers are clocked 21.0 to 38.4 ps after the top's mean at
 SS, 24.2 to 36.6 ps at TT and 27.0 to 36.6 ps at FF, ``u_engine0`` earliest,
 an estimate. With this lag, flat timing across the four engines and the top
-passes at SS, TT and FF in both modes (runs X5 and X6, make check-flat).
+passes at SS, TT and FF in both modes (run S2, make check-flat).
 
 4.2 AXI clock phase
 -------------------
@@ -332,7 +332,7 @@ period for the tester at every port. Every flop but the reset synchronizers'
 is a scan flop ``SDFHx1_ASAP7_75t_L``, which has only an inverting output,
 so a chain of N flops inverts its data N times. The chains are listed below.
 The lengths come from the shift simulations of the engine and the cluster
-with the late change (runs X5 and X6, make check-scan). The change added
+with the late change (run S2, make check-scan). The change added
 nine flops to the engine's chains, which held 2,318 flops each before it.
 
 ==========================  =====================  ==============================
@@ -367,13 +367,13 @@ shares.
 =======  ======  ========  ==============================  ===========================
 Level    Share   At 0.7 V  Measured                        Run
 =======  ======  ========  ==============================  ===========================
-Engine   0.75%   5.25 mV   0.41% VDD, 0.56% VSS            E9 and X3, estimates
-Cluster  2.25%   15.75 mV  1.59% VDD, 1.57% VSS            C9, estimate
+Engine   0.75%   5.25 mV   0.41% VDD, 0.56% VSS            S2, estimates
+Cluster  2.25%   15.75 mV  1.59% VDD, 1.57% VSS            S2, estimate
 =======  ======  ========  ==============================  ===========================
 
 The cluster draws 245.7 mW at TT, of which 242.8 mW are the four engines at
 60.7 mW each, as the cluster's sign-off configuration gives them, against
-59.5 mW in the engine's own power run (runs C9 and E9). Both rest on the
+59.5 mW in the engine's own power run (run S2). Both rest on the
 typical-only SRAM views and are estimates.
 
 The drop figures assume the chip's bumps below, each a feed point of the
@@ -414,16 +414,12 @@ Routing               No chip wiring over the cluster on M1 to M9 other than
 10. Not Checked
 ===============
 
-The following were not checked, or do not pass, and stand as open items.
+Both levels, with and without the late change, pass whole sign-off runs and
+the sign-off command's release runs in run S2. The following were not
+checked.
 
-* The engine (run E9), the cluster (run C9) and both levels with the late
-  change (runs X3, X5 and X6) each pass a whole sign-off run, but the design
-  has not yet been rebuilt by one ``make signoff`` from a clean checkout.
-  The open items stand in the project's pending list.
-* The hand-off of this document rests on databases built stage by stage,
-  not on those of a ``make signoff`` run. The engine ECO's patch step was
-  changed after runs X5 and X6 (it now routes ``scan_en`` again whenever
-  it adds registers), and the engine ECO has not been rebuilt with it.
+* The kit's DRC deck ran on the windows that the sign-off command draws, 41
+  of the engine's 204 and 188 of the cluster's 936, and not on the rest.
 * The cluster's timing view is of functional mode only. Shift-mode timing at
   the chip needs the flat view and the shift SDC.
 * The hand-off SDC was read in OpenROAD only. Its reference pins are taken

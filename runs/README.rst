@@ -65,6 +65,8 @@ X6         cluster ECO on X5        a7028fd    +29.6      0        +5.8     0   
                                                                                                rerouted; flat passes
 S1         make signoff, clean      32284f0    +29.6      0        +5.8     0          0       both levels PASS as E9, C9;
                                                                                                measures failed, stopped
+S2         make signoff, clean      944311f    +7.2       0        +2.8     0          0       all four configurations and
+                                                                                               checks PASS, release PASS
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
@@ -80,7 +82,9 @@ with the same files. The ECO rows (X) give the global-route figures of the
 ECO's repair stage until the layout is routed and extracted; X1 ran on the
 ECO stages as committed in 62d3c72 and 16f4d9c. Run C9 is the closing stage on the
 layout of run C8, routed again in full, and its figures are sign-off's. The X hold figures are on
-frozen scan nets that carry no global-route estimate.
+frozen scan nets that carry no global-route estimate. The S2 row gives the
+worst of its four sign-off runs, both at the engine with the late change;
+its cluster runs give +29.6 ps and +5.8 ps, as run C9.
 
 2. Pictures and Excerpts
 ========================
@@ -89,6 +93,8 @@ The placed layouts of run E3 and C2 are ``images/engine_placed.png`` and
 ``images/cluster_placed.png``, written by ``make pictures``. The routed
 layouts are ``images/engine_routed.png`` (see the engine's records) and
 ``images/cluster_routed.png`` (run C9), and ``images/cluster_small.png`` is the
-latter at half size. Report excerpts of the same runs are in
+latter at half size. Run S2 wrote both routed pictures again from its own
+databases, and they came out equal to the committed files byte for byte.
+Report excerpts of the same runs are in
 ``excerpts/``, those of runs C8 and C9 as ``excerpts/cluster_c8_*`` and
-``excerpts/cluster_c9_*``.
+``excerpts/cluster_c9_*``, and those of run S2 in ``excerpts/s2_make_signoff.rpt``.

@@ -46,10 +46,10 @@ spgemm_engine_eco,core_area_um2,18212.2
 spgemm_engine_eco,die_area_um2,18474.3
 spgemm_engine_eco,excepted_endpoints,0
 spgemm_engine_eco,exceptions,4
-spgemm_engine_eco,hold_slack_ns,0.003159
+spgemm_engine_eco,hold_slack_ns,0.002799
 spgemm_engine_eco,period_ns,1.25
 spgemm_engine_eco,power_mw,59.4803
-spgemm_engine_eco,setup_slack_ns,0.007184
+spgemm_engine_eco,setup_slack_ns,0.007192
 spgemm_engine_eco,synth_cells,56342
 spgemm_engine_eco,timed_endpoints,40010
-spgemm_engine_eco,wire_length_um,352337
+spgemm_engine_eco,wire_length_um,352330

@@ -21,43 +21,49 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`,
 
 ## Targets and measured results
 
-Both levels pass the sign-off command on their closed databases and with
-the late change, each in a whole run recorded in `runs/signoff.csv`: the
-engine (run E9, flow commit b86c896), the cluster (run C9, closing stage of
-commits 4b8dc45 to c0d17c2, whole run on commit 494888c), the engine with
-the late change (run X5, commit 0afdb65, with the figures of run X3) and the
-cluster with the late change (run X6, commit a7028fd). Flat timing and the
-hand-off pass on the databases with the late change. These databases were
-built stage by stage. The first `make signoff` from a clean checkout (run
-S1) rebuilt both closed levels with the same figures, but has not yet run
-to its end, so the design is not signed off by the project's own rule.
-Every open item stands in `signoff/pending`. Slack is the sign-off
-command's, with 5% OCV, 40 ps setup and 10 ps hold uncertainty and
-extracted parasitics. Every figure resting on the typical-only SRAM views
-(slack, power, IR drop) is an estimate.
+The design is signed off. One `make signoff` from a clean checkout of
+commit 944311f with an empty build folder (run S2) rebuilt the engine and
+the cluster to GDS, applied the late change to both closed databases, and
+gave SIGNOFF PASS in the whole sign-off run of each of the four
+configurations: the engine, the cluster, and both with the late change.
+Every project check of that run passed on the closed and on the changed
+databases (reset, latency, scan shift through every chain, flat timing at
+SS, TT and FF in both modes, and the measures), and `make handoff` wrote
+every view. The sign-off command's release run (`--release`) on that build
+passed at all four configurations. `signoff/pending` is empty. Release 1.0
+is the design of commit 944311f as run S2 built it. The commit that adds
+this README changes only documents, run records, the empty pending list
+and the recorded figures of the engine with the late change.
+
+Each figure below names its run. The S2 figures equal those of the runs
+built stage by stage (E9, C9, X6), except the engine with the late change,
+whose route now reaches `scan_en` at the new registers (run record S2).
+Slack is the sign-off command's, with 5% OCV, 40 ps setup and 10 ps hold
+uncertainty and extracted parasitics. Every figure resting on the
+typical-only SRAM views (slack, power, IR drop) is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.25 ns | slack at least 0 | engine +7.7 ps, with the late change +7.2 ps; cluster +29.6 ps, the same with the late change; flat +21.0 ps, with the late change +21.4 ps | E9, X3, C9, X6 |
-| Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps, with the late change +17.9 / +3.2 ps; cluster +26.1 / +5.8 ps, the same with the late change; flat +21.5 ps at SS and +5.0 ps at FF, the same with the late change | E9, X3, C9, X6 |
-| Dense tile pair | at most 1,024 cycles | 1,024 on every engine, frozen RTL and with the late change | B3, X3 |
-| Ingress latency | at most 6 cycles | 4 edges, every engine and bank | K1 |
-| Static IR drop | 3% in all: engine 0.75%, top 2.25% | engine 0.56%; cluster 1.59%; sum 2.15%, the same with the late change | E9, C9, X6 |
-| Engine utilization | 56% at floorplan | 55.8% at floorplan, 68.9% routed | E3, E9 |
-| Engine outline | about 1.4:1, tall, frozen | 114.804 x 160.920 um (1.40), 18,474.3 um2, unchanged by the late change | E3, X3 |
-| Cluster outline | about 1.4:1, tall, frozen | 253.584 x 352.080 um (1.39), 89,281.9 um2 | C2, C9 |
+| Setup at SS, 1.25 ns | slack at least 0 | engine +7.7 ps, with the late change +7.2 ps; cluster +29.6 ps, the same with the late change; flat +21.0 ps, with the late change +21.3 ps | S2 |
+| Hold at SS and FF, both modes | slack at least 0 | engine +18.0 / +3.1 ps, with the late change +17.9 / +2.8 ps; cluster +26.1 / +5.8 ps, the same with the late change; flat +21.5 ps at SS and +5.0 ps at FF, the same with the late change | S2 |
+| Dense tile pair | at most 1,024 cycles | 1,024 on every engine, frozen RTL and with the late change | S2 |
+| Ingress latency | at most 6 cycles | 4 edges, every engine and bank | S2 |
+| Static IR drop | 3% in all: engine 0.75%, top 2.25% | engine 0.56%; cluster 1.59%; sum 2.15%, the same with the late change | S2 |
+| Engine utilization | 56% at floorplan | 55.8% at floorplan, 68.9% routed | E3, S2 |
+| Engine outline | about 1.4:1, tall, frozen | 114.804 x 160.920 um (1.40), 18,474.3 um2, unchanged by the late change | S2 |
+| Cluster outline | about 1.4:1, tall, frozen | 253.584 x 352.080 um (1.39), 89,281.9 um2, unchanged by the late change | S2 |
 | Channels between engines | at most 10 um | 5.928 um | C4 |
-| Placed cells | about 128,000 and 32 SRAM macros | 264,958: 4 x 60,587 in the engines and 22,610 in the top, and 32 macros; with the late change 60,598 an engine and 22,612 in the top | E9, C9, X3, X6 |
-| SLVT share | at most 35% | engine 9.2%, 9.3% with the late change; cluster 4.1% | check-measures on E9, C9, X5, X6 |
-| Mean clock arrival at the registers, SS | engine at most 300 ps, cluster at most 600 ps | engine 280.1 ps, 280.5 ps with the late change; cluster 526.9 ps | check-measures on E9, C9, X5, X6 |
-| Clock slew at TT | at most 60 ps | engine 43.9 ps, cluster 32.4 ps | E9, C9 |
-| Cluster port skew | 5% of the period | 37.1 ps at SS, 35.8 ps at TT, 37.2 ps at FF | C9 |
-| DRC, LVS | no error beyond a stock block's | clean at both levels, with and without the late change (the command ran the cluster's deck on 188 of its 936 windows); LVS passes at both | E9, X3, C9, X6 |
-| Engine power | for the top's IR | 59.5 mW, about 42 mW of it SRAMs | E9, X3 |
-| Coverage, lines and branches | at least 90% | cluster 99.3% and 99.3%, engine 99.0% and 99.0%; with the late change, cluster 99.1% and 99.1%, engine 98.7% and 98.6% | C9, E9, eco-bench, X3 |
-| Mutants caught | 85% of all, 70% of control | cluster 28 of 30 and 20 of 20, engine 30 of 30 and 20 of 20; with the late change, cluster 27 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 | C9, E9, eco-bench, X3 |
-| Gate-level runs | every test, four starts | 24 of 24 on the routed cluster and engine netlists, and on both with the late change | C9, E9, X3, X6 |
-| Scan shift, four-state reset | every chain, no unknown control output | both pass on the routed engine and the RTL; scan shift passes on both levels with the late change | K1, X3, X6 |
+| Placed cells | about 128,000 and 32 SRAM macros | 264,958: 4 x 60,587 in the engines and 22,610 in the top, and 32 macros; with the late change 60,598 an engine and 22,612 in the top | S2 |
+| SLVT share | at most 35% | engine 9.2%, 9.3% with the late change; cluster 4.1% | check-measures in S2 |
+| Mean clock arrival at the registers, SS | engine at most 300 ps, cluster at most 600 ps | engine 280.1 ps, 280.5 ps with the late change; cluster 526.9 ps | check-measures in S2 |
+| Clock slew at TT | at most 60 ps | engine 43.9 ps, cluster 32.4 ps, the same with the late change | S2 |
+| Cluster port skew | 5% of the period | 37.1 ps at SS, 35.8 ps at TT, 37.2 ps at FF | S2 |
+| DRC, LVS | no error beyond a stock block's | clean at both levels, with and without the late change (the command ran the deck on 41 of the engine's 204 windows and 188 of the cluster's 936); LVS passes at both | S2 |
+| Engine power | for the top's IR | 59.5 mW, about 42 mW of it SRAMs | S2 |
+| Coverage, lines and branches | at least 90% | cluster 99.3% and 99.3%, engine 99.0% and 99.0%; with the late change, cluster 99.1% and 99.1%, engine 98.7% and 98.6% | S2 |
+| Mutants caught | 85% of all, 70% of control | cluster 28 of 30 and 20 of 20, engine 30 of 30 and 20 of 20; with the late change, cluster 27 of 30 and 20 of 20, engine 30 of 30 and 20 of 20 | S2 |
+| Gate-level runs | every test, four starts | 24 of 24 on the routed cluster and engine netlists, and on both with the late change | S2 |
+| Scan shift, four-state reset | every chain, no unknown control output | both pass on the routed databases and the RTL, with and without the late change | S2 |
 
 The statement of work estimated 28,000 cells an engine. Trial synthesis at
 four lanes gave 56,243 engine cells, and three lanes miss the 1,024-cycle
@@ -70,41 +76,32 @@ repair at the SRAM inputs bring the routed engine to 60,587 cells.
 Closed: the RTL, frozen with both outlines and the engine's pins
 (specification, sections 7.6 and 13), the reference model, the
 self-checking testbench (twelve runs at 99% coverage, and 24 gate-level
-runs), the engine signed off (run E9), the cluster signed off on it after a
-post-route closing stage that moved the late port registers' clock chains
-and repaired hold at FF (run C9), flat timing across both levels at SS, TT
-and FF in both modes (run C9 with engine E9), the engine's port budgets
-derived in both orientations (specification, section 9.5), and the late
-change specified, patched in `eco/`, passing the bench, coverage and
-mutants on the patched RTL, and applied as scripted ECOs to the closed
-engine (run X5) and the closed cluster (run X6), each passing sign-off with
-outline and pins unchanged. At the cluster the change adds two buffers on
-the status[6] net from `u_engine3`, whose slew would otherwise reach
-343.6 ps against 320 ps, and reroutes seven nets. Flat timing of the four
-ECO engines with the ECO top passes at SS, TT and FF in both modes (hold
-+5.0 ps at FF), and `make handoff` writes every view from the ECO databases,
-reads each SDC back cleanly, and writes the flat database of the cluster,
-whose layout matches the cluster's GDS on every drawn layer.
+runs), the engine and the cluster signed off, the cluster after a
+post-route closing stage that moves the late port registers' clock chains
+and repairs hold at FF, flat timing across both levels at SS, TT and FF in
+both modes, the engine's port budgets derived in both orientations
+(specification, section 9.5), and the late change specified, patched in
+`eco/`, passing the bench, coverage and mutants on the patched RTL, and
+applied as scripted ECOs to the closed engine and the closed cluster, each
+passing sign-off with outline, pins and placement unchanged. At the
+cluster the change adds two buffers on the status[6] net from
+`u_engine3`, whose slew would otherwise reach 343.6 ps against 320 ps, and
+reroutes seven nets. Flat timing of the four ECO engines with the ECO top
+passes at SS, TT and FF in both modes (hold +5.0 ps at FF), and `make
+handoff` writes every view from the ECO databases, reads each SDC back
+cleanly, and writes the flat database of the cluster, whose layout matches
+the cluster's GDS on every drawn layer. All of it was rebuilt and judged in
+one `make signoff` from a clean checkout (run S2, 4 hours 45 minutes on
+this machine's 15 cores), followed by the release runs.
 
-Open, each with its figure and cause in `signoff/pending`: one `make
-signoff` from a clean checkout to its end, and the release that rests on
-it. The first such run (run S1, commit 32284f0) rebuilt both levels with
-the figures of runs E9 and C9, each passing its whole sign-off, and passed
-the reset, latency, scan and flat timing checks. It failed the measures
-step and the engine ECO's sign-off on three faults of the project's own
-steps, since fixed, and was stopped in its cluster ECO step. One of them
-was in the engine ECO's patch step, which left the new registers' scan
-enable pins open unless the router happened to route `scan_en` again, as
-it did in runs X3 and X5, so the engine ECO is to be rebuilt with the
-fixed step. Its steps take about seven hours in sequence. `flow/signoff.sh`
-now runs the cluster, the engine ECO and the checks side by side once the
-engine is signed off, which leaves about five hours on the longest chain,
-an estimate. Run again on the same build folder, it remakes no stage whose
-database is up to date, and it runs every sign-off and check again.
+Open: nothing stands in `signoff/pending`. The checks that were not run in
+full are listed in the integration notes (section 10): the kit's DRC deck
+ran on the windows the sign-off command draws, the cluster's timing view
+is of functional mode only, and no chip-level DRC or LVS was run.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
-and its mutant survives at the ports (run B3). It stays unread in the
+and its mutant survives at the ports (runs B3 and S2). It stays unread in the
 frozen design, because the count costs only that logic and five SRAM bits
 that the 64x21 macro has anyway (specification, section 4.1). A survivor on
 the aligned adder's zero compare is judged redundant by reading only. The
