@@ -635,3 +635,56 @@ Offset    Name               Access  Domain  Fields
 0x008     ``ENGINE_STATUS``  RO      core    [8e+6] overflow flag of engine ``e``;
                                              [8e+7] zero
 ========  =================  ======  ======  ====================================================
+
+12. Flush Flag
+==============
+
+12.1 Scope
+----------
+
+The second late change, made as a metal-only change on top of the change of
+section 11, adds a sticky flag to each engine that shows when the flush to
+zero of section 11.2 has altered a stored result. It alters bit 7 of the
+engine status port and the matching bits of ``ENGINE_STATUS``, which
+section 11 leaves at zero. Every other rule of section 11 and of this
+document stands, and ``ID`` and ``CONFIG`` keep their values.
+
+12.2 Flag
+---------
+
+A merge is flushed when its rounded encoding (section 7.5) is subnormal, so
+that section 11.2 stores ``0x00000000`` or ``0x80000000`` in its place. A
+rounded zero, a carry into bit 23 and every normal, infinite or NaN result
+leave the stored word unchanged and do not set the flag. Products and
+partial sums are not looked at, so a partial sum below the normal range that
+merges into a normal result does not set it.
+
+The engine status bits are given below. Bits 6:0 keep the meanings of
+sections 8.3 and 11.3.
+
+=====  ==============  ===============================================================
+Bit    Name            Meaning
+=====  ==============  ===============================================================
+7      flushed         Sticky until core reset: a merge has stored a result that the
+                       flush to zero cleared
+=====  ==============  ===============================================================
+
+The flag is set two cycles after the cycle in which the flushed result is
+written to the engine's accumulator, as bit 6 is. If that merge was the
+engine's last pending work, the flag rises on the same edge as bit 0 falls,
+and both happen before the output packet holding the element starts. Only a
+core reset (``rst_n``) clears it. ``axi_rst_n``, a ``CONTROL`` write and a new
+tile with First leave it set. One merge sets at most one of bits 6 and 7,
+since an infinity is not subnormal.
+
+12.3 Register map
+-----------------
+
+``ENGINE_STATUS`` (0x008) carries the flag as below. Its other fields are
+those of sections 10 and 11.4.
+
+========  =================  ======  ======  ====================================================
+Offset    Name               Access  Domain  Fields
+========  =================  ======  ======  ====================================================
+0x008     ``ENGINE_STATUS``  RO      core    [8e+7] flush flag of engine ``e``
+========  =================  ======  ======  ====================================================

@@ -350,3 +350,131 @@ stored words without converting them. A mutant in that conversion
 therefore survives on the patched RTL, where the frozen cases catch it. No
 input at the ports reaches the logic, and it stays in the RTL, as the
 specification's section on the late change states.
+
+8. Flush Flag
+=============
+
+8.1 Bench and cases
+-------------------
+
+The flush flag of the Interface Specification, section 12, is verified on a
+second patched copy of the sources. ``make flag-src`` applies
+``eco/rtl.patch``, ``eco/tb.patch``, ``eco/flag_rtl.patch`` and
+``eco/flag_tb.patch``, in that order, to copies of ``rtl/`` and ``tb/`` in
+``build/flag/src``. The designs ``spgemm_engine_flag`` and
+``spgemm_cluster_flag`` point the sign-off command at that copy. The frozen
+and late-change benches and cases are unchanged.
+
+The reference model takes the flag behind a second switch, ``flush_flag``,
+which needs the late change and is off by default. With it off, the model
+gives the frozen and ``eco_*`` cases unchanged. ``model/gen_cases.py
+--flush-flag`` writes every case of sections 3 and 7 again as ``flag_*``
+with both switches on, and one case of its own. The fifth register value of
+each ``flag_*`` case holds bits 4, 6 and 7 of every engine with the cluster
+idle, and its ``flags`` file the sticky bits of each packet's engine once
+its tile has closed. The case of its own is listed below.
+
+======================  ================================================================
+Case                    Contents
+======================  ================================================================
+``flag_flush_edges``    Engines 0 and 3 store no flushed result. In every lane they
+                        hold carries into bit 23 of both signs, one at a tie, and
+                        results that round to zero of both signs, two at a tie, beside
+                        an overflow on engine 0 and a NaN on engine 3. Their second
+                        tiles merge partial sums below the normal range into normal
+                        results, cancel tiny products to zero, and round stored values
+                        back to the smallest normal. Engine 1 flushes a negative
+                        result in lane 1 beside an overflow in lane 3 and the near
+                        misses. After a tile of near misses, engine 2 flushes only in
+                        the last of three k-tiles, once from a stored value that
+                        cancels and once from products alone, beside an overflow, and
+                        sends one more tile. Each element's products take k indices of
+                        their own, so no other element has a product. The generator
+                        fails unless the sticky bits are ``0x10C0C040`` and every lane
+                        of engines 0 and 3 stores the smallest normal
+======================  ================================================================
+
+The patched bench reads the ``flag_*`` cases in all twelve runs. After the
+header of every packet whose tile flushed it reads ``ENGINE_STATUS`` and
+requires the engine's bit 7, which must already be set, as it does for bit
+6. When idle, bits 4, 6 and 7 of every engine must equal the case. In the
+``+test=numerics`` run the single products set bit 7 of an engine whenever
+one of them rounds to a subnormal. The run then replays ``flush``,
+``overflow`` and ``flush_edges``, each after a core reset, and runs four
+rounds, one for each lane, which are described below.
+
+* A core reset, then on every engine a tile whose elements round to
+  ``+/-2^-126`` through a carry into bit 23 or to ``+0``, in every lane,
+  beside one overflow. ``ENGINE_STATUS`` must then read bit 6 of every
+  engine set and bit 7 clear.
+* On every engine one element flushed to a zero of either sign, in row 15 of
+  column 2l + 9, the last row step of lane l, in a tile left open so that
+  nothing drains. The four COMPUTEs enter on consecutive cycles, l cycles
+  later in round l. ``ENGINE_STATUS`` is read until each engine has been
+  seen busy and then idle, and the first idle read must show its bit 7.
+* A k-tile of zero products closes the tile, and the stored ``-0`` is sent
+  as ``+0``. Bits 6 and 7 of every engine must then be set.
+
+An AXI reset, a ``CONTROL`` write and a new tile with First on every engine
+follow, after each of which both flags must still read as set, and a core
+reset, after which ``ENGINE_STATUS`` must read zero. The ``+test=workload``
+run prints ``FIGURE dense_pair_cycles`` on the patched RTL, whose goal is at
+most 1,024 as before.
+
+8.2 Checks
+----------
+
+The checks of the flush flag are listed below.
+
+==============================  ==================================================
+Command                         Checks
+==============================  ==================================================
+``make flag-src``               Every patch applies in order without fuzz or
+                                offset, else the target fails
+``make flag-unit``              The model tests of ``tests/unit/flush_flag``
+                                (the flag of each kind of merge, the frozen
+                                results with the switches off, the flag per
+                                engine and its stickiness), the committed
+                                ``flag_*``, ``eco_*`` and frozen cases against
+                                fresh runs of the generator, and a bench of the
+                                patched merge that checks each stored word and
+                                requires ``flush_stored`` and
+                                ``overflow_stored`` exactly in the cycle after
+                                the write that sets them
+``make flag-bench``             Lock, design, bench, coverage and mutants of
+                                both flush-flag configurations on the patched
+                                copy
+==============================  ==================================================
+
+The merge bench's vectors are request sums drawn from the subnormal range,
+from below half the smallest subnormal, at that boundary, just below the
+smallest normal, close to the negated stored value, and from the normal,
+overflowing and special ranges. Their generator fails with fewer than 20
+flushed results, rounded zeros, carries, overflows or normal results.
+
+The patched bench was seen to fail in the ``+test=numerics`` run on the
+late-change RTL without ``eco/flag_rtl.patch``, and on copies of a patched
+RTL with a flag that is not sticky, a flag that a carry into bit 23 or an
+overflow also sets, a flag that ignores lane 2, a flag cleared by the first
+k-tile of a new tile, and a flag a cycle late. A flag that a rounded zero
+also sets failed ten of the twelve runs. ``make flag-unit`` fails on a fresh
+copy of the cases with one flags digit changed, and its merge bench fails on
+vectors with one flush flag flipped either way. The merge bench failed to
+build on the late-change RTL, which has no ``flush_stored``, and was seen to
+fail on merges whose flag a rounded zero or a carry into bit 23 also sets,
+whose flag rises a cycle late, and whose flag rises in the cycle of the
+write.
+
+8.3 Known limits
+----------------
+
+The top-level bench sees the flag only through AXI reads of
+``ENGINE_STATUS``, one every 8 ``clk`` cycles. A flag a cycle late was
+caught in each of the four rounds of section 8.1, each time on one engine,
+because the four COMPUTEs enter on consecutive cycles and one engine's late
+cycle falls on a read. A different pipeline depth could move every late
+cycle between two reads. A flag a cycle early, in the cycle of the write,
+passes the top-level bench and is caught by the merge bench alone.
+
+The conversion of a subnormal stored value stays without a use with the
+flag, as section 7.3 describes, and its mutant survives on this copy too.

@@ -7,7 +7,10 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/eco/src}
-patches=${ECO_PATCHES:-$(cd "$root/eco" && ls *.patch 2> /dev/null | sed 's/\.patch$//' | tr '\n' ' ')}
+
+# The default is release 1.0's late change. A later change names its whole
+# list in order, e.g. ECO_PATCHES="rtl tb flag_rtl flag_tb".
+patches=${ECO_PATCHES:-rtl tb}
 
 fail() {
   echo "ECO SOURCES FAIL $*"

@@ -762,6 +762,139 @@ def case_overflow():
     return stream.beats(), {"packets": 11}
 
 
+# ============================================================================
+# Flush-flag cases
+# ============================================================================
+
+FLAG_PLAN = 0x10C0C040
+
+
+def check_flush_edges(beats):
+    """Every lane of engines 0 and 3 must store a carry into bit 23, and the
+    sticky bits of each engine must be the planned ones."""
+    result = cluster.run(beats, late_change=True, flush_flag=True)
+    if result.engine_status != FLAG_PLAN:
+        raise SystemExit(f"case flush_edges: status {result.engine_status:08x}, planned {FLAG_PLAN:08x}")
+    for engine in (0, 3):
+        for lane, columns in enumerate(LANE_COLUMNS):
+            found = False
+            for packet in result.packets[engine]:
+                for row in range(TILE_SIZE):
+                    for column in columns:
+                        beat = packet.beats[1 + 2 * row + column // 8].data
+                        word = beat >> (32 * (column % 8)) & 0x7FFFFFFF
+                        found |= word == 0x00800000
+            if not found:
+                raise SystemExit(f"case flush_edges: engine {engine} lane {lane} stores no smallest normal")
+
+
+def case_flush_edges():
+    rng = random.Random(23)
+    stream = Stream()
+    one = bf16(1.0)
+
+    def moderate(r):
+        return random_bf16(r, low=120, high=134)
+
+    def normal_pair(density=0.4):
+        return random_tile(rng, density, moderate), random_tile(rng, density, moderate)
+
+    # Column c holds its element in row rows[c], the same in every k-tile of
+    # a tile. Each column's operands take their own k indices, so that no
+    # other element has a product and tiny operands meet no other row.
+    def by_column(columns, rows):
+        a_tile = empty_tile()
+        b_tile = empty_tile()
+        indices = iter(rng.sample(range(TILE_SIZE), sum(len(operands) for operands in columns.values())))
+        for column, operands in columns.items():
+            row = rows[column]
+            for a, b in operands:
+                index = next(indices)
+                a_tile[row][index] = a
+                b_tile[column][index] = b
+        return a_tile, b_tile
+
+    # results that must leave the flag clear
+    carry = [powers(-63, -63), powers(-75, -76, -1)]
+    negative_carry = [powers(-63, -63, -1), powers(-75, -76)]
+    tie_carry = [powers(-63, -63), powers(-75, -75, -1)]
+    below_half = [powers(-75, -76)]
+    negative_below_half = [powers(-75, -76, -1)]
+    tie_zero = [powers(-75, -75)]
+    negative_tie_zero = [powers(-75, -75, -1)]
+    partials_to_normal = [powers(-64, -64)] * 4
+    cancelled = [powers(-70, -70), powers(-70, -70, -1)]
+    smallest_normal = [powers(-63, -63)]
+
+    # flushed results
+    above_tie = [powers(-75, -75), powers(-80, -80)]
+    negative_subnormal = [powers(-65, -65, -1)]
+    overflow = [(BF16_MAX, BF16_MAX)]
+
+    carries = [carry, negative_carry, tie_carry]
+    zeros = [below_half, negative_below_half, tie_zero, negative_tie_zero]
+
+    def near_misses(shift=0, extra=()):
+        """A carry in column 2l and a rounded zero in column 2l + 9 of every lane l."""
+        columns = {}
+        for lane in range(4):
+            columns[2 * lane] = carries[(lane + shift) % len(carries)]
+            columns[2 * lane + 9] = zeros[(lane + shift) % len(zeros)]
+        columns.update(extra)
+        return by_column({column: operands for column, operands in columns.items() if operands}, shuffled())
+
+    def shuffled():
+        return rng.sample(range(TILE_SIZE), TILE_SIZE)
+
+    # engine 0: no flush. An overflow in lane 2 beside the near misses, then
+    # partial sums below the normal range that merge into normal results, and
+    # a later k-tile that rounds stored values back to the smallest normal.
+    rows = shuffled()
+    stored = by_column({0: carry, 3: cancelled, 4: smallest_normal, 6: smallest_normal, 8: partials_to_normal,
+                        11: [(one, one)]}, rows)
+    onto_stored = by_column({
+        0: [powers(-75, -75, -1)],
+        3: [powers(-76, -76)],
+        4: [powers(-75, -76, -1)],
+        6: [powers(-60, -60)],
+        8: [powers(-66, -66), powers(-66, -66)],
+        11: [(bf16(-1.0), one)],
+    }, rows)
+    output_tiles(stream, 0, [[near_misses(0, {12: overflow})], [stored, onto_stored]], 0xA000)
+
+    # engine 1: a negative flush in lane 1 beside an overflow in lane 3 and
+    # near misses in lanes 0 and 2, then a plain tile
+    flushing = near_misses(1, {2: negative_subnormal, 11: [], 6: overflow, 15: []})
+    output_tiles(stream, 1, [[flushing], [normal_pair()]], 0xA100)
+
+    # engine 2: near misses, then three k-tiles that flush only in the last,
+    # one stored value cancelling and one result from products alone, beside
+    # an overflow, then a plain tile
+    rows = shuffled()
+    first = by_column({5: [powers(-60, -60)], 10: [(one, one)], 13: smallest_normal}, rows)
+    middle = by_column({10: [(bf16(-1.0), one)], 13: [powers(-64, -64)]}, rows)
+    last = by_column({5: [powers(-60, -60, -1), powers(-68, -67)], 1: above_tie, 14: overflow,
+                      13: [powers(-64, -64, -1)]}, rows)
+    output_tiles(stream, 2, [[near_misses(2)], [first, middle, last], [normal_pair()]], 0xA200)
+
+    # engine 3: no flush. A NaN beside the near misses, then stored values
+    # near the smallest normal that a later k-tile leaves at it or above
+    rows = shuffled()
+    stored = by_column({0: carry, 4: tie_carry, 9: negative_carry, 14: smallest_normal, 7: carry}, rows)
+    closer = by_column({
+        0: [powers(-75, -75, -1)],
+        4: smallest_normal,
+        9: [powers(-80, -80)],
+        14: [powers(-75, -75), powers(-75, -75, -1)],
+        7: [powers(-75, -74)],
+    }, rows)
+    output_tiles(stream, 3, [[near_misses(3, {15: [(BF16_NAN, one)]})], [stored, closer]], 0xA300)
+
+    beats = stream.beats()
+    check_flush_edges(beats)
+    return beats, {"packets": 9}
+
+
 CASES = {
     "directed":    case_directed,
     "random":      case_random,
@@ -780,6 +913,11 @@ LATE_CHANGE_CASES = {
     "overflow": case_overflow,
 }
 
+# Cases of the flush flag only, written with the late change and the flag on
+FLUSH_FLAG_CASES = {
+    "flush_edges": case_flush_edges,
+}
+
 # The bench cuts this case off with a core reset, so its expected output is
 # left empty and its registers are the reset values.
 UNCHECKED_CASES = {"reset_pre"}
@@ -793,8 +931,9 @@ def beat_line(beat):
     return f"{beat.last:01x}{beat.data:064x}"
 
 
-def write_case(directory, name, beats, expectations, late_change=False):
-    result = cluster.run(beats, late_change)
+def write_case(directory, name, beats, expectations, late_change=False, flush_flag=False):
+    late_change = late_change or flush_flag
+    result = cluster.run(beats, late_change, flush_flag)
     errors = expectations.get("errors", dict.fromkeys(cluster.ERROR_CLASSES, 0))
     expected_errors = {key: min(count, cluster.COUNT_LIMIT) for key, count in errors.items()}
     if result.errors != expected_errors:
@@ -803,8 +942,12 @@ def write_case(directory, name, beats, expectations, late_change=False):
     if "packets" in expectations and packet_count != expectations["packets"]:
         raise SystemExit(f"case {name}: {packet_count} output packets, planned {expectations['packets']}")
 
-    file_name = f"eco_{name}" if late_change else name
-    switch = " --late-change" if late_change else ""
+    if flush_flag:
+        file_name, switch = f"flag_{name}", " --flush-flag"
+    elif late_change:
+        file_name, switch = f"eco_{name}", " --late-change"
+    else:
+        file_name, switch = name, ""
     note = f"// generated by {GENERATOR}{switch} (case {name}), do not edit"
     ingress = [note, "// in_last, in_data[255:0]"] + [beat_line(beat) for beat in beats]
 
@@ -826,7 +969,8 @@ def write_case(directory, name, beats, expectations, late_change=False):
     # The late change adds the sticky bits of ENGINE_STATUS as a fifth value.
     register_note = "// ERRORS, PACKETS, SLOT_A, SLOT_B"
     if late_change:
-        register_note += ", ENGINE_STATUS bits 4 and 6 of every engine"
+        register_note += ", ENGINE_STATUS bits 4, 6 and 7" if flush_flag else ", ENGINE_STATUS bits 4 and 6"
+        register_note += " of every engine"
         registers.append(0 if name in UNCHECKED_CASES else result.engine_status)
     if name in UNCHECKED_CASES:
         register_note += " after the core reset"
@@ -848,10 +992,17 @@ def main(argv=None):
     parser.add_argument("--out", type=Path, default=DEFAULT_OUT, help="case folder")
     parser.add_argument("--late-change", action="store_true",
                         help="write every case and the late change's own as eco_*, with the change on")
+    parser.add_argument("--flush-flag", action="store_true",
+                        help="write every case, the late change's and the flag's own as flag_*, with both on")
     parser.add_argument("cases", nargs="*", help="case names")
     arguments = parser.parse_args(argv)
 
-    available = dict(CASES, **LATE_CHANGE_CASES) if arguments.late_change else CASES
+    if arguments.flush_flag:
+        available = dict(CASES, **LATE_CHANGE_CASES, **FLUSH_FLAG_CASES)
+    elif arguments.late_change:
+        available = dict(CASES, **LATE_CHANGE_CASES)
+    else:
+        available = CASES
     names = arguments.cases or list(available)
 
     print(f"{'case':<12} {'ingress':>8} {'egress':>8} {'packets':>8}")
@@ -859,7 +1010,8 @@ def main(argv=None):
         if name not in available:
             raise SystemExit(f"unknown case {name}")
         beats, expectations = available[name]()
-        ingress, egress, packets = write_case(arguments.out, name, beats, expectations, arguments.late_change)
+        ingress, egress, packets = write_case(arguments.out, name, beats, expectations, arguments.late_change,
+                                              arguments.flush_flag)
         print(f"{name:<12} {ingress:>8} {egress:>8} {packets:>8}")
     return 0
 

@@ -4,7 +4,7 @@
 
 from typing import NamedTuple
 
-from .numerics import FP32_NAN, element_flagged
+from .numerics import FP32_NAN, element_status
 from .packets import (ALL_ONES_MASK, COMPUTE, ENGINES, LOAD_A, LOAD_B, RESERVED, SLOTS,
                       TILE_SIZE, VALUE_BEATS, Beat, decode_vector, output_beats)
 
@@ -18,6 +18,7 @@ COUNT_LIMIT   = 255
 # sticky engine status bits
 STATUS_INVALID  = 1 << 4
 STATUS_OVERFLOW = 1 << 6
+STATUS_FLUSHED  = 1 << 7
 
 
 class IncompleteStream(ValueError):
@@ -42,8 +43,11 @@ class Result(NamedTuple):
 
 
 class Cluster:
-    def __init__(self, late_change=False):
+    def __init__(self, late_change=False, flush_flag=False):
+        if flush_flag and not late_change:
+            raise ValueError("the flush flag needs the late change")
         self.late_change = late_change
+        self.flush_flag = flush_flag
         empty_tile = [(0, [0] * TILE_SIZE)] * VALUE_BEATS
         self.tiles = {
             LOAD_A: [[list(empty_tile) for _ in range(SLOTS)] for _ in range(ENGINES)],
@@ -156,7 +160,8 @@ class Cluster:
         if first:
             self.open_tile[engine] = [[0] * TILE_SIZE for _ in range(TILE_SIZE)]
         self.flags[engine] |= self.multiply(self.open_tile[engine], self.tiles[LOAD_A][engine][a_slot],
-                                            self.tiles[LOAD_B][engine][b_slot], first, self.late_change)
+                                            self.tiles[LOAD_B][engine][b_slot], first, self.late_change,
+                                            self.flush_flag)
 
         if release_a:
             self.states[LOAD_A][engine][a_slot] = EMPTY
@@ -172,7 +177,7 @@ class Cluster:
         return index + 1
 
     @staticmethod
-    def multiply(output, a_tile, b_tile, first, late_change=False):
+    def multiply(output, a_tile, b_tile, first, late_change=False, flush_flag=False):
         """Merges one tile pair into output and returns the sticky status bits it sets."""
         flags = 0
         for row in range(TILE_SIZE):
@@ -184,12 +189,14 @@ class Cluster:
                     continue
                 operands = [(row_values[k], column_values[k]) for k in range(TILE_SIZE) if common >> k & 1]
                 previous = None if first else output[row][column]
-                result, overflow = element_flagged(operands, previous, late_change)
+                result, overflow, flushed = element_status(operands, previous, late_change, flush_flag)
                 output[row][column] = result
                 if result == FP32_NAN:
                     flags |= STATUS_INVALID
                 if overflow:
                     flags |= STATUS_OVERFLOW
+                if flushed:
+                    flags |= STATUS_FLUSHED
         return flags
 
     # ========================================================================
@@ -226,6 +233,6 @@ class Cluster:
         return value
 
 
-def run(beats, late_change=False):
+def run(beats, late_change=False, flush_flag=False):
     """Output packets by engine and the final ERRORS, PACKETS, SLOT_A, SLOT_B and sticky status."""
-    return Cluster(late_change).run(beats)
+    return Cluster(late_change, flush_flag).run(beats)

@@ -305,24 +305,36 @@ def merge(partial_0, partial_1, previous=None, late_change=False):
 
 
 def merge_flagged(partial_0, partial_1, previous=None, late_change=False):
-    """The merged FP32 bits and whether the merge overflowed.
+    """The merged FP32 bits and whether the merge overflowed."""
+    result, overflow, _ = merge_status(partial_0, partial_1, previous, late_change)
+    return result, overflow
+
+
+def merge_status(partial_0, partial_1, previous=None, late_change=False, flush_flag=False):
+    """The merged FP32 bits, whether the merge overflowed and whether the flush altered it.
 
     With the late change a subnormal result becomes a zero of its sign, and a
     merge of three finite operands whose rounded result is an infinity
     overflows. Without it the result is the frozen one and never overflows.
+    The flush flag reports the flushed results, and needs the late change.
     """
+    if flush_flag and not late_change:
+        raise ValueError("the flush flag needs the late change")
+
     partial_0 = as_ext(partial_0)
     partial_1 = as_ext(partial_1)
     previous_ext = ZERO if previous is None else fp32_to_ext(previous)
     result = ext_to_fp32(ext_add(ext_add(partial_0, partial_1), previous_ext))
     if not late_change:
-        return result, False
+        return result, False, False
 
-    if (result >> 23) & 0xFF == 0:
+    # a rounded zero is already +0 and a carry into bit 23 is normal
+    flushed = (result >> 23) & 0xFF == 0 and result & 0x7FFFFF != 0
+    if flushed:
         result &= FP32_SIGN
     operands_finite = all(value.value_class == FINITE for value in (partial_0, partial_1, previous_ext))
     overflow = operands_finite and result & ~FP32_SIGN == FP32_INFINITY
-    return result, overflow
+    return result, overflow, flushed and flush_flag
 
 
 def element(operands, previous=None, late_change=False):
@@ -331,8 +343,14 @@ def element(operands, previous=None, late_change=False):
 
 
 def element_flagged(operands, previous=None, late_change=False):
+    result, overflow, _ = element_status(operands, previous, late_change)
+    return result, overflow
+
+
+def element_status(operands, previous=None, late_change=False, flush_flag=False):
+    """FP32 result of one element, its overflow and its flush flag."""
     products = [bf16_multiply(a, b) for a, b in operands]
-    return merge_flagged(*accumulate(products), previous, late_change)
+    return merge_status(*accumulate(products), previous, late_change, flush_flag)
 
 
 # ============================================================================
