@@ -15,8 +15,11 @@ all: ci
 include flow/engine.mk
 -include flow/checks.mk
 -include flow/eco_bench.mk
+-include flow/flag_bench.mk
 -include flow/eco.mk
+-include flow/flag.mk
 -include flow/handoff.mk
+-include flow/spare.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -62,13 +65,16 @@ cluster-ci:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The function checks and the flows run side by side on separate cores.
-# The late change is checked on its patched copy: its merge bench, and the
-# cluster's bench on the patched RTL with the late change's cases.
+# Both late changes are checked on their patched copies: the merge benches,
+# and the cluster's bench on the patched RTL with each change's cases.
 ci-function: model unit bench
 	$(MAKE) check-reset check-latency CHECKS_CORES=0-3
 	$(MAKE) eco-unit ECO_FUNCTION_CORES=0-3
 	signoff run signoff/spgemm_cluster_eco.toml -j $(THREADS) --only lock,design,bench \
 	    --out build/signoff/cluster_eco_bench
+	$(MAKE) flag-unit FLAG_FUNCTION_CORES=0-3
+	signoff run signoff/spgemm_cluster_flag.toml -j $(THREADS) --only lock,design,bench \
+	    --out build/signoff/cluster_flag_bench
 
 ci-flow:
 	taskset -c 4-7 $(MAKE) engine-ci

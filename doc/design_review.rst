@@ -19,9 +19,10 @@ found five further cases, listed in section 3.
 
 The last column of each table names the testbench run (``+test=NAME``) or the
 flow run that covers the case. Every testbench run named here passes on the
-RTL (run B1). The engine and cluster placements (runs E3 and C2) and the
-early constraint checks have been made. The power and IR runs and the
-latency check have not been made yet.
+RTL (run B1). The engine and cluster placements (runs E3 and C2), the
+early constraint checks, the power and IR runs of both levels (runs E9 and
+C9), and the latency check (run K1) have been made, and all of them ran
+again in the full build of release 1.0 (run S2).
 
 2. First Review
 ===============

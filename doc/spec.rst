@@ -400,7 +400,8 @@ write reaches the SRAM at the edge given in section 5.2.
 The status port is a plain vector of flops at the engine pins, with the bits
 of the Interface Specification, section 8.3. The top registers it on the spine
 and reads all eight bits into ``ENGINE_STATUS``. Bits 7 and 6 are spare and
-driven low until the change of section 14.
+driven low in the frozen RTL. The changes of sections 14 and 15 turn them
+into flags.
 
 5. Top Level
 ============
@@ -714,6 +715,15 @@ The position and layer of each of the 545 engine pins is listed in
 ``doc/engine_pins.csv``, which ``make doc/engine_pins.csv`` writes from the
 engine's final database. Every pin lies on the east edge of the engine in R0,
 274 on M4 and 271 on M6.
+
+The cluster's own 676 signal pins are frozen from release 1.1 on, because
+the cluster is placed 32 times and its pins meet the fabric routers above
+and below it. The frozen positions and layers are those of release 1.0,
+listed in ``doc/cluster_pins.csv`` (397 on the north edge and 279 on the
+south edge, on M5 and M7), which ``make doc/cluster_pins.csv`` writes from
+the cluster's final database. Every later configuration of the cluster
+keeps ``pins`` and ``pin_order`` in its frozen table, so that the sign-off
+command compares the pins with the released layout.
 
 8. Power
 ========
@@ -1101,7 +1111,8 @@ busy (run ``+test=workload``) and prints ``FIGURE dense_pair_cycles X``. The
 figure is the steady-state interval between successive output packets of one
 engine divided by the tile pairs between them, for the worst engine. The
 sign-off reads it as ``bench_dense_pair_cycles``, and the goal is at most
-1,024. No such run has been made yet.
+1,024. Every engine gave 1,024 in run S2, on the frozen RTL and with the
+late change.
 
 12. Scan
 ========
@@ -1142,17 +1153,21 @@ the items below, which section 7.6 gives in full.
   each of its 545 pins.
 * The cluster outline, 253.584 x 352.080 um, and the position and
   orientation of each engine in it.
+* From release 1.1 on, the position and layer of each of the cluster's 676
+  pins, as release 1.0 placed them.
 
 Both outlines are goals of the locked limits (die area at most 18,474.3 um2
 for the engine and 89,281.9 um2 for the cluster). Line and branch coverage
 joined CI at freeze.
 
 After freeze an RTL change needs a reason from a report, a review or a
-failing test. A late change to the engine is made only as the ECO of section
-14, on the frozen engine database, with the outline, the pin positions and
-the SRAM placement held, and its own sign-off configuration checks them. The
-cells, clock tree, grid and routing inside the frozen outlines may still
-change through the flows of both levels.
+failing test. A late change to the engine is made only as an ECO on the
+frozen engine database (section 14) or, from release 1.1 on, as a
+metal-only change on the spare cells of the released layout (section
+15), with the outline, the pin positions and the SRAM placement held, and
+its own sign-off configuration checks them. The cells, clock tree, grid and
+routing inside the frozen outlines may still change through the flows of
+both levels.
 
 14. Late Change (ECO)
 =====================
@@ -1224,3 +1239,190 @@ outline, pin positions and SRAM placement must stay as frozen, and all four
 instances must close flat again with the top. The ECO has its own sign-off
 configuration, with the same limits, a table of what is frozen (outline, pins
 and macro placement) and its own targets.
+
+15. Flush Flag
+==============
+
+15.1 Function
+-------------
+
+The engine with the late change takes a second change, in bit 7 of its
+status register, which becomes a sticky flag for a stored result that the
+flush to zero of section 14.1 has changed. Its rules at the ports are given
+in the Interface Specification, section 12, and are repeated here for the
+structure that carries them. Every rule of section 14.1 stands.
+
+* Flushed merge. A merge is flushed when its rounded encoding has exponent
+  field 0 and fraction not 0, so that ``0x00000000`` or ``0x80000000`` is
+  written in its place. A result that rounds to zero, a carry into bit 23
+  and every normal, infinite or NaN result are written unchanged and leave
+  the flag clear. Products and partial sums are not tested, so a partial sum
+  below the normal range that merges into a normal result does not set it.
+* Flush flag. ``status[7]`` is set two cycles after the cycle in which the
+  flushed result is written to the accumulator, as ``status[6]`` is. If the
+  merge was the last pending work, the flag rises on the same edge as
+  ``status[0]`` falls, and before the output packet holding the element
+  starts. It holds through later tiles and is cleared only by the engine's
+  reset, which follows the core reset ``rst_n``.
+* Both flags. One merge sets at most one of ``status[6]`` and ``status[7]``,
+  because an infinity is never subnormal.
+
+The status bits of the two changes are listed below.
+
+=============================  ==============================  ==============================
+Item                           Late change                     With the flush flag
+=============================  ==============================  ==============================
+Engine ``status[6]``           Sticky overflow flag            Sticky overflow flag
+Engine ``status[7]``           Zero                            Sticky flush flag
+``ENGINE_STATUS`` bit 8e+6     ``status[6]`` of engine ``e``   ``status[6]`` of engine ``e``
+``ENGINE_STATUS`` bit 8e+7     Zero                            ``status[7]`` of engine ``e``
+=============================  ==============================  ==============================
+
+15.2 Implementation
+-------------------
+
+Each merge sets a register of its own, ``flush_stored``, in the cycle after
+a write (``stage_valid[5]``) of a registered word whose exponent field is
+zero and whose fraction is not. It is built like the overflow register of
+section 14.1 and is cleared by the engine's reset. The test reads the stage
+5 word ahead of the flush select, because the select has already cleared
+the fraction. The engine ORs the four lanes' flags into ``status[7]``, which
+holds itself as ``status[4]`` and ``status[6]`` do. Both paths are single
+cycles with no timing exception, and the top's RTL does not change.
+
+The flag is built as a metal-only change from the spare cells of the
+layouts with the late change, which the section Spare Cells describes.
+Every cell and the fill keep their places, and only the metal and via
+layers change. The RTL change is the patch ``eco/flag_rtl.patch``, written
+against the sources with ``eco/rtl.patch`` applied, and the testbench
+change is ``eco/flag_tb.patch``, so the patches of the late change stay as
+released. ``make eco-src`` still applies only ``rtl`` and ``tb``. ``make
+flag-src`` applies ``rtl``, ``tb``, ``flag_rtl`` and ``flag_tb`` in that
+order to a copy in ``build/flag/src``, and fails when one of them is
+missing or needs fuzz or an offset. The reference model carries the flag
+behind a second switch, ``--flush-flag``, which is used together with
+``--late-change``, and the case generator writes the ``flag_*`` cases with
+both on. ``make flag-unit`` runs the flag's model tests and unit bench on
+the copy, and ``make flag-bench`` runs the sign-off command's function
+checks at both levels.
+
+The change has its own sign-off configuration at each level, with the
+locked limits of the level. Each starts from the layout with spare cells
+and holds the outline, the pins, their order, the placement and the base
+layers. Their bounds on the size of the change are listed below.
+
+=================  ======  =======
+Figure             Engine  Cluster
+=================  ======  =======
+``cells_added``    0       0
+``cells_removed``  0       0
+``cells_moved``    0       0
+``nets_rerouted``  250     20
+=================  ======  =======
+
+The engine's bound is counted from the RTL. Each lane's flag reads the 31
+bits of the registered word and ``stage_valid[5]`` through about eight nets
+inside its spare gates, about 42 nets a lane. The OR and the sticky bit add
+about 5, and the reset, ``scan_en``, the clock and the chain nets of the
+five new flops about 13, which makes about 186. The bound leaves about a
+third for detours. In the top only the four ``status[7]`` nets from the
+engine pins to the spine's registers carry a new value, and the bound of
+the late change covers them with up to three spare buffers each for hold.
+
+16. Spare Cells
+===============
+
+16.1 Purpose and size
+---------------------
+
+Release 1.1 adds spare cells to the routed databases of both levels with the
+late change, so that a later fix can be made in metal and via layers alone
+once the base layers of the cluster are committed. The spares are grouped in
+islands. Every island holds the same cells, taken from the design's own cell
+mix and sized by the fixes made so far. The late change needed 141 logic
+cells and 125 repair buffers in one engine. The flush flag of section 15
+needs eleven cells in each lane and four beside the status register, mostly
+wide AND gates that test the registered exponent and fraction for zero.
+
+The contents of an island are listed below with each cell's share of the
+engine's first synthesis (run E1, 56,243 cells). ASAP7 has no 2-input mux
+cell, so ``AO22x1`` with an inverter serves as one.
+
+=================  =====  ===========  ===========================================
+Cell               Count  Share (E1)   Use in a fix
+=================  =====  ===========  ===========================================
+``SDFHx1``         2      16.5%        New register, scan flop of the design's kind
+``INVx1``          3      11.1%        Polarity of a scan flop's ``QN``
+``NAND2x1``        2      6.7%         General logic
+``NOR2x1``         2      2.3%         General logic
+``AND3x1``         1      4.9%         Enables and valid terms
+``AND4x1``         2      1.2%         Zero tests of registered fields
+``AND5x1``         2      0.3%         Zero tests of registered fields
+``AO21x1``         1      8.5%         AND-OR
+``OA21x2``         1      4.0%         OR-AND
+``AO22x1``         1      0.3%         2-input mux with an inverter
+``BUFx2``          2      7.6%         Slew and hold repair
+``BUFx4f``         1      0.03%        A longer net or a higher fanout
+``TIELOx1``        2                   Ties of the island's inputs
+=================  =====  ===========  ===========================================
+
+An island is therefore 22 cells, of which 20 are spares. Every spare is LVT,
+the flavour of the design's flops and clock buffers, so the SLVT share only
+falls. The flush flag of one lane takes four ``AND5x1`` and four ``AND4x1``,
+so it draws on the two islands nearest to its merge, and a change of the
+size of the late change in one lane draws on about seven.
+
+The islands of each level are listed below. About 1% to 2% of a level's
+cells is usual for spares. The engine takes 1.2% and the top 1.6%, because
+the top's cells are spread thinly over the spine and the bands, and the
+number of islands there is set by distance rather than by count.
+
+==================  =======  ==============  ==========  ========================
+Level               Islands  Spare cells     Share       Register distance (um)
+==================  =======  ==============  ==========  ========================
+``spgemm_engine``   32       640 + 64 ties   1.2%        at most 30
+``spgemm_cluster``  16       320 + 32 ties   1.6%        at most 40
+==================  =======  ==============  ==========  ========================
+
+The share is of the level's routed cells with the late change (run S2:
+60,598 an engine and 22,612 in the top). The register distance is the
+Manhattan distance from each register of the level to the nearest spare
+cell of an island. ``make spare-check`` measures it on the database with
+spares and fails above the bound.
+
+16.2 Placement
+--------------
+
+In the engine the islands stand on a grid of four columns and eight rows
+over the core, with an island that falls on a macro or its halo moved to
+the nearest free rows outside it. In the top, eight islands stand along the
+spine between the engines, four in the north band and four in the south
+band. An island's cells fill the gaps left between the placed cells nearest
+to its grid point, so that no existing cell moves.
+
+The spare stage runs on the released routed database of each level with the
+late change. It locks every existing cell, removes the fill cells, places
+the islands, connects them and marks every spare ``dont_touch``. Fill is
+then placed again, and only the nets that the stage made or changed are
+routed.
+
+16.3 Connections
+----------------
+
+Every input of a spare, the flops' ``D``, ``SI`` and ``SE`` included, is
+tied low through one of its island's two ``TIELOx1`` cells, and every output
+is left open. A fix removes an input from its tie net and connects it in
+metal.
+
+Each spare flop's clock pin is connected to the nearest leaf net of the
+clock tree, the net of a clock buffer that drives register clock pins. A
+flop with a tied clock would be an unclocked register for timing, and a fix
+would have to join a clock net and move its skew at the time of the fix.
+On a leaf, the flop is timed as a register with a constant input, loads
+the leaf by one clock pin (about 0.5 fF against the 10 to 30 fF of a leaf),
+and is ready for a fix without a clock change. The leaf nets that gain a
+spare are routed again, so the bounds of section 9.6 on insertion delay and
+skew are measured again on the database with spares, and the sign-off run
+judges the skew of the port registers. The spare flops are not part of a
+scan chain, and a fix that uses one joins it to a chain in metal or lists
+it in section 12 as unscanned.

@@ -24,7 +24,10 @@ set ::clock_tree_built [expr {$step ne "judge"}]
 source flow/cluster/timing.tcl
 source flow/cluster/summary.tcl
 set_wire_rc -clock -layers $clock_layers
-set status_pins [get_pins u_engine*/status\[6\]]
+# The late change judges status[6]; the flush flag judges status[7] with
+# ECO_STATUS_BIT=7.
+set status_bit  [expr {[info exists ::env(ECO_STATUS_BIT)] ? $::env(ECO_STATUS_BIT) : 6}]
+set status_pins [get_pins u_engine*/status\[$status_bit\]]
 
 # The nets from each status[6] pin to its spine register
 set changed [dict create]
@@ -36,7 +39,7 @@ foreach pin $status_pins {
 # Extraction drops the router's patches from the database, so the paths
 # are judged in a session of their own (ECO_CLUSTER_STEP=judge), and the
 # repair session reads the closed database again and extracts nothing.
-set failing_file $eco_dir/status6_failing.txt
+set failing_file $eco_dir/status${status_bit}_failing.txt
 
 if {$step eq "repair"} {
     set channel [open $failing_file]
@@ -46,11 +49,11 @@ if {$step eq "repair"} {
     if {![llength $failing]} {
         close [open $eco_dir/changed_nets.txt w]
         file copy -force $start_db $eco_dir/global_route.odb
-        puts "Every status\[6\] path meets timing on the ECO views; the top is unchanged."
-        write_status eco "status\[6\] paths met, no change"
+        puts "Every status\[$status_bit\] path meets timing on the ECO views; the top is unchanged."
+        write_status eco "status\[$status_bit\] paths met, no change"
         exit
     }
-    puts "status\[6\] loads to repair: $failing"
+    puts "status\[$status_bit\] loads to repair: $failing"
 }
 
 if {$step eq "judge"} {
@@ -76,7 +79,7 @@ if {$step eq "judge"} {
     # ----------------------------------------------------------------------------
     # The bit was a constant at the frozen top. Its paths to the spine are the
     # ones the change adds: each must meet setup and hold.
-    set report [open $eco_dir/reports/status6.rpt w]
+    set report [open $eco_dir/reports/status${status_bit}.rpt w]
     set failing {}
     foreach pin $status_pins {
         foreach corner $cluster_corners {
@@ -113,7 +116,7 @@ if {$step eq "judge"} {
     }
     close $report
     report_checks -through $status_pins -path_delay min_max -group_path_count 8 -fields {slew cap fanout} \
-        -digits 1 >> $eco_dir/reports/status6.rpt
+        -digits 1 >> $eco_dir/reports/status${status_bit}.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/reports/electrical.rpt
 
     set channel [open $failing_file w]
@@ -121,7 +124,7 @@ if {$step eq "judge"} {
         puts $channel [get_full_name $pin]
     }
     close $channel
-    write_status judge "status\[6\] loads failing: [llength $failing]"
+    write_status judge "status\[$status_bit\] loads failing: [llength $failing]"
     exit
 }
 
@@ -196,6 +199,6 @@ foreach net [$block getNets] {
 }
 
 estimate_parasitics -global_routing
-report_stage_slack "status\[6\] repair"
+report_stage_slack "status\[$status_bit\] repair"
 write_db $eco_dir/global_route.odb
-write_status eco "status\[6\] repair: [llength $added] cells added"
+write_status eco "status\[$status_bit\] repair: [llength $added] cells added"
