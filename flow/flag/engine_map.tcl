@@ -72,6 +72,10 @@ proc take_spare {cell target} {
         }
     }
     dict set free $cell [lsearch -all -inline -not -exact [dict get $free $cell] $best]
+
+    # A used spare is logic of the design from now on, so it loses its
+    # dont_touch, which would also bar the edits below.
+    $best setDoNotTouch 0
     return $best
 }
 
@@ -219,7 +223,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     for {set bit 0} {$bit < 31} {incr bit} {
         lappend word [inverted_output "$prefix.write_word\\\[$bit\\\]$*"]
     }
-    set valid_inverted [inverted_output "$prefix.stage_valid\\\[5\\\]$*"]
+    set valid_inverted [inverted_output "$prefix.stage_valid*\\\[5\\\]$*"]
     set name flush_stored_$lane
 
     place_gate AND5x1 ${name}_fraction_0 [lrange $word 0 4]
