@@ -8,7 +8,7 @@ THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned cluster-place cluster-ci clean \
-        signoff handoff
+        signoff signoff-1.0 handoff
 
 all: ci
 
@@ -89,14 +89,20 @@ ci-function-pinned:
 # ----------------------------------------------------------------------------
 # Full build and sign-off
 # ----------------------------------------------------------------------------
-# Every level from RTL to GDS, the sign-off command at each level, the late
-# change on both closed databases, the project's own checks on the closed
-# and on the changed databases, and the hand-off. flow/signoff.sh runs the
-# cluster, the engine ECO and the checks side by side once the engine is
-# signed off, since the cluster reads the engine's views. A failing step
-# does not stop the others, and the target fails at the end if any failed.
+# Release 1.1 from RTL to GDS: both levels of release 1.0 with the late
+# change, the spare cells and the flush flag at both levels, the sign-off
+# command on each layout that release 1.1 ships (the engine and the cluster
+# with spares, and both with the flush flag), the project's own checks on
+# them, and the hand-off. The sign-off runs of release 1.0's layouts, which
+# release 1.1 does not ship, are left to make signoff-1.0, which builds and
+# judges release 1.0 as run S2 did. flow/signoff.sh runs the engine's and
+# the cluster's tracks side by side on their own cores. A failing step does
+# not stop the others, and the target fails at the end if any failed.
 signoff:
 	bash flow/signoff.sh
+
+signoff-1.0:
+	bash flow/signoff_1.0.sh
 
 # ----------------------------------------------------------------------------
 # Frozen pin table

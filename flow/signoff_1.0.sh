@@ -1,12 +1,12 @@
 #!/bin/bash
 # ============================================================================
-# signoff.sh : every level to sign-off, in parallel tracks
+# signoff_1.0.sh : release 1.0, every level to sign-off
 # ============================================================================
 
 set -u
 cd "$(dirname "$0")/.."
 
-logs=build/logs/signoff
+logs=build/logs/signoff_1.0
 mkdir -p "$logs"
 rm -f "$logs/failed"
 
@@ -41,10 +41,12 @@ step engine_signoff make -f flow/engine.mk engine-signoff
 # Cluster, engine ECO and RTL checks side by side
 # ----------------------------------------------------------------------------
 # The cluster flow runs on cores 8-11, the engine ECO on 0-7 with the thread
-# count of run X3, and the RTL checks on 12-14.
+# count of run X3, and the RTL checks on 12-14. The closing stage's full
+# route takes cores 8-14 once the RTL checks are done, which leaves its
+# layout as it is (run T1).
 (
   step cluster_final make -f flow/cluster/Makefile ENGINE_DB=build/engine/final.odb \
-      ENGINE_SPEF=$engine_spef views final picture
+      ENGINE_SPEF=$engine_spef CLOSING_ROUTE_CORES=8-14 CLOSING_ROUTE_THREADS=7 views final picture
 ) &
 cluster=$!
 
@@ -99,7 +101,7 @@ eco_checks_job=$!
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-step handoff make handoff HANDOFF_CORES=0-7 HANDOFF_XOR_THREADS=8
+step handoff make handoff-1.0 HANDOFF_CORES=0-7 HANDOFF_XOR_THREADS=8
 
 wait $closed $eco_checks_job
 if [ -s "$logs/failed" ]; then

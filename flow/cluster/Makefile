@@ -129,10 +129,16 @@ CLOSING       = CLOSING_STEP=$(1) CLOSING_INPUT=$(2) CLOSING_OUTPUT=$(3) CLOSING
 
 # The route step exits with 2 while DRT-1231 names nets that must lose
 # their wires too, and is then run again. Here it routes every signal net
-# again, which the router took 60 to 80 minutes for in runs C8 and C9.
+# again, which the router took 60 to 80 minutes for on four threads in runs
+# C8 and C9. It may take more cores: on eight threads the router met the
+# same markers in every pass and gave the same layout (run T1).
+CLOSING_ROUTE_CORES   ?= $(CORES)
+CLOSING_ROUTE_THREADS ?= $(THREADS)
 CLOSING_ROUTE = rm -f $(BUILD)/$(2).log $(BUILD)/$(2).access; \
                 for attempt in 1 2 3 4; do \
-                    CLOSING_REROUTE=all $(call CLOSING,route,$(1),$(2),SS,func) >> $(BUILD)/$(2).log 2>&1; status=$$?; \
+                    CLOSING_REROUTE=all CLOSING_THREADS=$(CLOSING_ROUTE_THREADS) \
+                    $(subst $(PIN) openroad -exit -threads $(THREADS),taskset -c $(CLOSING_ROUTE_CORES) openroad -exit -threads $(CLOSING_ROUTE_THREADS),$(call CLOSING,route,$(1),$(2),SS,func)) \
+                        >> $(BUILD)/$(2).log 2>&1; status=$$?; \
                     [ $$status -eq 2 ] || break; \
                 done; \
                 [ $$status -eq 0 ] || { tail -20 $(BUILD)/$(2).log; exit 1; }

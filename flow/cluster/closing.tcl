@@ -428,7 +428,7 @@ if {$step eq "route"} {
 
     set route_log $::env(CLOSING_LOG)
     set log_start [expr {[file exists $route_log] ? [file size $route_log] : 0}]
-    set_thread_count $thread_count
+    set_thread_count [expr {[info exists ::env(CLOSING_THREADS)] ? $::env(CLOSING_THREADS) : $thread_count}]
     file delete $build_dir/${output}_drc.rpt
     if {[catch {
         detailed_route \

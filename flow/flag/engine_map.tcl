@@ -354,6 +354,25 @@ foreach flop $flag_flops {
 # them, and every net is routed globally again so that the detailed router
 # has guides. It keeps the wires of the nets that were not touched.
 set changed_nets [lsort -unique $changed_nets]
+
+# A tie net whose only load the change took (the one before the status[7]
+# port buffer) is left with its driver alone, which the router refuses. The
+# net goes, and the tie cell stays in place with its output open.
+set kept {}
+foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+        puts "Net $name left with one pin: removed"
+    } else {
+        lappend kept $name
+    }
+}
+set changed_nets $kept
+
 foreach name $changed_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

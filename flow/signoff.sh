@@ -1,0 +1,145 @@
+#!/bin/bash
+# ============================================================================
+# signoff.sh : release 1.1, every level to sign-off
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/logs/signoff
+mkdir -p "$logs"
+rm -f "$logs/failed" "$logs"/*.done "$logs"/*.ended
+
+# A failing step does not stop the steps that do not need it. Each step's
+# output goes to its own log, and the run fails at the end if any step
+# failed. A step that another track waits for leaves a .done file.
+step() {
+  local name=$1
+  shift
+  echo "$(date '+%H:%M:%S') start  $name: $*"
+  if [ -n "${SIGNOFF_DRY:-}" ]; then
+    sleep "${SIGNOFF_DRY}"
+  elif ! "$@" > "$logs/$name.log" 2>&1; then
+    echo "$(date '+%H:%M:%S') FAILED $name, see $logs/$name.log"
+    echo "$name" >> "$logs/failed"
+    return 1
+  fi
+  echo "$(date '+%H:%M:%S') passed $name"
+  touch "$logs/$name.done"
+}
+
+# Waits for a step of another track, and fails once that track has ended
+# without it.
+after() {
+  while [ ! -e "$logs/$1.done" ]; do
+    if [ -e "$logs/$2.ended" ]; then
+      echo "$(date '+%H:%M:%S') FAILED waiting for $1"
+      echo "after_$1" >> "$logs/failed"
+      return 1
+    fi
+    sleep 20
+  done
+}
+
+engine_spef=build/signoff/spgemm_engine/parasitics/%.spef
+eco_spef=build/signoff/spgemm_engine_eco/parasitics/%.spef
+
+# ----------------------------------------------------------------------------
+# Engine of release 1.0
+# ----------------------------------------------------------------------------
+# The cluster reads the engine's views, written on its sign-off parasitics.
+step engine_final make -f flow/engine.mk engine-final || exit 1
+step engine_signoff make -f flow/engine.mk engine-signoff || exit 1
+
+# ----------------------------------------------------------------------------
+# Engine track, cores 0-7
+# ----------------------------------------------------------------------------
+# The late change, the spares and the flush flag, each judged by its own
+# sign-off run, whose parasitics give the views that the cluster reads.
+(
+  step eco_engine make eco-engine eco-configs-current ECO_CORES=0-7 ECO_THREADS=8 &&
+  step eco_engine_signoff make eco-engine-signoff ECO_CORES=0-7 ECO_THREADS=8 &&
+  step eco_engine_views make eco-engine-views ECO_ENGINE_SPEF=$eco_spef ECO_CORES=0-7 ECO_THREADS=8 &&
+  step spare_engine make spare-engine spare-check-engine SPARE_CORES=0-7 &&
+  step spare_engine_signoff make spare-engine-signoff SPARE_CORES=0-7 &&
+  step spare_engine_views make spare-engine-views SPARE_CORES=0-7 &&
+  step flag_engine make flag-engine FLAG_CORES=0-7 FLAG_THREADS=8 &&
+  step flag_engine_signoff make flag-engine-signoff FLAG_CORES=0-7 FLAG_THREADS=8 &&
+  step flag_engine_views make flag-engine-views FLAG_CORES=0-7 FLAG_THREADS=8
+  touch "$logs/engine_track.ended"
+) &
+engine_track=$!
+
+# ----------------------------------------------------------------------------
+# Cluster track, cores 8-11
+# ----------------------------------------------------------------------------
+# Release 1.0's closed cluster and its late change, then the spares and the
+# flush flag on the views of the matching engine. The closing stage's full
+# route takes cores 8-14, since the RTL checks are done by then, and gives
+# the same layout as on four threads (run T1). It needs up to 21 GB.
+(
+  step cluster_final make -f flow/cluster/Makefile ENGINE_DB=build/engine/final.odb \
+      ENGINE_SPEF=$engine_spef CLOSING_ROUTE_CORES=8-14 CLOSING_ROUTE_THREADS=7 views final picture &&
+  after eco_engine_views engine_track &&
+  step eco_cluster make eco-cluster ECO_CORES=8-11 ECO_ENGINE_SPEF=$eco_spef &&
+  after spare_engine_views engine_track &&
+  step spare_cluster make spare-cluster spare-check-cluster SPARE_CORES=8-11 &&
+  after flag_engine_views engine_track &&
+  step flag_cluster make flag-cluster FLAG_CORES=8-11
+  touch "$logs/cluster_track.ended"
+) &
+cluster_track=$!
+
+# ----------------------------------------------------------------------------
+# RTL checks, cores 12-14
+# ----------------------------------------------------------------------------
+(
+  step rtl_checks make check-reset check-latency CHECKS_CORES=12-14
+  step flag_rtl_checks make flag-src check-reset RESET_RTL=build/flag/src/rtl CHECKS_BUILD=build/checks_flag \
+      CHECKS_CORES=12-14
+) &
+rtl_track=$!
+
+# ----------------------------------------------------------------------------
+# Sign-off of the release's cluster layouts
+# ----------------------------------------------------------------------------
+# The spare cluster is judged on cores 8-11 while the flag cluster and the
+# engine's checks take the cores that the engine track has left.
+wait $engine_track $cluster_track
+(
+  step spare_cluster_signoff make spare-cluster-signoff SPARE_CORES=8-11 SPARE_SIGNOFF_THREADS=4
+) &
+spare_signoff=$!
+
+step flag_cluster_signoff make flag-cluster-signoff FLAG_CORES=0-7 FLAG_CLUSTER_THREADS=8
+
+# ----------------------------------------------------------------------------
+# Project checks on the release's layouts, and the hand-off
+# ----------------------------------------------------------------------------
+flag_checks=(CHECKS_BUILD=build/checks_flag CHECKS_CORES=12-14)
+wait $rtl_track
+(
+  step flag_scan make check-scan ENGINE_SCAN_DB=build/flag/engine/final.odb \
+      CLUSTER_SCAN_DB=build/flag/cluster/final.odb "${flag_checks[@]}"
+  step spare_scan make check-scan ENGINE_SCAN_DB=build/spare/engine/final.odb \
+      CLUSTER_SCAN_DB=build/spare/cluster/final.odb CHECKS_BUILD=build/checks_spare CHECKS_CORES=12-14
+  step flag_flat make check-flat "FLAT_CORNERS=SS TT FF" FLAT_ENGINE_RUN=build/signoff/spgemm_engine_flag \
+      FLAT_CLUSTER_RUN=build/signoff/spgemm_cluster_flag "${flag_checks[@]}"
+  step flag_measures make check-measures MEASURE_ENGINE_DB=build/flag/engine/final.odb \
+      MEASURE_CLUSTER_DB=build/flag/cluster/final.odb \
+      MEASURE_ENGINE_SPEF=build/signoff/spgemm_engine_flag/parasitics/SS.spef \
+      MEASURE_CLUSTER_SPEF=build/signoff/spgemm_cluster_flag/parasitics/SS.spef \
+      MEASURE_ENGINE_VIEW=build/flag/engine/views/spgemm_engine_SS.lib \
+      IR_ENGINE_REPORT=build/signoff/spgemm_engine_flag/report.json \
+      IR_CLUSTER_REPORT=build/signoff/spgemm_cluster_flag/report.json "${flag_checks[@]}"
+) &
+checks=$!
+
+step handoff make handoff HANDOFF_CORES=0-7 HANDOFF_XOR_THREADS=8
+
+wait $spare_signoff $checks
+if [ -s "$logs/failed" ]; then
+  echo "SIGNOFF STEPS FAILED: $(tr '\n' ' ' < "$logs/failed")"
+  exit 1
+fi
+echo "SIGNOFF STEPS PASSED"
