@@ -10,36 +10,7 @@ logs=build/logs/signoff
 mkdir -p "$logs"
 rm -f "$logs/failed" "$logs"/*.done "$logs"/*.ended
 
-# A failing step does not stop the steps that do not need it. Each step's
-# output goes to its own log, and the run fails at the end if any step
-# failed. A step that another track waits for leaves a .done file.
-step() {
-  local name=$1
-  shift
-  echo "$(date '+%H:%M:%S') start  $name: $*"
-  if [ -n "${SIGNOFF_DRY:-}" ]; then
-    sleep "${SIGNOFF_DRY}"
-  elif ! "$@" > "$logs/$name.log" 2>&1; then
-    echo "$(date '+%H:%M:%S') FAILED $name, see $logs/$name.log"
-    echo "$name" >> "$logs/failed"
-    return 1
-  fi
-  echo "$(date '+%H:%M:%S') passed $name"
-  touch "$logs/$name.done"
-}
-
-# Waits for a step of another track, and fails once that track has ended
-# without it.
-after() {
-  while [ ! -e "$logs/$1.done" ]; do
-    if [ -e "$logs/$2.ended" ]; then
-      echo "$(date '+%H:%M:%S') FAILED waiting for $1"
-      echo "after_$1" >> "$logs/failed"
-      return 1
-    fi
-    sleep 20
-  done
-}
+source flow/steps.sh
 
 engine_spef=build/signoff/spgemm_engine/parasitics/%.spef
 eco_spef=build/signoff/spgemm_engine_eco/parasitics/%.spef

@@ -8,23 +8,9 @@ cd "$(dirname "$0")/.."
 
 logs=build/logs/signoff_1.0
 mkdir -p "$logs"
-rm -f "$logs/failed"
+rm -f "$logs/failed" "$logs"/*.done
 
-# A failing step does not stop the others. Each step's output goes to its
-# own log, and the run fails at the end if any step failed.
-step() {
-  local name=$1
-  shift
-  echo "$(date '+%H:%M:%S') start  $name: $*"
-  if [ -n "${SIGNOFF_DRY:-}" ]; then
-    sleep "${SIGNOFF_DRY}"
-  elif ! "$@" > "$logs/$name.log" 2>&1; then
-    echo "$(date '+%H:%M:%S') FAILED $name, see $logs/$name.log"
-    echo "$name" >> "$logs/failed"
-    return 1
-  fi
-  echo "$(date '+%H:%M:%S') passed $name"
-}
+source flow/steps.sh
 
 engine_spef=build/signoff/spgemm_engine/parasitics/%.spef
 eco_spef=build/signoff/spgemm_engine_eco/parasitics/%.spef
