@@ -2,17 +2,31 @@
 # handoff.mk : hand-off views of the engine and the cluster
 # ============================================================================
 
-# The hand-off is built from the ECO databases and the netlists and
-# parasitics that their sign-off runs wrote and judged. None of these
+# The hand-off is built from a release's final databases and the netlists
+# and parasitics that their sign-off runs wrote and judged. None of these
 # inputs is a prerequisite here, so that no make run rebuilds a stage
 # upstream of the hand-off. A missing input fails the target instead.
-HANDOFF             ?= build/handoff
-HANDOFF_ENGINE_DB   ?= build/eco/engine/final.odb
-HANDOFF_CLUSTER_DB  ?= build/eco/cluster/final.odb
+# Release 1.1 is the default, and make handoff-1.0 writes release 1.0's
+# hand-off again in a folder of its own.
+HANDOFF_RELEASE ?= 1.1
+
+#                 folder              layouts     sign-off runs
+HANDOFF_1.0     := build/handoff_1.0  build/eco   build/signoff/spgemm_%_eco
+HANDOFF_1.1     := build/handoff      build/flag  build/signoff/spgemm_%_flag
+
+ifeq ($(words $(HANDOFF_$(HANDOFF_RELEASE))),3)
+HANDOFF_LAYOUTS      = $(word 2,$(HANDOFF_$(HANDOFF_RELEASE)))
+HANDOFF_RUNS         = $(word 3,$(HANDOFF_$(HANDOFF_RELEASE)))
+HANDOFF             ?= $(word 1,$(HANDOFF_$(HANDOFF_RELEASE)))
+HANDOFF_ENGINE_DB   ?= $(HANDOFF_LAYOUTS)/engine/final.odb
+HANDOFF_CLUSTER_DB  ?= $(HANDOFF_LAYOUTS)/cluster/final.odb
+HANDOFF_ENGINE_RUN  ?= $(subst %,engine,$(HANDOFF_RUNS))
+HANDOFF_CLUSTER_RUN ?= $(subst %,cluster,$(HANDOFF_RUNS))
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
 HANDOFF_ENGINE_GDS  ?= $(basename $(HANDOFF_ENGINE_DB)).gds
 HANDOFF_CLUSTER_GDS ?= $(basename $(HANDOFF_CLUSTER_DB)).gds
-HANDOFF_ENGINE_RUN  ?= build/signoff/spgemm_engine_eco
-HANDOFF_CLUSTER_RUN ?= build/signoff/spgemm_cluster_eco
 HANDOFF_CORES       ?= 12-14
 HANDOFF_XOR_THREADS ?= 3
 
@@ -34,6 +48,11 @@ HANDOFF_OPENROAD = taskset -c $(HANDOFF_CORES) openroad -exit -no_init -threads 
 HANDOFF_STA      = taskset -c $(HANDOFF_CORES) sta -no_init -no_splash -threads 1 -exit
 HANDOFF_RUN      = > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1).log; exit 1; }
 
+# The cluster's timing view of each mode. The functional files keep their
+# release 1.0 names.
+handoff_cluster_lib = $(HANDOFF_CLUSTER)/spgemm_cluster$(if $(filter shift,$(1)),_shift)_$(2).lib
+HANDOFF_SHIFT_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_cluster_lib,shift,$(corner)))
+
 HANDOFF_VIEWS = \
     $(addprefix $(HANDOFF_ENGINE)/spgemm_engine,.gds .lef .v .pg.v \
         $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -41,12 +60,15 @@ HANDOFF_VIEWS = \
     $(addprefix $(HANDOFF_CLUSTER)/spgemm_cluster,.gds .lef .v .pg.v \
         $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
         $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) \
+    $(HANDOFF_SHIFT_LIBS) \
     $(HANDOFF_FLAT)/spgemm_cluster_flat.v $(HANDOFF_FLAT)/read_flat.tcl $(HANDOFF_FLAT)/spgemm_cluster_flat.odb
 
 HANDOFF_SDC_CHECKS = $(foreach level,engine cluster,$(foreach mode,$(HANDOFF_MODES), \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(level).$(mode).$(corner).pass)))
+HANDOFF_VIEW_CHECKS = $(foreach mode,$(HANDOFF_MODES), \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/view.$(mode).$(corner).pass))
 
-.PHONY: handoff handoff-inputs handoff-views handoff-check handoff-check-bad handoff-flat-check
+.PHONY: handoff handoff-1.0 handoff-inputs handoff-views handoff-check handoff-check-bad handoff-flat-check
 
 # ----------------------------------------------------------------------------
 # Whole hand-off
@@ -57,6 +79,9 @@ handoff: handoff-inputs
 	$(MAKE) handoff-views handoff-check handoff-flat-check
 	$(MAKE) $(HANDOFF)/MANIFEST
 
+handoff-1.0:
+	$(MAKE) handoff HANDOFF_RELEASE=1.0
+
 handoff-inputs:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 	  [ -r $$file ] || { echo "missing hand-off input $$file"; missing=1; }; \
@@ -64,8 +89,9 @@ handoff-inputs:
 
 handoff-views: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_SDC_CHECKS) $(HANDOFF_CHECKS)/flat.pass $(HANDOFF_CHECKS)/flat_xor.pass
-	{ echo "# hand-off of spgemm_cluster at commit $$(git rev-parse --short HEAD)"; \
+$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_SDC_CHECKS) $(HANDOFF_VIEW_CHECKS) $(HANDOFF_CHECKS)/flat.pass \
+                     $(HANDOFF_CHECKS)/flat_xor.pass
+	{ echo "# hand-off of spgemm_cluster release $(HANDOFF_RELEASE) at commit $$(git rev-parse --short HEAD)"; \
 	  for file in $(HANDOFF_INPUTS); do echo "# from $$file"; done; \
 	  cd $(HANDOFF) && find engine cluster flat -type f | sort | xargs md5sum; } > $@
 
@@ -126,6 +152,15 @@ $(HANDOFF_CLUSTER)/spgemm_cluster_%.lib: $(HANDOFF_CLUSTER)/spgemm_cluster_%.spe
 	    $(HANDOFF_OPENROAD) flow/handoff/cluster_views.tcl $(call HANDOFF_RUN,cluster_views_$*)
 
 $(HANDOFF_CLUSTER)/spgemm_cluster.lef: $(HANDOFF_CLUSTER)/spgemm_cluster_SS.lib
+
+# The shift view comes from the same script with the shift view SDC, in a
+# session of its own for each corner.
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_CLUSTER)/spgemm_cluster_shift_%.lib: $(HANDOFF_CLUSTER)/spgemm_cluster_%.spef \
+        $(HANDOFF_ENGINE)/spgemm_engine_%.lib flow/handoff/cluster_views.tcl flow/handoff/session.tcl \
+        flow/handoff/cluster_view_shift.sdc
+	HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_CLUSTER_DB) HANDOFF_SPEF=$< HANDOFF_LIB=$@ \
+	HANDOFF_ENGINE_LIB=$(HANDOFF_ENGINE)/spgemm_engine_$*.lib \
+	    $(HANDOFF_OPENROAD) flow/handoff/cluster_views.tcl $(call HANDOFF_RUN,cluster_views_shift_$*)
 
 # ----------------------------------------------------------------------------
 # SDC
@@ -197,7 +232,7 @@ $(HANDOFF_CHECKS)/spgemm_cluster_flat.gds: $(HANDOFF_FLAT)/spgemm_cluster_flat.d
 # Each SDC is read in a fresh session with the hand-off netlist and the
 # SPEF of each corner. Any message fails it, and so does any item of
 # check_setup that the project's own SDC does not leave as well.
-handoff-check: $(HANDOFF_SDC_CHECKS)
+handoff-check: $(HANDOFF_SDC_CHECKS) $(HANDOFF_VIEW_CHECKS)
 
 HANDOFF_CHECK = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CORES=$(HANDOFF_CORES) \
     HANDOFF_NETLIST=$(HANDOFF)/$(1)/spgemm_$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/spgemm_$(1)_$(3).spef \
@@ -211,20 +246,65 @@ $(HANDOFF_CHECKS)/%.pass: $(HANDOFF_VIEWS) flow/handoff/check_sdc.sh flow/handof
 	$(call HANDOFF_CHECK,$$1,$$2,$$3,$(HANDOFF)/$$1/spgemm_$$1.$$2.sdc,$(@D)/$*.log) > $(@D)/$*.out; \
 	status=$$?; cat $(@D)/$*.out; [ $$status -eq 0 ] && cp $(@D)/$*.out $@
 
-# The check must fail on an SDC that names a port the netlist lacks, and on
-# one that leaves a port without its delays.
+# Each view is read in a fresh session. Any message fails it, and so does a
+# pin that the LEF lacks, or an arc that the mode should not have or lacks.
+HANDOFF_VIEW_CHECK = HANDOFF_CHECK_KIND=view HANDOFF_LEVEL=cluster HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+    HANDOFF_CORES=$(HANDOFF_CORES) HANDOFF_VIEW=$(3) HANDOFF_LEF=$(HANDOFF_CLUSTER)/spgemm_cluster.lef \
+    bash flow/handoff/check_sdc.sh $(4)
+
+handoff_view_mode   = $(word 1,$(subst ., ,$*))
+handoff_view_corner = $(word 2,$(subst ., ,$*))
+handoff_view_lib    = $(call handoff_cluster_lib,$(handoff_view_mode),$(handoff_view_corner))
+
+$(HANDOFF_VIEW_CHECKS): $(HANDOFF_CHECKS)/view.%.pass: $(HANDOFF_VIEWS) flow/handoff/check_sdc.sh flow/handoff/check_view.tcl
+	@mkdir -p $(@D)
+	@$(call HANDOFF_VIEW_CHECK,$(handoff_view_mode),$(handoff_view_corner),$(handoff_view_lib),$(@D)/view.$*.log) \
+	    > $(@D)/view.$*.out; \
+	status=$$?; cat $(@D)/view.$*.out; [ $$status -eq 0 ] && cp $(@D)/view.$*.out $@
+
+# The SDC check must fail on an SDC that names a port the netlist lacks, and
+# on one that leaves a port without its delays. The view check must fail on
+# a shift view written from the functional view SDC, on one written with
+# the clock gates left held, on the shift view read as the functional one,
+# and on a shift view with an output's arcs or an input taken out.
 HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
 
 handoff-check-bad: $(HANDOFF_CLUSTER)/spgemm_cluster.func.sdc $(HANDOFF_CLUSTER)/spgemm_cluster_SS.spef \
-                   $(HANDOFF_ENGINE)/spgemm_engine_SS.lib
-	@mkdir -p $(HANDOFF_BAD)
+                   $(HANDOFF_ENGINE)/spgemm_engine_SS.lib $(HANDOFF_CLUSTER)/spgemm_cluster.lef \
+                   $(HANDOFF_CLUSTER)/spgemm_cluster_shift_SS.lib
+	@mkdir -p $(HANDOFF_BAD) $(HANDOFF)/logs
 	sed 's/get_ports {in_last}/get_ports {in_final}/' $< > $(HANDOFF_BAD)/renamed_port.sdc
 	grep -v 'get_ports {out_ready}' $< | grep -v 'get_ports {in_last}\]' > $(HANDOFF_BAD)/missing_delay.sdc
+	HANDOFF_MODE=shift HANDOFF_VIEW_SDC=flow/handoff/cluster_view.sdc HANDOFF_CORNER=SS HANDOFF_DB=$(HANDOFF_CLUSTER_DB) \
+	HANDOFF_SPEF=$(HANDOFF_CLUSTER)/spgemm_cluster_SS.spef HANDOFF_LIB=$(HANDOFF_BAD)/wrong_sdc.lib \
+	HANDOFF_ENGINE_LIB=$(HANDOFF_ENGINE)/spgemm_engine_SS.lib \
+	    $(HANDOFF_OPENROAD) flow/handoff/cluster_views.tcl $(call HANDOFF_RUN,bad_view_wrong_sdc)
+	HANDOFF_MODE=func HANDOFF_VIEW_SDC=flow/handoff/cluster_view_shift.sdc HANDOFF_CORNER=SS \
+	HANDOFF_DB=$(HANDOFF_CLUSTER_DB) HANDOFF_SPEF=$(HANDOFF_CLUSTER)/spgemm_cluster_SS.spef \
+	HANDOFF_LIB=$(HANDOFF_BAD)/gates_held.lib HANDOFF_ENGINE_LIB=$(HANDOFF_ENGINE)/spgemm_engine_SS.lib \
+	    $(HANDOFF_OPENROAD) flow/handoff/cluster_views.tcl $(call HANDOFF_RUN,bad_view_gates_held)
+	cp $(HANDOFF_CLUSTER)/spgemm_cluster_shift_SS.lib $(HANDOFF_BAD)/wrong_mode.lib
+	perl -0777 -pe 's/(pin\("scan_out\[0\]"\) \{\n\s*direction : output;\n\s*capacitance : \S+;)\n.*?\n    \}\n/$$1\n    }\n/s' \
+	    $(HANDOFF_CLUSTER)/spgemm_cluster_shift_SS.lib > $(HANDOFF_BAD)/missing_arc.lib
+	perl -0777 -pe 's/\n    pin\("scan_in\[0\]"\) \{.*?\n    \}(?=\n)//s' \
+	    $(HANDOFF_CLUSTER)/spgemm_cluster_shift_SS.lib > $(HANDOFF_BAD)/missing_pin.lib
+	@for name in missing_arc missing_pin; do \
+	  ! cmp -s $(HANDOFF_BAD)/$$name.lib $(HANDOFF_CLUSTER)/spgemm_cluster_shift_SS.lib || \
+	      { echo "$$name: the edit left the view unchanged"; exit 1; }; \
+	done
 	@failed=0; for case in renamed_port missing_delay; do \
 	  if $(call HANDOFF_CHECK,cluster,func,SS,$(HANDOFF_BAD)/$$case.sdc,$(HANDOFF_BAD)/$$case.log); then \
 	    echo "$$case: the check passed a bad SDC"; failed=1; \
 	  else \
 	    echo "$$case: failed as it must"; \
+	  fi; \
+	done; \
+	for case in wrong_sdc:shift gates_held:shift wrong_mode:func missing_arc:shift missing_pin:shift; do \
+	  name=$${case%:*}; mode=$${case#*:}; \
+	  if $(call HANDOFF_VIEW_CHECK,$$mode,SS,$(HANDOFF_BAD)/$$name.lib,$(HANDOFF_BAD)/$$name.log); then \
+	    echo "$$name: the check passed a bad view"; failed=1; \
+	  else \
+	    echo "$$name: failed as it must"; \
 	  fi; \
 	done; exit $$failed
 

@@ -8,6 +8,17 @@ source $platform_dir/liberty_suppressions.tcl
 set corner    $::env(HANDOFF_CORNER)
 set spef_file $::env(HANDOFF_SPEF)
 set lib_file  $::env(HANDOFF_LIB)
+set mode      [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+
+# The functional files keep the names of release 1.0.
+switch -- $mode {
+    func    { set view_sdc flow/handoff/cluster_view.sdc;       set library spgemm_cluster_$corner }
+    shift   { set view_sdc flow/handoff/cluster_view_shift.sdc; set library spgemm_cluster_shift_$corner }
+    default { error "HANDOFF_MODE must be func or shift, not $mode" }
+}
+if {[info exists ::env(HANDOFF_VIEW_SDC)]} {
+    set view_sdc $::env(HANDOFF_VIEW_SDC)
+}
 
 # The engines are read through the hand-off view of the same corner.
 read_corner_libraries $corner [list $::env(HANDOFF_ENGINE_LIB)]
@@ -22,8 +33,14 @@ if {[$block getName] ne "spgemm_cluster"} {
 # Timing view
 # ----------------------------------------------------------------------------
 # The sign-off parasitics are read, so that the view rests on the wires that
-# sign-off judged.
-read_sdc flow/handoff/cluster_view.sdc
+# sign-off judged. In shift mode the clock gates are opened first, as in
+# the hand-off check, because the timer passes no clock edge through a gate
+# whose enable is held at 1, and the registers behind it would lose their
+# arcs.
+if {$mode eq "shift"} {
+    puts "clock gates [llength [open_clock_gates]] opened for shift timing"
+}
+read_sdc $view_sdc
 read_spef $spef_file
 set_propagated_clock [all_clocks]
 
@@ -33,7 +50,7 @@ if {[llength $missing]} {
 }
 
 file mkdir [file dirname $lib_file]
-write_timing_model -library_name spgemm_cluster_$corner -cell_name spgemm_cluster $lib_file
+write_timing_model -library_name $library -cell_name spgemm_cluster $lib_file
 
 # The writer lists the supply ports as signal inputs. They are removed,
 # because the LEF has them as supply pins.
