@@ -1368,7 +1368,7 @@ Cell               Count  Share (E1)   Use in a fix
 
 An island is therefore 22 cells, of which 20 are spares. Every spare is LVT,
 the flavour of the design's flops and clock buffers, so the SLVT share only
-falls. The flush flag of one lane takes four ``AND5x1`` and four ``AND4x1``,
+falls. The flush flag of one lane takes four ``AND5x1`` and five ``AND4x1``,
 so it draws on the two islands nearest to its merge, and a change of the
 size of the late change in one lane draws on about seven.
 
@@ -1388,7 +1388,11 @@ The share is of the level's routed cells with the late change (run S2:
 60,598 an engine and 22,612 in the top). The register distance is the
 Manhattan distance from each register of the level to the nearest spare
 cell of an island. ``make spare-check`` measures it on the database with
-spares and fails above the bound.
+spares and fails above the bound. It came to 22.3 um in the engine (run P1)
+and 28.4 um in the top (run P2). The islands as placed are listed in
+``doc/engine_spares.csv`` and ``doc/cluster_spares.csv``, which
+``make doc/engine_spares.csv`` and ``make doc/cluster_spares.csv`` write
+from the databases with spares.
 
 16.2 Placement
 --------------
@@ -1397,8 +1401,19 @@ In the engine the islands stand on a grid of four columns and eight rows
 over the core, with an island that falls on a macro or its halo moved to
 the nearest free rows outside it. In the top, eight islands stand along the
 spine between the engines, four in the north band and four in the south
-band. An island's cells fill the gaps left between the placed cells nearest
-to its grid point, so that no existing cell moves.
+band. The top's registers fill only part of each region. The bands hold
+them within about 40 um of the spine, and the spine has almost none beside
+the lower half of the north engines. The islands of a region are therefore
+spread evenly over the span of its registers, and an island with no
+register within 10 um moves along the region to the nearest one. Spread
+over the whole band, the end islands stood 51 to 67 um from any register
+(trial placement for run P2), and their flops' clock stubs would have been
+longer than a leaf.
+
+An island's cells fill the gaps left between the placed cells nearest to
+its point, so that no existing cell moves. Each spare keeps one free site
+against every placed cell, so that no routed pin shares its access points
+with a new neighbour.
 
 The spare stage runs on the released routed database of each level with the
 late change. It locks every existing cell, removes the fill cells, places
@@ -1417,12 +1432,14 @@ metal.
 Each spare flop's clock pin is connected to the nearest leaf net of the
 clock tree, the net of a clock buffer that drives register clock pins. A
 flop with a tied clock would be an unclocked register for timing, and a fix
-would have to join a clock net and move its skew at the time of the fix.
-On a leaf, the flop is timed as a register with a constant input, loads
-the leaf by one clock pin (about 0.5 fF against the 10 to 30 fF of a leaf),
-and is ready for a fix without a clock change. The leaf nets that gain a
-spare are routed again, so the bounds of section 9.6 on insertion delay and
-skew are measured again on the database with spares, and the sign-off run
-judges the skew of the port registers. The spare flops are not part of a
-scan chain, and a fix that uses one joins it to a chain in metal or lists
-it in section 12 as unscanned.
+would have to join a clock net and move its skew at the time of the fix. On
+a leaf, the flop is timed as a register with a constant input, loads the
+leaf by one clock pin (about 0.5 fF against the 10 to 30 fF of a leaf), and
+is ready for a fix without a clock change. The joins are short, at most 6.3
+um from the leaf's nearest register in the engine (run P1) and 5.5 um in
+the top (run P2). The leaf nets that gain a spare are routed again, so the
+bounds of section 9.6 on insertion delay and skew are measured again on the
+database with spares, and the sign-off run judges the skew of the port
+registers. The spare flops are not part of a scan chain, and a fix that
+uses one joins it to a chain in metal or lists it in section 12 as
+unscanned.

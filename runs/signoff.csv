@@ -27,6 +27,20 @@ spgemm_cluster_eco,setup_slack_ns,0.029614
 spgemm_cluster_eco,synth_cells,13293
 spgemm_cluster_eco,timed_endpoints,19434
 spgemm_cluster_eco,wire_length_um,235949
+spgemm_cluster_spare,bench_dense_pair_cycles,1024
+spgemm_cluster_spare,cell_area_um2,3080.45
+spgemm_cluster_spare,core_area_um2,89008
+spgemm_cluster_spare,die_area_um2,89281.9
+spgemm_cluster_spare,excepted_endpoints,8
+spgemm_cluster_spare,exceptions,9
+spgemm_cluster_spare,hold_slack_ns,0.005778
+spgemm_cluster_spare,max_delays_ns,0.625
+spgemm_cluster_spare,period_ns,1.25
+spgemm_cluster_spare,power_mw,245.765
+spgemm_cluster_spare,setup_slack_ns,0.027465
+spgemm_cluster_spare,synth_cells,13293
+spgemm_cluster_spare,timed_endpoints,19434
+spgemm_cluster_spare,wire_length_um,236170
 spgemm_engine,bench_dense_pair_cycles,1024
 spgemm_engine,cell_area_um2,8294.5
 spgemm_engine,core_area_um2,18212.2
@@ -53,3 +67,16 @@ spgemm_engine_eco,setup_slack_ns,0.007192
 spgemm_engine_eco,synth_cells,56342
 spgemm_engine_eco,timed_endpoints,40010
 spgemm_engine_eco,wire_length_um,352330
+spgemm_engine_spare,bench_dense_pair_cycles,1024
+spgemm_engine_spare,cell_area_um2,8379.58
+spgemm_engine_spare,core_area_um2,18212.2
+spgemm_engine_spare,die_area_um2,18474.3
+spgemm_engine_spare,excepted_endpoints,0
+spgemm_engine_spare,exceptions,4
+spgemm_engine_spare,hold_slack_ns,0.002927
+spgemm_engine_spare,period_ns,1.25
+spgemm_engine_spare,power_mw,59.5318
+spgemm_engine_spare,setup_slack_ns,0.007821
+spgemm_engine_spare,synth_cells,56342
+spgemm_engine_spare,timed_endpoints,40010
+spgemm_engine_spare,wire_length_um,352875
