@@ -21,51 +21,88 @@ and egress and the scan outputs leave on the south edge, at the spine.
 Ports and registers are specified in the SpGEMM Cluster Interface
 Specification.
 
-Unless named otherwise, figures below come from the hand-off views that
-``make handoff`` wrote in run S2, one ``make signoff`` from a clean checkout
-of commit 944311f, from the engine and the cluster with the late change,
-with the netlists and parasitics of their sign-off runs. Figures that rest on the
-typical-only SRAM views are marked as estimates.
+Two releases are described. Release 1.0 is the cluster with the late change
+of the Specification, section 14, as run S2 built and signed it off.
+Release 1.1 keeps every placed cell, the outline and the pins of release
+1.0, adds spare cells at both levels (section 9), and builds from them the
+flush flag of the Specification, section 15, in the metal and via layers
+alone (section 10). The flag is engine status bit 7, read as
+``ENGINE_STATUS`` bit 8e+7 (Interface Specification, section 12). Every other
+port behaves as in release 1.0.
+
+Unless named otherwise, figures below are those of release 1.0, from the
+hand-off views that ``make handoff`` wrote in run S2, one ``make signoff``
+from a clean checkout of commit 944311f, from the engine and the cluster
+with the late change, with the netlists and parasitics of their sign-off
+runs. Of release 1.1, only the island places of section 9 are given (runs
+P1 and P2), and no other figure yet (section 12). Figures that rest
+on the typical-only SRAM views are marked as estimates.
 
 2. Hand-off Views
 =================
 
-``make handoff`` writes the views below into ``build/handoff/``. It reads
-the ECO databases of both levels and the netlists and parasitics that their
-sign-off runs wrote and judged. The database and run folders are make
-variables (``HANDOFF_ENGINE_DB``, ``HANDOFF_CLUSTER_DB``,
-``HANDOFF_ENGINE_RUN``, ``HANDOFF_CLUSTER_RUN``), and ``MANIFEST`` names the
-inputs and the checksum of every file.
+2.1 Files
+---------
 
-=============================================  ====================================================
-File                                           Contents
-=============================================  ====================================================
-``engine/spgemm_engine.gds``                   Engine layout, as streamed by its flow
-``engine/spgemm_engine.lef``                   Outline, signal pins on M4 and M6, supply pins on
-                                               M6, obstructions on M1 to M6
-``engine/spgemm_engine_{SS,TT,FF}.lib``        Timing view of each corner, written in a session
-                                               of its own on the corner's sign-off SPEF by the
-                                               script that writes the cluster flow's views
-``engine/spgemm_engine.v``, ``.pg.v``          Netlist that sign-off judged, without and with
-                                               supply connections
-``engine/spgemm_engine_{SS,TT,FF}.spef``       Sign-off parasitics of each corner
-``engine/spgemm_engine.{func,shift}.sdc``      Constraints of each mode, resolved
-``cluster/spgemm_cluster.gds``                 Cluster layout with the four engines in place
-``cluster/spgemm_cluster.lef``                 Outline, signal pins on M5 and M7, supply pins on
-                                               M9, obstructions on M1 to M9
-``cluster/spgemm_cluster_{SS,TT,FF}.lib``      Timing view of each corner in functional mode, on
-                                               the engine's view of the same corner, with every
-                                               arc against ``clk``
-``cluster/spgemm_cluster.v``, ``.pg.v``        Netlist of the top, with the engines as instances
-``cluster/spgemm_cluster_{SS,TT,FF}.spef``     Sign-off parasitics of the top's own nets
-``cluster/spgemm_cluster.{func,shift}.sdc``    Constraints of each mode, resolved
-``flat/spgemm_cluster_flat.v``                 Engine and cluster netlists in one file
-``flat/read_flat.tcl``                         Reads the cluster SPEF and the engine SPEF once for
-                                               each engine instance, at one corner
-``flat/spgemm_cluster_flat.odb``, ``.def``     Flat database of the cluster: the top's cells and
-                                               wires and each engine's cells, wires and grid moved
-                                               into place, the engines' pins left as shapes
-=============================================  ====================================================
+``make handoff`` writes the views of release 1.1 into ``build/handoff/``,
+and ``make handoff-1.0`` writes those of release 1.0 into
+``build/handoff_1.0/`` by the same rules. Each reads the final databases of
+both levels of its release and the netlists and parasitics that their
+sign-off runs wrote and judged. The make variables ``HANDOFF_ENGINE_DB``,
+``HANDOFF_CLUSTER_DB``, ``HANDOFF_ENGINE_RUN`` and ``HANDOFF_CLUSTER_RUN``
+override them, and ``MANIFEST`` names the release, the commit, the inputs
+and the checksum of every file. Run S2 wrote release 1.0's views into
+``build/handoff/`` from the same inputs, before the target chose between
+releases, and without the shift-mode views of the cluster.
+
+The inputs of each release are listed below. The sign-off runs' folders are
+under ``build/signoff/``.
+
+=======  ====================  ==========================  ===========================
+Release  Target                Databases                   Sign-off runs
+=======  ====================  ==========================  ===========================
+1.0      ``make handoff-1.0``  ``build/eco/engine``,       ``spgemm_engine_eco``,
+                               ``build/eco/cluster``       ``spgemm_cluster_eco``
+1.1      ``make handoff``      ``build/flag/engine``,      ``spgemm_engine_flag``,
+                               ``build/flag/cluster``      ``spgemm_cluster_flag``
+=======  ====================  ==========================  ===========================
+
+Both targets write the files below.
+
+==================================================  ====================================================
+File                                                Contents
+==================================================  ====================================================
+``engine/spgemm_engine.gds``                        Engine layout, as streamed by its flow
+``engine/spgemm_engine.lef``                        Outline, signal pins on M4 and M6, supply pins on
+                                                    M6, obstructions on M1 to M6
+``engine/spgemm_engine_{SS,TT,FF}.lib``             Timing view of each corner, written in a session
+                                                    of its own on the corner's sign-off SPEF by the
+                                                    script that writes the cluster flow's views
+``engine/spgemm_engine.v``, ``.pg.v``               Netlist that sign-off judged, without and with
+                                                    supply connections
+``engine/spgemm_engine_{SS,TT,FF}.spef``            Sign-off parasitics of each corner
+``engine/spgemm_engine.{func,shift}.sdc``           Constraints of each mode, resolved
+``cluster/spgemm_cluster.gds``                      Cluster layout with the four engines in place
+``cluster/spgemm_cluster.lef``                      Outline, signal pins on M5 and M7, supply pins on
+                                                    M9, obstructions on M1 to M9
+``cluster/spgemm_cluster_{SS,TT,FF}.lib``           Timing view of each corner in functional mode, on
+                                                    the engine's view of the same corner, with every
+                                                    arc against ``clk`` (section 2.4)
+``cluster/spgemm_cluster_shift_{SS,TT,FF}.lib``     Timing view of each corner in shift mode, written
+                                                    in the same way (section 2.4)
+``cluster/spgemm_cluster.v``, ``.pg.v``             Netlist of the top, with the engines as instances
+``cluster/spgemm_cluster_{SS,TT,FF}.spef``          Sign-off parasitics of the top's own nets
+``cluster/spgemm_cluster.{func,shift}.sdc``         Constraints of each mode, resolved
+``flat/spgemm_cluster_flat.v``                      Engine and cluster netlists in one file
+``flat/read_flat.tcl``                              Reads the cluster SPEF and the engine SPEF once for
+                                                    each engine instance, at one corner
+``flat/spgemm_cluster_flat.odb``, ``.def``          Flat database of the cluster: the top's cells and
+                                                    wires and each engine's cells, wires and grid moved
+                                                    into place, the engines' pins left as shapes
+==================================================  ====================================================
+
+2.2 Flat view
+-------------
 
 The flat timing view of the cluster is the flat netlist with its set of
 SPEF files, one for the top and one for each engine instance, as the
@@ -74,7 +111,7 @@ linked in sta at each corner, with all four engines linked to the engine
 netlist, every loaded driver annotated and every register clocked.
 
 The flat database is written by ``flow/handoff/flat_db.py`` from the two
-ECO databases. Each engine net takes the name of its instance as a prefix
+final databases. Each engine net takes the name of its instance as a prefix
 (``u_engine2/clk_regs``), except that a net on an engine pin joins the top's
 net on that pin and the supplies join ``VDD`` and ``VSS``. The engines'
 non-default clock rules are not carried over, since their widths are the
@@ -85,6 +122,9 @@ pin shape of the flat layout is a pin of the cluster. The 2,420 pin shapes
 of the four engines are no pins in the flat layout, because their nets run
 through them. The same comparison with the GDS of the cluster before the
 late change failed on 21 layers, as it must.
+
+2.3 Constraints
+---------------
 
 The project's constraints take their port references from a helper of the
 sign-off installation. The hand-off SDC is written out of a timing session
@@ -101,12 +141,12 @@ as it must, on a copy of the cluster's functional SDC with the port
 ``in_last`` renamed, and on one with the delays of ``in_last`` and
 ``out_ready`` removed (make handoff-check-bad).
 
-The slack read in these checks is given below. At the cluster every row
-equals that of the sign-off run. At the engine the functional hold at FF
-reads +1.4 ps against +2.8 ps in the sign-off run, and the other rows
-agree. The hand-off SDC names reference pins picked at SS (section 10), and
-this difference was not traced further. Every figure rests on the
-typical-only SRAM views and is an estimate.
+The slack read in these checks for release 1.0 is given below. At the
+cluster every row equals that of the sign-off run. At the engine the
+functional hold at FF reads +1.4 ps against +2.8 ps in the sign-off run, and
+the other rows agree. The hand-off SDC names reference pins picked at SS
+(section 12), and this difference was not traced further. Every figure rests
+on the typical-only SRAM views and is an estimate.
 
 ========  =====  ======  ==========  =========
 Level     Mode   Corner  Setup (ps)  Hold (ps)
@@ -133,6 +173,60 @@ the registers behind the gates are left unclocked. These settings are the
 timer's and are not in the SDC, and the check excuses the timer's warnings
 about them and the freed ENA pins, which are no longer timed.
 
+2.4 Cluster timing views
+------------------------
+
+The cluster has a timing view of each mode at each corner, for timing at the
+chip with the cluster as one cell. Each view is written by OpenROAD's
+``write_timing_model`` in a session of its own, on the engine's hand-off view
+of the same corner and the cluster's sign-off SPEF of that corner, from a
+view SDC that declares ``clk`` and holds the inputs that set the mode. No
+driving cell, load, uncertainty, derate or port delay is set, because the
+chip applies its own. ``axi_clk`` is declared in neither mode, so the AXI
+ports take their arcs from ``clk`` (section 5.1). The held inputs have no
+arc in the view of their mode, as listed below.
+
+=====  ===============================================  =========================================
+Mode   View SDC                                         Inputs held
+=====  ===============================================  =========================================
+func   ``flow/handoff/cluster_view.sdc``                ``test_mode`` at 0
+shift  ``flow/handoff/cluster_view_shift.sdc``          ``scan_en``, ``test_mode``, ``rst_n`` and
+                                                        ``axi_rst_n`` at 1
+=====  ===============================================  =========================================
+
+The functional view leaves ``scan_en`` free, so that the chains' arcs are
+kept. The shift view holds the resets high, as the shift SDC does, because
+with the synchronizers bypassed a free reset would reach the registers that
+it resets. The stream and AXI inputs keep setup and hold arcs in the shift
+view, since holding ``SE`` leaves the scan flop's check arcs on ``D`` that
+carry no condition on it. These inputs carry no data while the chains
+shift, and the chip may time them with the tester's budget. Before the shift view is written,
+every clock gate of the top is opened as described in section 2.3.
+Without this the gates pass no clock in the timer, and every port whose
+registers sit behind a gate has no arc in the view.
+
+Each view is read back in a fresh OpenROAD session (make handoff-check), and
+the check fails on any of the following.
+
+* A warning or an error while the Liberty is read.
+* A library name other than ``spgemm_cluster_<corner>`` in functional mode
+  or ``spgemm_cluster_shift_<corner>`` in shift mode, or a cell other than
+  ``spgemm_cluster``.
+* A signal pin of the hand-off LEF that the view lacks, a pin of the view
+  that the LEF lacks, or a pin whose direction differs.
+* An arc related to any pin but ``clk``, or a ``clk`` without its insertion.
+* An input left free by the mode without a setup and a hold arc, or an
+  output without a clock-to-output arc.
+* An arc on a held input, on an input that the design does not read
+  (``s_axi_awprot``, ``s_axi_arprot`` and bits 1:0 of ``s_axi_awaddr`` and
+  ``s_axi_araddr``), or on one of the two outputs tied low (section 12).
+
+In a trial on the inputs of run S2, the check failed, as it must, on a
+shift view written from the functional view SDC, on one written with the
+clock gates held, on the shift view read as the functional one, and on
+copies of the shift view without the arcs of ``scan_out[0]`` or without the
+pin ``scan_in[0]`` (make handoff-check-bad).
+
 3. Outline and Pins
 ===================
 
@@ -151,9 +245,11 @@ Cluster        253.584 x 352.080    R0           (0.000, 0.000)
 
 The position and layer of each of the 676 signal pins is listed in
 ``doc/cluster_pins.csv``, which ``make doc/cluster_pins.csv`` writes from
-the cluster's final database with the script that writes the engine's table.
-The table was first written from the cluster of run C5 and came out the same
-from both cluster databases of run S2, with and without the late change. The pin groups are summarized below. Pins alternate between the two layers.
+the final cluster database of the release that the hand-off reads, with the
+script that writes the engine's table. The table was first written from the
+cluster of run C5 and came out the same from both cluster databases of run
+S2, with and without the late change. The pin groups are summarized below.
+Pins alternate between the two layers.
 
 ====================================  =====  ======  ====  ======================
 Group                                 Side   Layers  Pins  x range (um)
@@ -173,10 +269,16 @@ Total                                                676
 The north pins stand at the top edge (y = 352.016 um on M7 and 352.032 um on
 M5), and the south pins at the bottom edge. They are centred on the spine,
 which runs from x = 114.804 to 138.780 um, and the AXI and egress groups
-reach about 12 um west of it, over the engines' spine-side edges. The
-specification freezes the outlines, the engine positions and the engine
-pins, but not the cluster's own pin positions, so a later database can move
-them. The table is then written again and the chip must take the new one.
+reach about 12 um west of it, over the engines' spine-side edges.
+
+From release 1.1 on, the cluster's own pins are frozen as well, at the
+positions and layers of release 1.0 that ``doc/cluster_pins.csv`` lists,
+because the cluster is placed 32 times and its pins meet the fabric routers
+(Specification, section 7.6). Every later configuration of the cluster keeps
+``pins`` and ``pin_order`` in its frozen list, so that the sign-off command
+compares its pins with the layout it starts from. The layouts of release 1.1
+start from release 1.0's, so the chip takes the same table for both
+releases.
 
 4. Clocking
 ===========
@@ -342,6 +444,11 @@ Chains                      Owner                  Flops
 ``4 + 4e`` to ``7 + 4e``    Engine ``e`` (0 to 3)  2,321, 2,320, 2,320 and 2,320
 ==========================  =====================  ==============================
 
+In release 1.1 the flush flag adds five scan flops to each engine, one for
+each lane's flag and one for ``status[7]``, each joined in metal to the
+engine's shortest chain (section 10). The top's chains do not change. The
+spare flops that no fix uses are in no chain.
+
 The test inputs take the values below in each mode. The specification
 defines only these two modes, and no capture setting was timed.
 
@@ -388,8 +495,202 @@ left to the chip.
   takes as three feed points on each strap
   under the pad.
 
-9. What the Chip Must Provide
-=============================
+9. Spare Cells
+==============
+
+Release 1.1 holds spare cells at both levels, so that a later fix can be
+made in the metal and via layers alone once the cluster's base layers are
+committed (Specification, section 16). The spares stand in islands. Every
+island at either level holds the cells below, all LVT, and two tie cells
+for their inputs, 22 cells in all.
+
+===========  =====  =============================================
+Cell         Count  Use in a fix
+===========  =====  =============================================
+``SDFHx1``   2      New register, a scan flop of the design's kind
+``INVx1``    3      Polarity of a scan flop's ``QN``
+``NAND2x1``  2      General logic
+``NOR2x1``   2      General logic
+``AND3x1``   1      Enables and valid terms
+``AND4x1``   2      Zero tests of registered fields
+``AND5x1``   2      Zero tests of registered fields
+``AO21x1``   1      AND-OR
+``OA21x2``   1      OR-AND
+``AO22x1``   1      2-input mux, with an inverter
+``BUFx2``    2      Slew and hold repair
+``BUFx4f``   1      A longer net or a higher fanout
+``TIELOx1``  2      Ties of the island's inputs
+===========  =====  =============================================
+
+The islands of each level are placed as below. Each island's cells fill the
+free sites nearest to its point, so that no cell of release 1.0 moves, and
+an island whose point falls on a macro or its halo goes to the nearest row
+outside it. The distance bound is the Specification's, from each register
+of the level to the nearest spare of an island, Manhattan, and ``make
+spare-check`` measures it on the database with spares.
+
+==================  =======  ==============  =========================================  ============
+Level               Islands  Spare cells     Places                                     Bound (um)
+==================  =======  ==============  =========================================  ============
+``spgemm_engine``   32       640 + 64 ties   Grid of four columns and eight rows over   30
+                                             the core, at the centre of each cell of
+                                             the grid
+``spgemm_cluster``  16       320 + 32 ties   Eight along the spine's centre line        40
+                                             between the engines, four in the north
+                                             band and four in the south band, each
+                                             region's islands spread over the span
+                                             of its registers
+==================  =======  ==============  =========================================  ============
+
+Islands are named by place. In the engine, ``r<row>c<column>`` counts rows
+from the south and columns from the west, in the engine's own coordinates,
+so that the columns of ``u_engine2`` and ``u_engine3`` run from the east in
+the cluster. In the top, ``spine0`` to ``spine7`` run from south to north,
+and ``north0`` to ``north3`` and ``south0`` to ``south3`` from west to east. A
+spare is named ``spare_<island>_<kind>_<index>`` (``spare_r3c1_and5_0``).
+
+The islands as placed are given below as the box of each island's cells,
+from ``doc/engine_spares.csv`` (run P1) and ``doc/cluster_spares.csv`` (run
+P2). The spare check writes these tables from the databases with spares
+(``make doc/engine_spares.csv`` and ``make doc/cluster_spares.csv``), with
+the clock leaves of each island's flops. Six engine islands stand off their
+grid points, moved off the SRAMs' halos (run P1). The engine's boxes are in
+its own coordinates, with the origin at its south-west corner in R0, and the
+engine positions of section 3 carry them into the cluster, mirrored for
+``u_engine2`` and ``u_engine3``.
+
+==========  ===================  ===================
+Island      x (um)               y (um)
+==========  ===================  ===================
+``r0c0``    12.312 to 20.898     7.290 to 12.690
+``r0c1``    40.500 to 42.444     7.830 to 12.690
+``r0c2``    69.552 to 73.764     8.640 to 11.880
+``r0c3``    98.064 to 101.898    8.370 to 11.880
+``r1c0``    13.068 to 16.362     30.240 to 31.320
+``r1c1``    41.202 to 45.252     28.350 to 32.670
+``r1c2``    69.822 to 73.224     28.890 to 32.130
+``r1c3``    98.172 to 102.060    28.890 to 31.860
+``r2c0``    11.502 to 17.820     29.430 to 31.320
+``r2c1``    42.282 to 45.522     49.140 to 52.650
+``r2c2``    70.362 to 73.440     48.600 to 52.110
+``r2c3``    98.334 to 102.330    48.600 to 52.650
+``r3c0``    34.938 to 41.472     66.150 to 73.170
+``r3c1``    41.148 to 45.360     68.850 to 71.550
+``r3c2``    69.714 to 73.278     68.310 to 72.360
+``r3c3``    98.280 to 101.844    68.580 to 72.360
+``r4c0``    34.938 to 39.204     88.830 to 96.660
+``r4c1``    40.986 to 46.710     89.100 to 92.880
+``r4c2``    70.092 to 73.224     88.560 to 93.420
+``r4c3``    98.442 to 101.520    89.100 to 92.070
+``r5c0``    12.960 to 16.416     129.600 to 131.490
+``r5c1``    41.310 to 45.090     108.810 to 112.320
+``r5c2``    69.768 to 73.710     108.540 to 112.590
+``r5c3``    98.172 to 101.790    108.540 to 112.320
+``r6c0``    12.204 to 17.118     129.600 to 132.840
+``r6c1``    40.608 to 45.036     128.790 to 131.760
+``r6c2``    68.796 to 74.034     128.250 to 132.300
+``r6c3``    98.172 to 101.682    129.060 to 132.570
+``r7c0``    13.608 to 16.524     148.500 to 151.740
+``r7c1``    37.962 to 42.444     148.500 to 152.550
+``r7c2``    69.876 to 73.710     149.040 to 152.010
+``r7c3``    98.118 to 101.628    147.960 to 151.740
+==========  ===================  ===================
+
+The top's islands are given below, with the origin at the cluster's
+south-west corner.
+
+==========  ===================  ===================
+Island      x (um)               y (um)
+==========  ===================  ===================
+``north0``  95.688 to 98.550     343.980 to 346.950
+``north1``  112.482 to 115.560   343.980 to 346.950
+``north2``  128.520 to 131.598   343.710 to 347.220
+``north3``  150.930 to 156.654   341.010 to 346.140
+``south0``  92.124 to 95.040     4.590 to 8.100
+``south1``  112.104 to 115.668   5.130 to 7.560
+``south2``  132.840 to 136.242   4.860 to 7.830
+``south3``  153.414 to 157.464   4.320 to 8.100
+``spine0``  124.416 to 128.574   30.780 to 34.830
+``spine1``  125.604 to 128.142   72.630 to 74.790
+``spine2``  125.010 to 128.358   113.670 to 116.370
+``spine3``  125.766 to 127.872   154.440 to 156.600
+``spine4``  125.604 to 127.818   206.010 to 208.440
+``spine5``  125.604 to 127.710   263.520 to 265.950
+``spine6``  124.902 to 128.898   277.290 to 279.180
+``spine7``  125.496 to 128.196   317.520 to 321.030
+==========  ===================  ===================
+
+Every input of a spare, the flops' ``D``, ``SI`` and ``SE`` included, is
+tied low through one of its island's two ``TIELOx1`` cells, and every output
+is left open. Each spare flop's clock pin is on the nearest leaf net of the
+clock tree, so that it is timed as a register with a constant input and a
+fix needs no clock change. The spare flops are in no scan chain. Every
+spare and tie is ``dont_touch``. The spare stage places the fill again
+around the islands and routes only the tie nets and the clock leaves that
+gained a flop.
+
+10. Metal-only Changes
+======================
+
+A fix of a layout with spares is mapped onto free spares and routed in the
+metal and via layers, so that the base layers, the placement and the fill
+stay as released. A spare is free while every input other than a flop's
+clock is on a tie net and no output drives a net. The flush flag of release
+1.1 is the worked example. ``flow/flag/engine_map.tcl`` maps it onto the
+engine with spares (make flag-engine), and the late change's route and
+finish steps complete it. A fix is made in the steps below.
+
+=========  =====================================================================
+Step       Action
+=========  =====================================================================
+Gates      Each gate of the fix is a cell, an output net and its inputs, an input
+           being a net of the layout or the output of an earlier gate. It takes
+           the free spare of its cell nearest to the mean place of its inputs'
+           drivers, so that the logic grows out from the registers it reads.
+           Each flop is an ``SDFHx1`` with ``QN`` only, so a register is read
+           inverted from its ``QN`` net.
+Inputs     The spare's ``dont_touch`` mark is cleared. Each input pin leaves its
+           island's tie net and joins its signal net, and the output pin drives
+           a new net. A tie net left without a load is removed, and its tie
+           cell stays in place with its output open.
+Registers  A new register takes the free spare flop nearest to the gate that
+           drives its ``D`` (for ``status[7]``, to the port buffer that it
+           feeds), and ``D`` leaves the tie in the same way. Its clock is
+           already on a leaf.
+Scan       Each new register joins the engine's chain that is shortest at that
+           moment, after that chain's register nearest to it. Its ``SI`` takes
+           the link that led to the next stage, the next stage's ``SI`` takes
+           its ``QN`` net, and its ``SE`` leaves the tie for the nearest net of
+           ``scan_en``'s buffer tree. On the port's own net the new stubs raised
+           its slew at SS to 380 ps against 320 ps (run F1).
+Route      Only the changed nets lose their wires: the new nets and those that
+           gain or lose a pin, the tie nets, the chain links and ``scan_en``
+           among them. The global route is run again to give the detailed
+           router its guides, and the detailed router keeps the wires of every
+           other net.
+Judge      The change's own sign-off configuration holds the outline, the pins,
+           their order, the placement and the base layers against the layout with
+           spares, and bounds the cells added, removed and moved and the nets
+           rerouted (Specification, section 15.2).
+=========  =====================================================================
+
+For the flush flag, each lane's flag takes eleven spares: four ``AND5x1``
+and five ``AND4x1``, which test the registered exponent and fraction for
+zero and join the valid bit and the reset, a ``NOR2x1`` and an ``SDFHx1``.
+The sticky ``status[7]`` takes an ``AND5x1``, a ``NOR2x1``, an ``INVx1`` and
+an ``SDFHx1``. Each engine thus uses 48 spares and gains five scan flops.
+The port buffer of ``status[7]``, whose input release 1.0 ties low, is kept
+and takes the new register through the inverter.
+
+In the top, only the four ``status[7]`` nets from the engine pins to the
+spine's registers carry a new value. The flag's cluster stage times them on
+the views of the engine with the flag. Where every path meets timing and
+slew, the top's cells and wires stay those of the layout with spares, and
+where one fails, the stage stops, because the spare buffers of the top that
+the path would need are not mapped by this stage.
+
+11. What the Chip Must Provide
+==============================
 
 The chip's obligations are summarized below.
 
@@ -403,31 +704,50 @@ AXI phase             ``axi_phase`` from the clock controller, aligned to the
                       fabric's 400 MHz clock (section 4.2)
 Resets                As in section 6
 Test controls         ``scan_en`` and ``test_mode`` at 0 in functional
-                      operation and 1 during shift, with 20 chains
+                      operation and 1 during shift, with 20 chains, and
+                      both resets high during shift, as the shift views
+                      assume (section 2.4)
 Port timing           Fabric within the outside share of each port budget,
                       drivers and loads as in section 5.1
 Power                 Bumps as in section 8
 Routing               No chip wiring over the cluster on M1 to M9 other than
                       the bump connections
+Hand-off              The views of the release that the chip builds, whose
+                      outline and pins are the same in both releases
+                      (section 3)
 ====================  =========================================================
 
-10. Not Checked
+12. Not Checked
 ===============
 
-Both levels, with and without the late change, pass whole sign-off runs and
-the sign-off command's release runs in run S2. The following were not
-checked.
+Both levels of release 1.0, with and without the late change, pass whole
+sign-off runs and the sign-off command's release runs in run S2. The
+following were not checked.
 
+* No release run of release 1.1 has been made. The layouts with spares pass
+  their whole sign-off runs (runs P1 and P2) and the engine with the flush
+  flag is judged in run F1, but the cluster with the flush flag, the flat
+  timing and shift simulation of release 1.1's layouts and its hand-off have
+  no recorded run, so these notes give no timing, power or chain figure of
+  release 1.1.
 * The kit's DRC deck ran on the windows that the sign-off command draws, 41
   of the engine's 204 and 188 of the cluster's 936, and not on the rest.
-* The cluster's timing view is of functional mode only. Shift-mode timing at
-  the chip needs the flat view and the shift SDC.
+* Release 1.0's hand-off of run S2 has the cluster's timing views of
+  functional mode only. ``make handoff-1.0`` writes the shift views too,
+  and they were written and read back only in a trial on the inputs of run
+  S2.
+* The timing views cover the two modes of the Specification, and no capture
+  setting (section 7). The view check compares each view's pins and arcs
+  with the LEF and the mode, not its delays with timing of the netlist and
+  its SPEF.
 * The hand-off SDC was read in OpenROAD only. Its reference pins are taken
   at SS, and the check reports how far they stand from the mean at TT and FF.
 * No chip-level LVS or DRC was run with the hand-off views. Each level's LVS
   and DRC are those of its sign-off run.
-* The cluster's pin positions are not frozen (section 3).
+* No check compares ``doc/cluster_pins.csv`` with a layout. The sign-off
+  command compares each configuration's pins with the layout it starts from
+  (section 3).
 * The cluster's outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are tied
-  low and have no arc in its timing view, so timing at the chip sees them as
+  low and have no arc in its timing views, so timing at the chip sees them as
   unclocked.
 * Every SRAM timing and power figure rests on typical-only views.

@@ -64,10 +64,29 @@ proc next_stop {net} {
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
+# An idle spare flop (specification, section 16.3) stays outside the
+# chains: it is dont_touch and its scan enable is on a tie cell. A spare that
+# a fix has taken loses dont_touch and must be on a chain.
+proc idle_spare {inst} {
+    if {![string match spare_* [$inst getName]] || ![$inst isDoNotTouch]} {
+        return 0
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    return [string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
 set scan_flops [dict create]
+set idle_spares 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        dict set scan_flops [$inst getName] 0
+        if {[idle_spare $inst]} {
+            incr idle_spares
+        } else {
+            dict set scan_flops [$inst getName] 0
+        }
     }
 }
 
@@ -153,7 +172,7 @@ set unchained [expr {[dict size $scan_flops] - $chained}]
 puts $output "scan_flops [dict size $scan_flops] unchained $unchained"
 close $output
 
-puts "scan flops [dict size $scan_flops], on no chain $unchained"
+puts "scan flops [dict size $scan_flops], on no chain $unchained, idle spare flops $idle_spares"
 if {$failures || $unchained || $chain == 0} {
     puts "SCAN NETLIST FAIL"
     exit 1
