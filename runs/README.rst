@@ -67,6 +67,15 @@ S1         make signoff, clean      32284f0    +29.6      0        +5.8     0   
                                                                                                measures failed, stopped
 S2         make signoff, clean      944311f    +7.2       0        +2.8     0          0       all four configurations and
                                                                                                checks PASS, release PASS
+T1         closing route threads    944311f    n/a        n/a      +5.8     0          0       same markers every pass,
+                                                                                               closed cluster byte-identical
+                                                                                               to S2
+P1         engine spares on S2      5263ba1    +7.8       0        +2.9     0          0       PASS, +704 cells, 350 nets
+                                                                                               rerouted
+P2         cluster spares on S2     5263ba1    +27.5      0        +5.8     0          0       PASS, +352 cells, 104 nets
+                                                                                               rerouted
+F1         engine flush flag        f2aba5f    +7.4       0        +3.4     0          0       FAIL: goals (1 cell removed,
+                                                                                               368 nets rerouted); rest pass
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

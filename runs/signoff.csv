@@ -67,6 +67,19 @@ spgemm_engine_eco,setup_slack_ns,0.007192
 spgemm_engine_eco,synth_cells,56342
 spgemm_engine_eco,timed_endpoints,40010
 spgemm_engine_eco,wire_length_um,352330
+spgemm_engine_flag,bench_dense_pair_cycles,1024
+spgemm_engine_flag,cell_area_um2,8379.58
+spgemm_engine_flag,core_area_um2,18212.2
+spgemm_engine_flag,die_area_um2,18474.3
+spgemm_engine_flag,excepted_endpoints,0
+spgemm_engine_flag,exceptions,4
+spgemm_engine_flag,hold_slack_ns,0.003392
+spgemm_engine_flag,period_ns,1.25
+spgemm_engine_flag,power_mw,59.5416
+spgemm_engine_flag,setup_slack_ns,0.007363
+spgemm_engine_flag,synth_cells,56066
+spgemm_engine_flag,timed_endpoints,40032
+spgemm_engine_flag,wire_length_um,356430
 spgemm_engine_spare,bench_dense_pair_cycles,1024
 spgemm_engine_spare,cell_area_um2,8379.58
 spgemm_engine_spare,core_area_um2,18212.2

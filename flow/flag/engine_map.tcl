@@ -313,7 +313,28 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
     lappend chains $stages
 }
-set scan_en [[$block findBTerm scan_en] getNet]
+# SE takes the nearest net of scan_en's buffer tree. On the port's own net,
+# whose loads are the tree's first buffers and a few registers, the five new
+# stubs raised the slew at SS to 380 ps against 320 ps (run F1).
+proc buffered_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[buffered_nets $output]
+            }
+        }
+    }
+    return $found
+}
+set scan_en_root [[$block findBTerm scan_en] getNet]
+set scan_en_nets [lrange [buffered_nets $scan_en_root] 1 end]
+if {![llength $scan_en_nets]} {
+    error "scan_en has no buffer tree"
+}
+
 foreach flop $flag_flops {
     set shortest 0
     for {set chain 1} {$chain < 4} {incr chain} {
@@ -336,6 +357,7 @@ foreach flop $flag_flops {
     set link [$next_si getNet]
     set si [$flop findITerm SI]
     set se [$flop findITerm SE]
+    set scan_en [nearest_net $scan_en_nets [location $flop]]
     lappend changed_nets [$link getName] [[$si getNet] getName] [[$se getNet] getName] [$scan_en getName]
     $si disconnect
     $next_si disconnect
@@ -344,7 +366,7 @@ foreach flop $flag_flops {
     $se disconnect
     $se connect $scan_en
     lset chains $shortest [linsert $stages [expr {$best + 1}] [$flop findITerm SI]]
-    puts "[$flop getName]: chain $shortest after [[[lindex $stages $best] getInst] getName]"
+    puts "[$flop getName]: chain $shortest after [[[lindex $stages $best] getInst] getName], scan enable [$scan_en getName]"
 }
 
 # ----------------------------------------------------------------------------

@@ -2,9 +2,9 @@
 .. P1_engine_spares.rst : spare cells in the engine with the late change
 .. ============================================================================
 
-==========================================
+===========================================
 P1. Spare Cells in the Engine (Release 1.1)
-==========================================
+===========================================
 
 The spare stage (``make spare-engine``, ``flow/spare/spares.tcl``) ran on
 the engine with the late change, rebuilt this session from a clean build

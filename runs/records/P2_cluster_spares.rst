@@ -2,9 +2,9 @@
 .. P2_cluster_spares.rst : spare cells in the cluster with the late change
 .. ============================================================================
 
-===========================================
+============================================
 P2. Spare Cells in the Cluster (Release 1.1)
-===========================================
+============================================
 
 The spare stage (``make spare-cluster``) ran on the cluster with the late
 change of this session's rebuild, whose DEF is byte-identical to run S2's

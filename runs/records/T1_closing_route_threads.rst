@@ -50,8 +50,11 @@ The eight-thread route ended with no marker after 52 minutes, and the
 stage went on from its database (threshold swaps, judge, finish). The swap
 step gave 94 swaps and FF hold of +5.8 ps, as in run C9, and the picture
 of the final database came out byte-identical to the committed picture of
-release 1.0. The cluster's late change on it then judged setup +29.7 ps
-and hold +5.8 ps and added the same two buffers as run X6.
+release 1.0. The build folder of run S2 was still on this machine, and the
+closed cluster's ``final.odb`` and ``final.def`` of this build are
+byte-identical to run S2's, as are the DEFs of the engine, the engine with
+the late change and the cluster with the late change, which was made on
+this build and added the same two buffers as run X6.
 
 The speed-up was small because the machine was loaded: in the first two
 passes the eight threads took longer than the four, while the engine's
@@ -70,7 +73,7 @@ cores 12-14 are done by then.
 4. Not Checked
 ==============
 
-The whole layouts were not compared file by file, because the four-thread
-route did not end. The closed cluster's sign-off run was not made on this
-build, so its figures are not yet shown equal to run S2's. The time of the
+The four-thread route of this build did not end, so the comparison is
+with run S2's route, made from the same input on four threads. The closed
+cluster's sign-off run was not made again on this build. The time of the
 step on seven threads on an unloaded machine was not measured.

@@ -13,15 +13,47 @@ cycle, accumulating in normalized extended precision and rounding once to
 FP32. An AXI4-Lite block at 400 MHz, divided from the core clock, gives
 status and counters. A late change, taken as an ECO on the closed engine,
 flushes subnormal merge results to zero and sets a sticky overflow flag on
-engine status bit 6.
+engine status bit 6. Release 1.1 adds spare cells at both levels and, as a
+change in the metal and via layers alone, a sticky flag on engine status
+bit 7 for results that the flush to zero cleared.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `verification.rst`, and the review table in
 `design_review.rst`).
 
-## Targets and measured results
+## Releases
 
-The design is signed off. One `make signoff` from a clean checkout of
+The releases are listed below. Each stays buildable from this checkout by
+its own make targets.
+
+| Release | Holds | Commit and run | State |
+|---|---|---|---|
+| 1.0 | Both levels with the late change (status bit 6) | 944311f, run S2 (`make signoff-1.0`) | Signed off |
+| 1.1 | Release 1.0's layouts with spare cells at both levels, and the flush flag (status bit 7) made from them in metal only | not yet made | In progress, see below |
+
+Release 1.1 is not signed off. The layouts built for it so far were made
+stage by stage from release 1.0's, rebuilt this session with byte-identical
+layouts (run T1), and each was judged by its whole sign-off run, as listed
+below.
+The cluster with the flush flag, the project's own checks on the release
+1.1 layouts but the engine's scan shift, one `make signoff` of release 1.1
+from a clean checkout and the release runs have not been made, and
+`signoff/pending` lists each.
+
+| Layout | Verdict | Setup SS | Hold FF | Change | Run |
+|---|---|---|---|---|---|
+| Engine with spares | SIGNOFF PASS | +7.8 ps | +2.9 ps | 704 cells added in 32 islands, 350 nets rerouted | P1 |
+| Cluster with spares | SIGNOFF PASS | +27.5 ps | +5.8 ps | 352 cells added in 16 islands, 104 nets rerouted | P2 |
+| Engine with the flush flag | SIGNOFF FAIL on its own goals only (28 checks pass) | +7.4 ps | +3.4 ps | 48 spares used, no cell added or moved; the command counts 1 cell removed and 368 nets rerouted against bounds of 0 and 250 | F1 |
+
+Each layout keeps the outline, pins, pin order and placement of the one it
+starts from, and the flush flag also every base layer, by the sign-off
+command's frozen check. Every timing figure rests on the typical-only SRAM
+views and is an estimate.
+
+## Targets and measured results of release 1.0
+
+The design of release 1.0 is signed off. One `make signoff` from a clean checkout of
 commit 944311f with an empty build folder (run S2) rebuilt the engine and
 the cluster to GDS, applied the late change to both closed databases, and
 gave SIGNOFF PASS in the whole sign-off run of each of the four
@@ -30,10 +62,9 @@ Every project check of that run passed on the closed and on the changed
 databases (reset, latency, scan shift through every chain, flat timing at
 SS, TT and FF in both modes, and the measures), and `make handoff` wrote
 every view. The sign-off command's release run (`--release`) on that build
-passed at all four configurations. `signoff/pending` is empty. Release 1.0
-is the design of commit 944311f as run S2 built it. The commit that adds
-this README changes only documents, run records, the empty pending list
-and the recorded figures of the engine with the late change.
+passed at all four configurations. Release 1.0
+is the design of commit 944311f as run S2 built it; that run's
+`make signoff` is now `make signoff-1.0`.
 
 Each figure below names its run. The S2 figures equal those of the runs
 built stage by stage (E9, C9, X6), except the engine with the late change,
@@ -94,10 +125,26 @@ the cluster's GDS on every drawn layer. All of it was rebuilt and judged in
 one `make signoff` from a clean checkout (run S2, 4 hours 45 minutes on
 this machine's 15 cores), followed by the release runs.
 
-Open: nothing stands in `signoff/pending`. The checks that were not run in
-full are listed in the integration notes (section 10): the kit's DRC deck
-ran on the windows the sign-off command draws, the cluster's timing view
-is of functional mode only, and no chip-level DRC or LVS was run.
+Release 1.1, closed so far: spare cells in the engine and in the top,
+each signed off (runs P1 and P2); the flush flag specified (Interface
+Specification, section 12; specification, section 15), patched in `eco/`
+on top of the late change, with its model switch, cases, bench, coverage
+and mutants passing at both levels; its metal-only mapping onto the
+engine's spares (48 spares, five new flops joined to the chains in metal,
+scan shift through every chain passing, every sign-off check but the
+change's own goals passing, run F1); the cluster's pins frozen from
+release 1.1 on (specification, section 7.6); the hand-off's shift-mode
+timing view of the cluster and the check that reads both modes' views back
+(tried on release 1.0's databases); and the closing route of the cluster on
+seven threads, which gives release 1.0's layout byte for byte (run T1).
+
+Open: the items in `signoff/pending`: the flush flag's two goal misses at
+the engine (run F1), the cluster with the flush flag, the
+project's flat timing and measures on the release 1.1 layouts, and one
+`make signoff` of release 1.1 from a clean checkout with its release runs.
+The checks that were not run in full are listed in the integration notes
+(section 12): the kit's DRC deck ran on the windows the sign-off command
+draws, and no chip-level DRC or LVS was run.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
@@ -109,12 +156,23 @@ engine checks arm at the third low reset edge in a row, which relies on the
 reset being asserted from the first cycle, as the testbench does. The
 closing stage of the cluster routes every signal net again, because an
 incremental route met hundreds of thousands of router markers, so it costs
-about an hour. The cluster ECO's route sees the clock nets' double-spacing
+about an hour on four threads, and about 52 minutes on eight threads of a
+loaded machine (run T1). The cluster ECO's route sees the clock nets' double-spacing
 rule at default spacing, because the router reads the closed clock wires
 back without their tapers and finds false markers at the pins, so the new
 wires keep only default spacing to clock wires (run X6). The conversion of
 a subnormal stored value is left without a use by the late change, and its
 mutant survives on the patched RTL (SpGEMM Cluster Verification Plan, section 7.3).
+
+Two limits on margin and power are left for a later change of the base
+layers. The engine's worst setup path, from `wr_data[207]` to
+`u_ingress.write_values[207]` (+7.7 ps at SS, runs E9 and S2), passes the
+port buffer and four hold buffers of about 30 ps each, because its capture
+register is clocked about 35 ps ahead of the mean arrival (245.5 ps against
+280.1 ps at SS) to which the port's -5 ps minimum refers. The engine's
+clock tree uses the largest SLVT buffer (`BUFx12_ASAP7_75t_SL`) at every
+level, which costs clock power that smaller buffers at the leaves would
+save.
 
 ## Tools
 
@@ -128,7 +186,7 @@ Icarus Verilog, GNU patch, KLayout and Python 3 with `numpy` and `pytest`
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: model tests, unit benches, the reset and latency checks, signoff lock, design, bench, coverage and mutants at both levels, the late change's merge bench and the cluster bench on the patched RTL, the engine flow through global placement with its checks and early sign-off, and the cluster placed on the engine's views with its checks and early sign-off |
+| `make ci` | The test command of CI: model tests, unit benches, the reset and latency checks, signoff lock, design, bench, coverage and mutants at both levels, both late changes' merge benches and the cluster bench on each patched RTL, the engine flow through global placement with its checks and early sign-off, and the cluster placed on the engine's views with its checks and early sign-off |
 | `make model` | Reference-model tests |
 | `make cases` | Regenerate `tests/cases/` from the model |
 | `make unit` | Unit benches of the macro models, numerics, engine and cluster |
@@ -136,8 +194,14 @@ Icarus Verilog, GNU patch, KLayout and Python 3 with `numpy` and `pytest`
 | `make eco-src`, `eco-unit`, `eco-bench` | The late change applied to a copy of the sources, its merge bench, and its function checks at both levels |
 | `make engine-place` | Engine from RTL to the placed database in `build/engine/` |
 | `make cluster-place` | Cluster placed on views of the placed engine in `build/cluster/` |
-| `make signoff` | Both levels from RTL to GDS, the whole `signoff` run at each, the late change on both closed databases with its own sign-off runs, the project's own checks on the closed and the changed databases (reset, latency, scan shift, flat timing, measures), and the hand-off; it takes hours |
-| `make handoff` | The hand-off views in `build/handoff/` from the ECO databases and their sign-off runs: GDS, LEF, Liberty per corner, netlists, SPEF and resolved SDC per mode of both levels, the flat netlist with its SPEF set, and the flat database of the cluster with the engines' contents in place, each SDC read back with the netlist and SPEF of every corner and the flat database's layout compared with the cluster's GDS |
+| `make signoff` | Release 1.1 from RTL to GDS: release 1.0's engine and cluster with the late change, the spare cells and the flush flag at both levels, the whole `signoff` run of each layout that release 1.1 ships, the project's own checks on them (reset, latency, scan shift, flat timing, measures), and the hand-off; it takes hours |
+| `make signoff-1.0` | Release 1.0 as run S2 built and judged it: both levels, the late change, the four sign-off runs, the checks and release 1.0's hand-off |
+| `make flag-src`, `flag-unit`, `flag-bench` | The flush flag's patches applied on top of the late change's, its model tests and merge bench, and its function checks at both levels |
+| `make spare-engine`, `spare-cluster`, `spare-check` | Spare cells in the released layouts of each level, and the check of their islands, ties and distance to every register |
+| `make flag-engine`, `flag-cluster` | The flush flag mapped onto the engine's spares in metal only, and the cluster judged on the flag engine's views |
+| `make spare-engine-signoff`, `spare-cluster-signoff`, `flag-engine-signoff`, `flag-cluster-signoff` | The whole sign-off run of each release 1.1 configuration |
+| `make handoff` | The hand-off views of release 1.1 in `build/handoff/` from the flush flag's databases and their sign-off runs: GDS, LEF, Liberty per corner (the cluster's in functional and in shift mode), netlists, SPEF and resolved SDC per mode of both levels, the flat netlist with its SPEF set, and the flat database of the cluster with the engines' contents in place, each SDC and cluster view read back and the flat database's layout compared with the cluster's GDS |
+| `make handoff-1.0` | The same for release 1.0 in `build/handoff_1.0/`, from the ECO databases and their sign-off runs |
 | `make check-reset`, `check-latency`, `check-scan`, `check-flat`, `check-measures` | The project's own checks one by one |
 
 `build/` holds every output. It may be a link to a folder elsewhere.
