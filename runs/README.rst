@@ -74,7 +74,7 @@ P1         engine spares on S2      5263ba1    +7.8       0        +2.9     0   
                                                                                                rerouted
 P2         cluster spares on S2     5263ba1    +27.5      0        +5.8     0          0       PASS, +352 cells, 104 nets
                                                                                                rerouted
-F1         engine flush flag        f2aba5f    +7.4       0        +3.4     0          0       FAIL: goals (1 cell removed,
+F1         engine flush flag        0388bf5    +7.4       0        +3.4     0          0       FAIL: goals (1 cell removed,
                                                                                                368 nets rerouted); rest pass
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 

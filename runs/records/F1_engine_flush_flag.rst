@@ -100,9 +100,28 @@ Nets rerouted               350             368
 59 idle spare flops outside the chains. It had failed on those 59 before
 the check learned to count idle spares apart.
 
-4. Not Checked
+4. Views and the Top
+====================
+
+``make flag-engine-views`` wrote the flag engine's views from its sign-off
+SPEF, one corner a session. ``status[7]`` has a register's arc at every
+corner, and the LEF is the released one byte for byte. The cluster's judge
+(``make build/flag/cluster/final.odb``, the late change's judge with
+``ECO_STATUS_BIT=7``) timed the cluster with spares on these views.
+
+::
+
+    judge  WNS +29.8 ps  hold +5.8 ps at SS/FF  status[7] loads failing: 0
+
+Every ``status[7]`` path meets setup and hold at SS and FF, the least hold
+being +70.9 ps at FF from ``u_engine0``, and the worst slew is 125.0 ps,
+from ``u_engine1``. Unlike ``status[6]`` before the late change, these nets
+were already buffered in the top, so the top needs no change and keeps the
+spare cluster's cells and wires.
+
+5. Not Checked
 ==============
 
-The views of the flag engine, the cluster's judge on them, flat timing and
-the measures were not run before this record was written. Every timing
+The cluster with the flush flag has no GDS and no sign-off run yet. Flat
+timing and the measures were not run on the flag layouts. Every timing
 figure rests on the typical-only SRAM views and is an estimate.

@@ -7,7 +7,7 @@ P1. Spare Cells in the Engine (Release 1.1)
 ===========================================
 
 The spare stage (``make spare-engine``, ``flow/spare/spares.tcl``) ran on
-the engine with the late change, rebuilt this session from a clean build
+the engine with the late change, rebuilt from a clean build
 folder with the committed flows of release 1.0. The rebuilt engine and its
 late change gave the sign-off figures of run S2 to the last digit (setup
 +7.658 ps and +7.192 ps, hold at FF +3.072 ps and +2.799 ps), and the
@@ -75,5 +75,5 @@ not run on this database.
 ==============
 
 The project's scan shift, flat timing and measures were not run on the
-engine with spares in this session. The spare flops are outside the
+engine with spares. The spare flops are outside the
 chains, so the chains are those of release 1.0.

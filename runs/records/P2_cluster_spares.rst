@@ -7,7 +7,7 @@ P2. Spare Cells in the Cluster (Release 1.1)
 ============================================
 
 The spare stage (``make spare-cluster``) ran on the cluster with the late
-change of this session's rebuild, whose DEF is byte-identical to run S2's
+change rebuilt from a clean build folder, whose DEF is byte-identical to run S2's
 (run T1), with the top timed on the views of the engine with spares of
 run P1.
 

@@ -32,11 +32,10 @@ its own make targets.
 | 1.1 | Release 1.0's layouts with spare cells at both levels, and the flush flag (status bit 7) made from them in metal only | not yet made | In progress, see below |
 
 Release 1.1 is not signed off. The layouts built for it so far were made
-stage by stage from release 1.0's, rebuilt this session with byte-identical
-layouts (run T1), and each was judged by its whole sign-off run, as listed
-below.
-The cluster with the flush flag, the project's own checks on the release
-1.1 layouts but the engine's scan shift, one `make signoff` of release 1.1
+stage by stage from release 1.0's, rebuilt from a clean build folder with
+byte-identical layouts (run T1), and each was judged by its whole sign-off
+run, as listed below. The cluster with the flush flag, the flat timing and
+measures of the release 1.1 layouts, one `make signoff` of release 1.1
 from a clean checkout and the release runs have not been made, and
 `signoff/pending` lists each.
 
@@ -45,6 +44,7 @@ from a clean checkout and the release runs have not been made, and
 | Engine with spares | SIGNOFF PASS | +7.8 ps | +2.9 ps | 704 cells added in 32 islands, 350 nets rerouted | P1 |
 | Cluster with spares | SIGNOFF PASS | +27.5 ps | +5.8 ps | 352 cells added in 16 islands, 104 nets rerouted | P2 |
 | Engine with the flush flag | SIGNOFF FAIL on its own goals only (28 checks pass) | +7.4 ps | +3.4 ps | 48 spares used, no cell added or moved; the command counts 1 cell removed and 368 nets rerouted against bounds of 0 and 250 | F1 |
+| Cluster with the flush flag | not yet run | n/a | n/a | none needed in the top: on the flag engine's views every status[7] path meets timing (hold at least +70.9 ps at FF) and slew | F1 |
 
 Each layout keeps the outline, pins, pin order and placement of the one it
 starts from, and the flush flag also every base layer, by the sign-off
