@@ -15,7 +15,7 @@ FLAG_ENGINE_START   ?= build/spare/engine/final.odb
 FLAG_CLUSTER_START  ?= build/spare/cluster/final.odb
 FLAG_SYNTH           = $(FLAG_ENGINE)/synth/results/asap7/spgemm_engine/base/1_2_yosys.v
 
-# The late change's route and finish steps run on the flag's folder.
+# The late change's finish step runs on the flag's folder.
 FLAG_ENV             = ECO_ENGINE_BUILD=$(FLAG_ENGINE) FLAG_ENGINE_START=$(FLAG_ENGINE_START)
 
 flag_step = mkdir -p $(FLAG_ENGINE)/logs && \
@@ -42,19 +42,39 @@ $(FLAG_SYNTH): eco/rtl.patch eco/flag_rtl.patch flow/engine/config.mk
 # ----------------------------------------------------------------------------
 $(FLAG_ENGINE)/global_route.odb: flow/flag/engine_map.tcl $(ECO_ENGINE_TCL)
 	$(call eco_require,$(FLAG_ENGINE_START))
-	rm -f $(FLAG_ENGINE)/STATUS $(FLAG_ENGINE)/route_access_nets.txt
+	rm -f $(FLAG_ENGINE)/STATUS $(FLAG_ENGINE)/route_access_nets.txt $(FLAG_ENGINE)/route_keepouts.txt
 	$(call flag_step,flag/engine_map)
 
-# Exit code 2 asks for another attempt with more nets unrouted.
-$(FLAG_ENGINE)/routed.odb: $(FLAG_ENGINE)/global_route.odb flow/eco/engine_route.tcl
+# Only the changed nets are routed: every other net is held as special
+# wiring for the route and gets its own wire back after it (run F2). Each
+# attempt that leaves no router marker is checked with every net regular in
+# a session of its own, and each marker between a routed and a held net
+# becomes a keep-out. Exit code 2 of the route or of the keep-out step asks
+# for another attempt: with the held nets that a router marker named routed
+# too, or with the new keep-outs.
+FLAG_ROUTE_SCRIPTS = flow/flag/engine_route.py flow/flag/route_check.tcl flow/flag/route_keepouts.py
+
+$(FLAG_ENGINE)/routed.odb: $(FLAG_ENGINE)/global_route.odb $(FLAG_ROUTE_SCRIPTS)
 	mkdir -p $(FLAG_ENGINE)/logs
-	for attempt in 1 2 3 4; do \
-	    $(FLAG_ENV) ECO_ROUTE_LOG=$(FLAG_ENGINE)/logs/engine_route.log $(FLAG_OPENROAD) flow/eco/engine_route.tcl \
+	rm -f $(FLAG_ENGINE)/route_access_nets.txt $(FLAG_ENGINE)/route_keepouts.txt $(FLAG_ENGINE)/routed_attempt.odb
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	    $(FLAG_ENV) FLAG_THREADS=$(FLAG_THREADS) taskset -c $(FLAG_CORES) openroad -python -exit flow/flag/engine_route.py \
 	        > $(FLAG_ENGINE)/logs/engine_route.log 2>&1; \
 	    status=$$?; cp $(FLAG_ENGINE)/logs/engine_route.log $(FLAG_ENGINE)/logs/engine_route_$$attempt.log; \
+	    if [ $$status -eq 0 ]; then \
+	        ROUTE_CHECK_DB=$(FLAG_ENGINE)/routed_attempt.odb ROUTE_CHECK_REPORT=$(FLAG_ENGINE)/reports/route_check.rpt \
+	            taskset -c $(FLAG_CORES) openroad -exit -no_init -threads $(FLAG_THREADS) flow/flag/route_check.tcl \
+	            > $(FLAG_ENGINE)/logs/route_check_$$attempt.log 2>&1 && \
+	        python3 flow/flag/route_keepouts.py $(FLAG_ENGINE) > $(FLAG_ENGINE)/logs/route_keepouts_$$attempt.log 2>&1; \
+	        status=$$?; \
+	    fi; \
+	    echo "route attempt $$attempt: exit code $$status"; \
 	    [ $$status -eq 2 ] || break; \
 	done; \
-	[ $$status -eq 0 ] || { tail -40 $(FLAG_ENGINE)/logs/engine_route.log; exit 1; }
+	[ $$status -eq 0 ] || { tail -20 $(FLAG_ENGINE)/logs/engine_route.log $(FLAG_ENGINE)/logs/route_*_$$attempt.log; exit 1; }
+	grep '^route ' $(FLAG_ENGINE)/STATUS | tail -1 | grep -q 'router markers 0$$' || \
+	    { grep '^route ' $(FLAG_ENGINE)/STATUS | tail -1; exit 1; }
+	mv $(FLAG_ENGINE)/routed_attempt.odb $@
 
 $(FLAG_ENGINE)/final.odb $(FLAG_ENGINE)/final.def &: $(FLAG_ENGINE)/routed.odb flow/eco/engine_finish.tcl
 	$(call flag_step,eco/engine_finish)

@@ -4,8 +4,8 @@
 
 source flow/eco/engine_settings.tcl
 
-# ECO_ENGINE_BUILD names the flag's folder, so that the late change's
-# route and finish steps run on it unchanged.
+# ECO_ENGINE_BUILD names the flag's folder, so that the flag's route step
+# and the late change's finish step run on it.
 set flag_dir $eco_dir
 read_db [eco_setting FLAG_ENGINE_START build/spare/engine/final.odb]
 set block [ord::get_db_block]
@@ -374,26 +374,61 @@ foreach flop $flag_flops {
 # ----------------------------------------------------------------------------
 # The changed nets lose their wires, the tie nets that lost a load among
 # them, and every net is routed globally again so that the detailed router
-# has guides. It keeps the wires of the nets that were not touched.
+# has guides. The route step holds the wires of the nets not touched.
 set changed_nets [lsort -unique $changed_nets]
 
 # A tie net whose only load the change took (the one before the status[7]
-# port buffer) is left with its driver alone, which the router refuses. The
-# net goes, and the tie cell stays in place with its output open.
-set kept {}
+# port buffer) would be left with its driver alone, which the router
+# refuses (DRT-0222), and the tie cell would then count as removed. It
+# takes one input of the nearest free spare gate instead, which stays free
+# since that input is still on a tie; the island's tie net that gave up the
+# input is changed too.
+proc keep_tie {net} {
+    global block free
+    set tie [driver_inst $net]
+    if {$tie eq "NULL" || ![string match TIELO* [[$tie getMaster] getName]]} {
+        error "[$net getName] is left with one pin and no tie cell drives it"
+    }
+    lassign [location $tie] x y
+    set best ""
+    dict for {cell insts} $free {
+        if {[string match SDF* $cell]} {
+            continue
+        }
+        foreach inst $insts {
+            lassign [location $inst] ix iy
+            set gap [expr {abs($ix - $x) + abs($iy - $y)}]
+            if {$best eq "" || $gap < $best_gap} {
+                set best $inst
+                set best_gap $gap
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare gate left for the tie [$tie getName]"
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} {
+            set island_tie [$iterm getNet]
+            $best setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $best setDoNotTouch 1
+            puts [format "Tie %s keeps a load: %s/%s, %.1f um away" [$tie getName] [$best getName] \
+                      [[$iterm getMTerm] getName] [expr {$best_gap / double([$block getDbUnitsPerMicron])}]]
+            return [$island_tie getName]
+        }
+    }
+    error "spare [$best getName] has no input"
+}
+
 foreach name $changed_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-        }
-        odb::dbNet_destroy $net
-        puts "Net $name left with one pin: removed"
-    } else {
-        lappend kept $name
+        lappend changed_nets [keep_tie $net]
     }
 }
-set changed_nets $kept
+set changed_nets [lsort -unique $changed_nets]
 
 foreach name $changed_nets {
     set net [$block findNet $name]
@@ -409,8 +444,8 @@ global_route -congestion_iterations 50 -verbose \
 # ----------------------------------------------------------------------------
 # Lists and database
 # ----------------------------------------------------------------------------
-# The route and finish steps of the late change read these lists. The
-# change adds no cell, so the lists of new and repair cells are empty.
+# The flag's route step and the late change's finish step read these lists.
+# The change adds no cell, so the lists of new and repair cells are empty.
 write_list $flag_dir/changed_nets.txt $changed_nets
 write_list $flag_dir/scan_nets.txt {}
 write_list $flag_dir/repair_nets.txt {}
