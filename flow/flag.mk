@@ -42,7 +42,8 @@ $(FLAG_SYNTH): eco/rtl.patch eco/flag_rtl.patch flow/engine/config.mk
 # ----------------------------------------------------------------------------
 $(FLAG_ENGINE)/global_route.odb: flow/flag/engine_map.tcl $(ECO_ENGINE_TCL)
 	$(call eco_require,$(FLAG_ENGINE_START))
-	rm -f $(FLAG_ENGINE)/STATUS $(FLAG_ENGINE)/route_access_nets.txt $(FLAG_ENGINE)/route_keepouts.txt
+	rm -f $(FLAG_ENGINE)/STATUS $(FLAG_ENGINE)/route_access_nets.txt $(FLAG_ENGINE)/route_keepouts.txt \
+	    $(FLAG_ENGINE)/route_again.txt
 	$(call flag_step,flag/engine_map)
 
 # Only the changed nets are routed: every other net is held as special
@@ -56,8 +57,9 @@ FLAG_ROUTE_SCRIPTS = flow/flag/engine_route.py flow/flag/route_check.tcl flow/fl
 
 $(FLAG_ENGINE)/routed.odb: $(FLAG_ENGINE)/global_route.odb $(FLAG_ROUTE_SCRIPTS)
 	mkdir -p $(FLAG_ENGINE)/logs
-	rm -f $(FLAG_ENGINE)/route_access_nets.txt $(FLAG_ENGINE)/route_keepouts.txt $(FLAG_ENGINE)/routed_attempt.odb
-	for attempt in 1 2 3 4 5 6 7 8; do \
+	rm -f $(FLAG_ENGINE)/route_access_nets.txt $(FLAG_ENGINE)/route_keepouts.txt $(FLAG_ENGINE)/route_again.txt \
+	    $(FLAG_ENGINE)/routed_attempt.odb
+	for attempt in $$(seq 1 16); do \
 	    $(FLAG_ENV) FLAG_THREADS=$(FLAG_THREADS) taskset -c $(FLAG_CORES) openroad -python -exit flow/flag/engine_route.py \
 	        > $(FLAG_ENGINE)/logs/engine_route.log 2>&1; \
 	    status=$$?; cp $(FLAG_ENGINE)/logs/engine_route.log $(FLAG_ENGINE)/logs/engine_route_$$attempt.log; \

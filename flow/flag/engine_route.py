@@ -37,7 +37,17 @@ tcl("source flow/eco/engine_settings.tcl")
 tcl(f"set_thread_count {int(os.environ.get('FLAG_THREADS', '8'))}")
 eco_dir = tcl("set eco_dir")
 report_dir = tcl("set report_dir")
-tcl(f"read_db {eco_dir}/global_route.odb")
+# The first attempts start from the map's database and route every listed
+# net. Once an attempt has routed without a router marker and its check
+# named some routed nets (route_again.txt, from route_keepouts.py), the
+# next attempt starts from that attempt's database and routes only those,
+# so that the nets already routed clean keep their wires.
+again_file = os.path.join(eco_dir, "route_again.txt")
+again = None
+if os.path.exists(again_file):
+    with open(again_file) as channel:
+        again = set(line.strip() for line in channel if line.strip())
+tcl(f"read_db {eco_dir}/{'routed_attempt' if again else 'global_route'}.odb")
 block = design.getBlock()
 
 
@@ -57,15 +67,19 @@ for list_name in ("changed_nets", "scan_nets", "repair_nets", "route_access_nets
             listed.update(line.strip() for line in channel if line.strip())
 
 signal_nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
-to_route = [net for net in signal_nets if plain(net.getName()) in listed]
-found = {plain(net.getName()) for net in to_route}
+found = {plain(net.getName()) for net in signal_nets if plain(net.getName()) in listed}
 missing = sorted(listed - found)
 if missing:
     sys.exit(f"Listed nets not in the database: {missing[:10]}")
+if again and not again <= listed:
+    sys.exit(f"Nets to route again that are not listed: {sorted(again - listed)[:10]}")
+to_route = [net for net in signal_nets if plain(net.getName()) in (again or listed)]
 for net in to_route:
     wire = net.getWire()
     if wire is not None:
         odb.dbWire_destroy(wire)
+    if net.getITermCount() + net.getBTermCount() > 1 and not list(net.getGuides()):
+        sys.exit(f"{net.getName()} is to be routed and has no guides")
 
 # ----------------------------------------------------------------------------
 # Patches of the held wires
@@ -127,6 +141,7 @@ if os.path.exists(keepout_file):
 tech_db = tech.getDB().getTech()
 route_set = set(net.getName() for net in to_route)
 held = []
+guides = {}
 shapes = 0
 kept_out = 0
 for net in signal_nets:
@@ -161,7 +176,10 @@ for net in signal_nets:
         shapes += 1
         kept_out += 1
     # The router reads every net's guides, and stops on those of a special
-    # net (DRT-0218), so a held net's guides go; the route needs none.
+    # net (DRT-0218), so a held net's guides are set aside for the route and
+    # put back after it, since a later attempt may route that net.
+    guides[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                              guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
     net.clearGuides()
     wire.detach()
     net.setSpecial()
@@ -222,6 +240,9 @@ if blocking:
             earlier = set(line.strip() for line in channel if line.strip())
     with open(access_file, "w") as channel:
         channel.write("".join(name + "\n" for name in sorted(earlier | {plain(name) for name in blocking})))
+    if again:
+        with open(again_file, "w") as channel:
+            channel.write("".join(name + "\n" for name in sorted(again | {plain(name) for name in blocking})))
     print(f"Held nets in router markers: {sorted(blocking)}; the step runs again with them routed")
     sys.exit(2)
 
@@ -235,6 +256,10 @@ for net, wire in held:
         odb.dbSWire_destroy(swire)
     net.clearSpecial()
     wire.attach(net)
+    for layer, via_layer, box, congested, to_term, jumper in guides[net.getName()]:
+        guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+        guide.setIsConnectedToTerm(to_term)
+        guide.setIsJumper(jumper)
 
 unrouted = [net.getName() for net in to_route
             if net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]

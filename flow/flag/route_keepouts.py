@@ -16,8 +16,13 @@
 # routing check: those are left to sign-off. A marker between two routed
 # nets is the router's own and stops the step.
 #
-# Exit code 0: no marker between a routed and a held net; 2: keep-outs were
-# added and the route must run again; 1: the step failed.
+# The routed nets in such markers are written to route_again.txt: the next
+# attempt starts from this one's database and routes only them, so that the
+# nets already routed clean keep their wires (runs of F2 that routed every
+# net again in each attempt met about 20 new markers each time).
+#
+# Exit code 0: no marker between a routed and a held net; 2: the route must
+# run again; 1: the step failed.
 #
 # Run as: python3 flow/flag/route_keepouts.py ECO_DIR
 
@@ -56,6 +61,7 @@ units = int(end.group(2))
 box_pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)\s*on Layer (\S+)")
 entries = re.split(r"^\s*violation type:", report, flags=re.M)[1:]
 keepouts = []
+again = set()
 for entry in entries:
     kind = entry.split("\n", 1)[0].strip()
     sources = re.search(r"srcs:(.*)$", entry, re.M)
@@ -64,9 +70,13 @@ for entry in entries:
         sys.exit(f"Unread marker in {report_file}: {entry.strip()[:200]}")
     nets = re.findall(r"net:(\S+)", sources.group(1)) if sources else []
     on_routed = [name for name in nets if plain(name) in routed]
+    if len(nets) != 2 or not on_routed:
+        continue
+    # Every routed net in a marker is routed again in the next attempt, and
+    # the others keep the wires of this one.
+    again.update(plain(name) for name in on_routed)
     if len(on_routed) == 2:
-        sys.exit(f"Marker {kind} on {box.group(5)} between two routed nets {nets}")
-    if len(nets) != 2 or len(on_routed) != 1:
+        print(f"Marker between two routed nets {nets}: {kind} on {box.group(5)}; both are routed again")
         continue
     held = [name for name in nets if name not in on_routed][0]
     x1, y1, x2, y2 = (round(float(value) * units) for value in box.group(1, 2, 3, 4))
@@ -76,9 +86,18 @@ for entry in entries:
         keepouts.append(line)
         print(f"Keep-out for {held} against {on_routed[0]}: {kind} on {box.group(5)} at {box.group(1, 2, 3, 4)}")
 
-print(f"Check markers: {len(entries)}; between a routed and a held net: {len(keepouts)}")
-if keepouts:
-    with open(keepout_file, "a") as channel:
-        channel.write("".join(line + "\n" for line in keepouts))
-    print(f"Keep-outs added: {len(keepouts)}; the route runs again with them")
+print(f"Check markers: {len(entries)}; new keep-outs: {len(keepouts)}; routed nets in markers: {len(again)}")
+earlier = []
+if os.path.exists(keepout_file):
+    with open(keepout_file) as channel:
+        earlier = [line.strip() for line in channel if line.strip()]
+with open(keepout_file, "a") as channel:
+    channel.write("".join(line + "\n" for line in keepouts if line not in earlier))
+again_file = os.path.join(eco_dir, "route_again.txt")
+if again:
+    with open(again_file, "w") as channel:
+        channel.write("".join(name + "\n" for name in sorted(again)))
+    print(f"Routed again in the next attempt, from this one's database: {sorted(again)}")
     sys.exit(2)
+if os.path.exists(again_file):
+    os.remove(again_file)
