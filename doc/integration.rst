@@ -637,8 +637,8 @@ metal and via layers, so that the base layers, the placement and the fill
 stay as released. A spare is free while every input other than a flop's
 clock is on a tie net and no output drives a net. The flush flag of release
 1.1 is the worked example. ``flow/flag/engine_map.tcl`` maps it onto the
-engine with spares (make flag-engine), and the late change's route and
-finish steps complete it. A fix is made in the steps below.
+engine with spares (make flag-engine), ``flow/flag/engine_route.py``
+routes it, and the late change's finish step completes it. A fix is made in the steps below.
 
 =========  =====================================================================
 Step       Action
@@ -651,8 +651,9 @@ Gates      Each gate of the fix is a cell, an output net and its inputs, an inpu
            inverted from its ``QN`` net.
 Inputs     The spare's ``dont_touch`` mark is cleared. Each input pin leaves its
            island's tie net and joins its signal net, and the output pin drives
-           a new net. A tie net left without a load is removed, and its tie
-           cell stays in place with its output open.
+           a new net. A tie cell left without a load (the one that held
+           ``status[7]`` low) takes one input of the nearest free spare gate,
+           which stays free, so that no cell of the layout loses its last load.
 Registers  A new register takes the free spare flop nearest to the gate that
            drives its ``D`` (for ``status[7]``, to the port buffer that it
            feeds), and ``D`` leaves the tie in the same way. Its clock is
@@ -666,8 +667,21 @@ Scan       Each new register joins the engine's chain that is shortest at that
 Route      Only the changed nets lose their wires: the new nets and those that
            gain or lose a pin, the tie nets, the chain links and ``scan_en``
            among them. The global route is run again to give the detailed
-           router its guides, and the detailed router keeps the wires of every
-           other net.
+           router its guides. For the detailed route
+           (``flow/flag/engine_route.py``) every other net is held: its wire is
+           set aside and its shapes, segments, vias and patches, stand as
+           special wiring, which the router never moves. After the route each
+           held net gets its own wire back. A router marker against a held
+           wire names that net, which is then routed too in a new attempt.
+           The router does not hold its corner-to-corner rule against special
+           wiring, so each clean attempt is checked with every net regular
+           (``flow/flag/route_check.tcl``), each marker between a routed and a
+           held net becomes a keep-out on the held net, and the nets that the
+           check names are routed again from that attempt's database
+           (``flow/flag/route_keepouts.py``) until none is named. The router
+           moves neighbours of the nets it routes, whatever their wire type
+           or ``dont_touch`` mark, and without the hold it rerouted 148 nets
+           beside the flag's 220 (run F1); with it, 245 (run F2).
 Judge      The change's own sign-off configuration holds the outline, the pins,
            their order, the placement and the base layers against the layout with
            spares, and bounds the cells added, removed and moved and the nets
@@ -724,12 +738,15 @@ Both levels of release 1.0, with and without the late change, pass whole
 sign-off runs and the sign-off command's release runs in run S2. The
 following were not checked.
 
-* No release run of release 1.1 has been made. The layouts with spares pass
-  their whole sign-off runs (runs P1 and P2) and the engine with the flush
-  flag is judged in run F1, but the cluster with the flush flag, the flat
-  timing and shift simulation of release 1.1's layouts and its hand-off have
-  no recorded run, so these notes give no timing, power or chain figure of
-  release 1.1.
+* No release run of release 1.1 has been made, nor one ``make signoff`` of
+  it from a clean checkout. Its layouts were built stage by stage and each
+  passes its whole sign-off run (runs P1, P2, F2 and F3), and the project's
+  checks on them are run K3, but release 1.1's hand-off has not been
+  written from its databases, so these notes give no view of release 1.1.
+* The flush flag's route (section 10) leaves to the sign-off command's
+  routing and DRC checks every router marker on one net alone or between
+  two nets it did not route; its own check judges only markers that touch a
+  routed net.
 * The kit's DRC deck ran on the windows that the sign-off command draws, 41
   of the engine's 204 and 188 of the cluster's 936, and not on the rest.
 * Release 1.0's hand-off of run S2 has the cluster's timing views of

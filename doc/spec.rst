@@ -1325,7 +1325,12 @@ bits of the registered word and ``stage_valid[5]`` through about eight nets
 inside its spare gates, about 42 nets a lane. The OR and the sticky bit add
 about 5, and the reset, ``scan_en``, the clock and the chain nets of the
 five new flops about 13, which makes about 186. The bound leaves about a
-third for detours. In the top only the four ``status[7]`` nets from the
+third for detours. The route holds the wires of every other net, because
+the detailed router otherwise moves neighbours of the nets it routes (148
+beside 220 in run F1), and releases a held net only where a router marker
+names it. The tie cell that held ``status[7]`` low keeps a load on a free
+spare's input, so that the change removes no cell. Run F2 routed 245 nets,
+the map's 220 and 25 released ones. In the top only the four ``status[7]`` nets from the
 engine pins to the spine's registers carry a new value, and the bound of
 the late change covers them with up to three spare buffers each for hold.
 

@@ -76,6 +76,13 @@ P2         cluster spares on S2     5263ba1    +27.5      0        +5.8     0   
                                                                                                rerouted
 F1         engine flush flag        0388bf5    +7.4       0        +3.4     0          0       FAIL: goals (1 cell removed,
                                                                                                368 nets rerouted); rest pass
+F2         engine flush flag, held  bba0bac    +7.5       0        +3.3     0          0       PASS, 0 cells added or removed,
+                                                                                               244 nets rerouted
+F3         cluster flush flag       bba0bac    +27.5      0        +5.8     0          0       PASS, top unchanged, 0 nets
+                                                                                               rerouted
+K3         checks on 1.1 layouts    bba0bac    +21.3      0        +4.9     n/a        n/a     scan shift, flat timing and
+                                                                                               measures pass with spares and
+                                                                                               with the flush flag
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

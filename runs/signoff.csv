@@ -27,6 +27,20 @@ spgemm_cluster_eco,setup_slack_ns,0.029614
 spgemm_cluster_eco,synth_cells,13293
 spgemm_cluster_eco,timed_endpoints,19434
 spgemm_cluster_eco,wire_length_um,235949
+spgemm_cluster_flag,bench_dense_pair_cycles,1024
+spgemm_cluster_flag,cell_area_um2,3080.45
+spgemm_cluster_flag,core_area_um2,89008
+spgemm_cluster_flag,die_area_um2,89281.9
+spgemm_cluster_flag,excepted_endpoints,8
+spgemm_cluster_flag,exceptions,9
+spgemm_cluster_flag,hold_slack_ns,0.005778
+spgemm_cluster_flag,max_delays_ns,0.625
+spgemm_cluster_flag,period_ns,1.25
+spgemm_cluster_flag,power_mw,245.765
+spgemm_cluster_flag,setup_slack_ns,0.027465
+spgemm_cluster_flag,synth_cells,13293
+spgemm_cluster_flag,timed_endpoints,19434
+spgemm_cluster_flag,wire_length_um,236170
 spgemm_cluster_spare,bench_dense_pair_cycles,1024
 spgemm_cluster_spare,cell_area_um2,3080.45
 spgemm_cluster_spare,core_area_um2,89008
@@ -73,13 +87,13 @@ spgemm_engine_flag,core_area_um2,18212.2
 spgemm_engine_flag,die_area_um2,18474.3
 spgemm_engine_flag,excepted_endpoints,0
 spgemm_engine_flag,exceptions,4
-spgemm_engine_flag,hold_slack_ns,0.003392
+spgemm_engine_flag,hold_slack_ns,0.003286
 spgemm_engine_flag,period_ns,1.25
-spgemm_engine_flag,power_mw,59.5416
-spgemm_engine_flag,setup_slack_ns,0.007363
+spgemm_engine_flag,power_mw,59.5409
+spgemm_engine_flag,setup_slack_ns,0.007463
 spgemm_engine_flag,synth_cells,56066
 spgemm_engine_flag,timed_endpoints,40032
-spgemm_engine_flag,wire_length_um,356430
+spgemm_engine_flag,wire_length_um,356471
 spgemm_engine_spare,bench_dense_pair_cycles,1024
 spgemm_engine_spare,cell_area_um2,8379.58
 spgemm_engine_spare,core_area_um2,18212.2

@@ -31,25 +31,27 @@ its own make targets.
 | 1.0 | Both levels with the late change (status bit 6) | 944311f, run S2 (`make signoff-1.0`) | Signed off |
 | 1.1 | Release 1.0's layouts with spare cells at both levels, and the flush flag (status bit 7) made from them in metal only | not yet made | In progress, see below |
 
-Release 1.1 is not signed off. The layouts built for it so far were made
-stage by stage from release 1.0's, rebuilt from a clean build folder with
-byte-identical layouts (run T1), and each was judged by its whole sign-off
-run, as listed below. The cluster with the flush flag, the flat timing and
-measures of the release 1.1 layouts, one `make signoff` of release 1.1
-from a clean checkout and the release runs have not been made, and
-`signoff/pending` lists each.
+Release 1.1 is not signed off, because one `make signoff` of release 1.1
+from a clean checkout and the release runs have not been made. Each of its
+layouts was built stage by stage from release 1.0's, rebuilt from a clean
+build folder with byte-identical layouts (run T1), and judged by its whole
+sign-off run, as listed below; the project's own checks on them are run K3.
+`signoff/pending` lists what is open.
 
 | Layout | Verdict | Setup SS | Hold FF | Change | Run |
 |---|---|---|---|---|---|
 | Engine with spares | SIGNOFF PASS | +7.8 ps | +2.9 ps | 704 cells added in 32 islands, 350 nets rerouted | P1 |
 | Cluster with spares | SIGNOFF PASS | +27.5 ps | +5.8 ps | 352 cells added in 16 islands, 104 nets rerouted | P2 |
-| Engine with the flush flag | SIGNOFF FAIL on its own goals only (28 checks pass) | +7.4 ps | +3.4 ps | 48 spares used, no cell added or moved; the command counts 1 cell removed and 368 nets rerouted against bounds of 0 and 250 | F1 |
-| Cluster with the flush flag | not yet run | n/a | n/a | none needed in the top: on the flag engine's views every status[7] path meets timing (hold at least +70.9 ps at FF) and slew | F1 |
+| Engine with the flush flag | SIGNOFF PASS | +7.5 ps | +3.3 ps | 48 spares used, no cell added, removed or moved, base layers unchanged, 244 nets rerouted (bound 250) | F2 |
+| Cluster with the flush flag | SIGNOFF PASS | +27.5 ps | +5.8 ps | none in the top: on the flag engine's views every status[7] path meets timing (hold at least +71.8 ps at FF) and slew, and the top keeps the spare cluster's cells and wires | F3 |
 
 Each layout keeps the outline, pins, pin order and placement of the one it
 starts from, and the flush flag also every base layer, by the sign-off
 command's frozen check. Every timing figure rests on the typical-only SRAM
-views and is an estimate.
+views and is an estimate. The engine with the flush flag was routed with
+every untouched net held (run F2); a first layout, routed without the
+hold, moved 148 neighbours of the changed nets and failed the change's
+goals (run F1).
 
 ## Targets and measured results of release 1.0
 
@@ -125,26 +127,31 @@ the cluster's GDS on every drawn layer. All of it was rebuilt and judged in
 one `make signoff` from a clean checkout (run S2, 4 hours 45 minutes on
 this machine's 15 cores), followed by the release runs.
 
-Release 1.1, closed so far: spare cells in the engine and in the top,
-each signed off (runs P1 and P2); the flush flag specified (Interface
+Release 1.1, closed so far, stage by stage: spare cells in the engine and
+in the top, each signed off (runs P1 and P2), with scan shift through
+every chain, flat timing at SS, TT and FF in both modes and the measures
+passing on them (run K3); the flush flag specified (Interface
 Specification, section 12; specification, section 15), patched in `eco/`
 on top of the late change, with its model switch, cases, bench, coverage
 and mutants passing at both levels; its metal-only mapping onto the
-engine's spares (48 spares, five new flops joined to the chains in metal,
-scan shift through every chain passing, every sign-off check but the
-change's own goals passing, run F1); the cluster's pins frozen from
-release 1.1 on (specification, section 7.6); the hand-off's shift-mode
-timing view of the cluster and the check that reads both modes' views back
-(tried on release 1.0's databases); and the closing route of the cluster on
-seven threads, which gives release 1.0's layout byte for byte (run T1).
+engine's spares (48 spares, five new flops joined to the chains in metal)
+and its route with every untouched net held, signed off with the base
+layers unchanged and 244 nets rerouted (run F2); the cluster with the flag
+engines, whose top keeps the spare cluster's cells and wires (run F3); the
+cluster's pins frozen from release 1.1 on (specification, section 7.6);
+the hand-off's shift-mode timing view of the cluster and the check that
+reads both modes' views back (tried on release 1.0's databases); and the
+closing route of the cluster on seven threads, which gives release 1.0's
+layout byte for byte (run T1).
 
-Open: the items in `signoff/pending`: the flush flag's two goal misses at
-the engine (run F1), the cluster with the flush flag, the
-project's flat timing and measures on the release 1.1 layouts, and one
-`make signoff` of release 1.1 from a clean checkout with its release runs.
-The checks that were not run in full are listed in the integration notes
-(section 12): the kit's DRC deck ran on the windows the sign-off command
-draws, and no chip-level DRC or LVS was run.
+Open: the items in `signoff/pending`: one `make signoff` of release 1.1
+from a clean checkout, with the hand-off written from its databases, and
+the release runs. The flush flag's route loop as committed has not yet
+been run from the map's database to its end: run F2 reached its layout
+through two earlier forms of the loop (record F2). The checks that
+were not run in full are listed in the integration notes (section 12): the
+kit's DRC deck ran on the windows the sign-off command draws, and no
+chip-level DRC or LVS was run.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
@@ -198,7 +205,7 @@ Icarus Verilog, GNU patch, KLayout and Python 3 with `numpy` and `pytest`
 | `make signoff-1.0` | Release 1.0 as run S2 built and judged it: both levels, the late change, the four sign-off runs, the checks and release 1.0's hand-off |
 | `make flag-src`, `flag-unit`, `flag-bench` | The flush flag's patches applied on top of the late change's, its model tests and merge bench, and its function checks at both levels |
 | `make spare-engine`, `spare-cluster`, `spare-check` | Spare cells in the released layouts of each level, and the check of their islands, ties and distance to every register |
-| `make flag-engine`, `flag-cluster` | The flush flag mapped onto the engine's spares in metal only, and the cluster judged on the flag engine's views |
+| `make flag-engine`, `flag-cluster` | The flush flag mapped onto the engine's spares in metal only and routed with every untouched net held (a loop of route, check with every net regular and keep-outs, up to 16 attempts), and the cluster judged on the flag engine's views |
 | `make spare-engine-signoff`, `spare-cluster-signoff`, `flag-engine-signoff`, `flag-cluster-signoff` | The whole sign-off run of each release 1.1 configuration |
 | `make handoff` | The hand-off views of release 1.1 in `build/handoff/` from the flush flag's databases and their sign-off runs: GDS, LEF, Liberty per corner (the cluster's in functional and in shift mode), netlists, SPEF and resolved SDC per mode of both levels, the flat netlist with its SPEF set, and the flat database of the cluster with the engines' contents in place, each SDC and cluster view read back and the flat database's layout compared with the cluster's GDS |
 | `make handoff-1.0` | The same for release 1.0 in `build/handoff_1.0/`, from the ECO databases and their sign-off runs |
