@@ -741,8 +741,10 @@ following were not checked.
 * No release run of release 1.1 has been made, nor one ``make signoff`` of
   it from a clean checkout. Its layouts were built stage by stage and each
   passes its whole sign-off run (runs P1, P2, F2 and F3), and the project's
-  checks on them are run K3, but release 1.1's hand-off has not been
-  written from its databases, so these notes give no view of release 1.1.
+  checks on them are run K3. ``make handoff`` on those databases wrote
+  every view and passed each SDC, view and flat-set check; its comparison
+  of the flat layout with the cluster's GDS had not ended when these notes
+  were written.
 * The flush flag's route (section 10) leaves to the sign-off command's
   routing and DRC checks every router marker on one net alone or between
   two nets it did not route; its own check judges only markers that touch a

@@ -83,6 +83,8 @@ F3         cluster flush flag       bba0bac    +27.5      0        +5.8     0   
 K3         checks on 1.1 layouts    bba0bac    +21.3      0        +4.9     n/a        n/a     scan shift, flat timing and
                                                                                                measures pass with spares and
                                                                                                with the flush flag
+F4         flag route loop, clean   bba0bac    n/a        n/a      n/a      0          n/a     converged in 9 attempts,
+                                                                                               237 nets routed; not signed off
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From

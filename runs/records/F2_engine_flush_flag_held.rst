@@ -205,3 +205,31 @@ the LEF is the released one byte for byte. The cluster's judge on them:
 The least hold on a ``status[7]`` path is +71.8 ps at FF (``u_engine0``),
 and the worst slew 125.0 ps (``u_engine1``, bound 256 ps), so the top keeps
 the spare cluster's cells and wires (run F3).
+
+7. The Committed Loop from the Map (Run F4)
+===========================================
+
+The committed route loop (form C, ``make`` of ``routed.odb`` with
+``FLAG_BUILD`` in a folder of its own, 8 threads on cores 0-7) was run once
+from the map's database to its end, beside the sign-off runs above. The
+map came out as in run F2 (48 spares, 220 nets changed).
+
+==========  =======  ========  =====================================================
+Attempt     Routed   Router    Outcome
+                     markers
+==========  =======  ========  =====================================================
+1           220      1         ``_000620_`` released
+2           221      0         check: 70 keep-outs, 52 nets to route again
+3           52       16        held nets released
+4           64       0         check: 14 keep-outs, 21 nets to route again
+5           21       9         held nets released
+6           26       0         check: 7 keep-outs, 12 nets to route again
+7           12       1         a held net released
+8           13       0         check: 1 keep-out, 1 net to route again
+9           1        0         check: no marker between a routed net and any other
+==========  =======  ========  =====================================================
+
+It converged in 9 of the 16 attempts allowed, with 237 nets routed (the
+map's 220 and 17 released) and 92 keep-outs, in about 80 minutes. Its
+database was not finished, streamed or signed off in this session; run F2's
+layout, reached through the earlier forms, is the one signed off above.

@@ -146,9 +146,13 @@ layout byte for byte (run T1).
 
 Open: the items in `signoff/pending`: one `make signoff` of release 1.1
 from a clean checkout, with the hand-off written from its databases, and
-the release runs. The flush flag's route loop as committed has not yet
-been run from the map's database to its end: run F2 reached its layout
-through two earlier forms of the loop (record F2). The checks that
+the release runs. `make handoff` on the stage-by-stage databases of
+release 1.1 wrote every view and passed each SDC, view and flat-set check,
+and its comparison of the flat layout with the cluster's GDS had not ended
+when this was written. Run F2 reached its signed-off layout through two earlier
+forms of the flush flag's route loop; the loop as committed, run once from
+the map's database to its end, converged in 9 attempts with 237 nets
+routed (run F4), and that layout has not yet been finished or signed off. The checks that
 were not run in full are listed in the integration notes (section 12): the
 kit's DRC deck ran on the windows the sign-off command draws, and no
 chip-level DRC or LVS was run.
