@@ -742,9 +742,9 @@ following were not checked.
   it from a clean checkout. Its layouts were built stage by stage and each
   passes its whole sign-off run (runs P1, P2, F2 and F3), and the project's
   checks on them are run K3. ``make handoff`` on those databases wrote
-  every view and passed each SDC, view and flat-set check; its comparison
-  of the flat layout with the cluster's GDS had not ended when these notes
-  were written.
+  every view and passed each SDC, view and flat-set check, and the flat
+  layout matched the cluster's GDS on every drawn layer; a clean-checkout
+  run has not written them.
 * The flush flag's route (section 10) leaves to the sign-off command's
   routing and DRC checks every router marker on one net alone or between
   two nets it did not route; its own check judges only markers that touch a

@@ -147,9 +147,9 @@ layout byte for byte (run T1).
 Open: the items in `signoff/pending`: one `make signoff` of release 1.1
 from a clean checkout, with the hand-off written from its databases, and
 the release runs. `make handoff` on the stage-by-stage databases of
-release 1.1 wrote every view and passed each SDC, view and flat-set check,
-and its comparison of the flat layout with the cluster's GDS had not ended
-when this was written. Run F2 reached its signed-off layout through two earlier
+release 1.1 (runs F2 and F3) wrote every view and passed each SDC, view and
+flat-set check, and the flat layout matched the cluster's GDS on every
+drawn layer (44 minutes on four cores). Run F2 reached its signed-off layout through two earlier
 forms of the flush flag's route loop; the loop as committed, run once from
 the map's database to its end, converged in 9 attempts with 237 nets
 routed (run F4), and that layout has not yet been finished or signed off. The checks that
