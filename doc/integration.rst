@@ -34,9 +34,11 @@ Unless named otherwise, figures below are those of release 1.0, from the
 hand-off views that ``make handoff`` wrote in run S2, one ``make signoff``
 from a clean checkout of commit 944311f, from the engine and the cluster
 with the late change, with the netlists and parasitics of their sign-off
-runs. Of release 1.1, only the island places of section 9 are given (runs
-P1 and P2), and no other figure yet (section 12). Figures that rest
-on the typical-only SRAM views are marked as estimates.
+runs. Release 1.1 was built, signed off and handed off by one ``make
+signoff`` from a clean checkout of commit 1e9139c (run S3). Of its figures,
+only the island places of section 9 and the flag's route of section 10 are
+given here, and its sign-off figures are in the record of run S3. Figures
+that rest on the typical-only SRAM views are marked as estimates.
 
 2. Hand-off Views
 =================
@@ -53,7 +55,8 @@ sign-off runs wrote and judged. The make variables ``HANDOFF_ENGINE_DB``,
 override them, and ``MANIFEST`` names the release, the commit, the inputs
 and the checksum of every file. Run S2 wrote release 1.0's views into
 ``build/handoff/`` from the same inputs, before the target chose between
-releases, and without the shift-mode views of the cluster.
+releases, and without the shift-mode views of the cluster. Run S3 wrote
+release 1.1's views with ``make handoff``, the shift-mode views included.
 
 The inputs of each release are listed below. The sign-off runs' folders are
 under ``build/signoff/``.
@@ -681,7 +684,8 @@ Route      Only the changed nets lose their wires: the new nets and those that
            (``flow/flag/route_keepouts.py``) until none is named. The router
            moves neighbours of the nets it routes, whatever their wire type
            or ``dont_touch`` mark, and without the hold it rerouted 148 nets
-           beside the flag's 220 (run F1); with it, 245 (run F2).
+           beside the flag's 220 (run F1); with it, 237 in 9 attempts in
+           the release 1.1 build (run S3).
 Judge      The change's own sign-off configuration holds the outline, the pins,
            their order, the placement and the base layers against the layout with
            spares, and bounds the cells added, removed and moved and the nets
@@ -735,16 +739,13 @@ Hand-off              The views of the release that the chip builds, whose
 ===============
 
 Both levels of release 1.0, with and without the late change, pass whole
-sign-off runs and the sign-off command's release runs in run S2. The
-following were not checked.
+sign-off runs and the sign-off command's release runs in run S2, and the
+four layouts of release 1.1 pass theirs in run S3. The following were not
+checked.
 
-* No release run of release 1.1 has been made, nor one ``make signoff`` of
-  it from a clean checkout. Its layouts were built stage by stage and each
-  passes its whole sign-off run (runs P1, P2, F2 and F3), and the project's
-  checks on them are run K3. ``make handoff`` on those databases wrote
-  every view and passed each SDC, view and flat-set check, and the flat
-  layout matched the cluster's GDS on every drawn layer; a clean-checkout
-  run has not written them.
+* Release 1.1's spare layouts had their flat timing and measures run once
+  after the ``make signoff`` of run S3, on its build folder, since that
+  target runs them on the flag layouts only.
 * The flush flag's route (section 10) leaves to the sign-off command's
   routing and DRC checks every router marker on one net alone or between
   two nets it did not route; its own check judges only markers that touch a

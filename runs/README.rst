@@ -85,24 +85,29 @@ K3         checks on 1.1 layouts    bba0bac    +21.3      0        +4.9     n/a 
                                                                                                with the flush flag
 F4         flag route loop, clean   bba0bac    n/a        n/a      n/a      0          n/a     converged in 9 attempts,
                                                                                                237 nets routed; not signed off
+S3         make signoff 1.1, clean  1e9139c    +6.9       0        +2.9     0          0       all four release 1.1 layouts
+                                                                                               and checks PASS, release PASS
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
 run E4 on, slack has propagated clocks, hold is the worse of SS and FF, and
 the sign-off rows (E6, E7, C5) give the command's own figures with
-extracted parasitics. C3 and C4 figures come from the flow's global-route or
-placement parasitics. The C5 hold figure is the shift-mode removal at SS;
-functional hold is -2.4 ps at FF. Runs C7 and C8 were judged by sign-off
-with its layout, timing and power checks only (``--only``), the RTL checks
-left out, and their hold figure is at FF. The flow files of runs E4 to C5
-are those committed in e08143e and 7ff611c; the runs were made before those commits
-with the same files. The ECO rows (X) give the global-route figures of the
-ECO's repair stage until the layout is routed and extracted; X1 ran on the
-ECO stages as committed in 62d3c72 and 16f4d9c. Run C9 is the closing stage on the
-layout of run C8, routed again in full, and its figures are sign-off's. The X hold figures are on
-frozen scan nets that carry no global-route estimate. The S2 row gives the
-worst of its four sign-off runs, both at the engine with the late change;
-its cluster runs give +29.6 ps and +5.8 ps, as run C9.
+extracted parasitics. C3 and C4 figures come from the flow's global-route
+or placement parasitics. The C5 hold figure is the shift-mode removal at
+SS; functional hold is -2.4 ps at FF. Runs C7 and C8 were judged by
+sign-off with its layout, timing and power checks only (``--only``), the
+RTL checks left out, and their hold figure is at FF. The flow files of runs
+E4 to C5 are those committed in e08143e and 7ff611c; the runs were made
+before those commits with the same files. The ECO rows (X) give the
+global-route figures of the ECO's repair stage until the layout is routed
+and extracted; X1 ran on the ECO stages as committed in 62d3c72 and
+16f4d9c. Run C9 is the closing stage on the layout of run C8, routed again
+in full, and its figures are sign-off's. The X hold figures are on frozen
+scan nets that carry no global-route estimate. The S2 row gives the worst
+of its four sign-off runs, both at the engine with the late change; its
+cluster runs give +29.6 ps and +5.8 ps, as run C9. The S3 row gives the
+worst of the four release 1.1 layouts: setup at the engine with the flush
+flag and hold at the engine with spares.
 
 2. Pictures and Excerpts
 ========================
@@ -110,9 +115,11 @@ its cluster runs give +29.6 ps and +5.8 ps, as run C9.
 The placed layouts of run E3 and C2 are ``images/engine_placed.png`` and
 ``images/cluster_placed.png``, written by ``make pictures``. The routed
 layouts are ``images/engine_routed.png`` (see the engine's records) and
-``images/cluster_routed.png`` (run C9), and ``images/cluster_small.png`` is the
-latter at half size. Run S2 wrote both routed pictures again from its own
-databases, and they came out equal to the committed files byte for byte.
-Report excerpts of the same runs are in
-``excerpts/``, those of runs C8 and C9 as ``excerpts/cluster_c8_*`` and
-``excerpts/cluster_c9_*``, and those of run S2 in ``excerpts/s2_make_signoff.rpt``.
+``images/cluster_routed.png`` (run C9), and ``images/cluster_small.png`` is
+the latter at half size. Runs S2 and S3 wrote both routed pictures again
+from their own databases, and they came out equal to the committed files
+byte for byte. Report excerpts of the same runs are in ``excerpts/``, those
+of runs C8 and C9 as ``excerpts/cluster_c8_*`` and
+``excerpts/cluster_c9_*``, those of run S2 in
+``excerpts/s2_make_signoff.rpt``, and those of run S3 in
+``excerpts/s3_make_signoff.rpt``.

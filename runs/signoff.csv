@@ -87,13 +87,13 @@ spgemm_engine_flag,core_area_um2,18212.2
 spgemm_engine_flag,die_area_um2,18474.3
 spgemm_engine_flag,excepted_endpoints,0
 spgemm_engine_flag,exceptions,4
-spgemm_engine_flag,hold_slack_ns,0.003286
+spgemm_engine_flag,hold_slack_ns,0.00328
 spgemm_engine_flag,period_ns,1.25
-spgemm_engine_flag,power_mw,59.5409
-spgemm_engine_flag,setup_slack_ns,0.007463
+spgemm_engine_flag,power_mw,59.5418
+spgemm_engine_flag,setup_slack_ns,0.006894
 spgemm_engine_flag,synth_cells,56066
 spgemm_engine_flag,timed_endpoints,40032
-spgemm_engine_flag,wire_length_um,356471
+spgemm_engine_flag,wire_length_um,356479
 spgemm_engine_spare,bench_dense_pair_cycles,1024
 spgemm_engine_spare,cell_area_um2,8379.58
 spgemm_engine_spare,core_area_um2,18212.2

@@ -231,5 +231,8 @@ Attempt     Routed   Router    Outcome
 
 It converged in 9 of the 16 attempts allowed, with 237 nets routed (the
 map's 220 and 17 released) and 92 keep-outs, in about 80 minutes. Its
-database was not finished, streamed or signed off in this session; run F2's
-layout, reached through the earlier forms, is the one signed off above.
+database was not finished, streamed or signed off in this run. The same
+loop in the clean ``make signoff`` of release 1.1 (run S3) went through the
+same attempts, and that layout passed its sign-off and release runs with
+236 nets rerouted (setup +6.894 ps, FF hold +3.280 ps). Run S3's layout is
+the one that release 1.1 ships.

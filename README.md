@@ -29,29 +29,50 @@ its own make targets.
 | Release | Holds | Commit and run | State |
 |---|---|---|---|
 | 1.0 | Both levels with the late change (status bit 6) | 944311f, run S2 (`make signoff-1.0`) | Signed off |
-| 1.1 | Release 1.0's layouts with spare cells at both levels, and the flush flag (status bit 7) made from them in metal only | not yet made | In progress, see below |
+| 1.1 | Release 1.0's layouts with spare cells at both levels, and the flush flag (status bit 7) made from them in metal only | 1e9139c, run S3 (`make signoff`) | Signed off |
 
-Release 1.1 is not signed off, because one `make signoff` of release 1.1
-from a clean checkout and the release runs have not been made. Each of its
-layouts was built stage by stage from release 1.0's, rebuilt from a clean
-build folder with byte-identical layouts (run T1), and judged by its whole
-sign-off run, as listed below; the project's own checks on them are run K3.
-`signoff/pending` lists what is open.
+Release 1.1 is signed off. One `make signoff` from a clean checkout of
+commit 1e9139c with an empty build folder (run S3) rebuilt release 1.0's
+engine and cluster with the late change, put spare cells into both, made
+the flush flag from the engine's spares in the metal and via layers alone,
+and gave SIGNOFF PASS in the whole sign-off run of each of the four layouts
+that release 1.1 ships. The project's checks passed on them, `make
+handoff` wrote every view of release 1.1, and the sign-off command's
+release run (`--release`) on that build passed at all four configurations.
+The run took 311 minutes on this machine's 15 cores.
+
+The layouts of release 1.1 are listed below with the figures of run S3.
+Each keeps the outline, pins, pin order and placement of the one it starts
+from, and the flush flag also every base layer, by the sign-off command's
+frozen check. Every timing figure rests on the typical-only SRAM views and
+is an estimate.
 
 | Layout | Verdict | Setup SS | Hold FF | Change | Run |
 |---|---|---|---|---|---|
-| Engine with spares | SIGNOFF PASS | +7.8 ps | +2.9 ps | 704 cells added in 32 islands, 350 nets rerouted | P1 |
-| Cluster with spares | SIGNOFF PASS | +27.5 ps | +5.8 ps | 352 cells added in 16 islands, 104 nets rerouted | P2 |
-| Engine with the flush flag | SIGNOFF PASS | +7.5 ps | +3.3 ps | 48 spares used, no cell added, removed or moved, base layers unchanged, 244 nets rerouted (bound 250) | F2 |
-| Cluster with the flush flag | SIGNOFF PASS | +27.5 ps | +5.8 ps | none in the top: on the flag engine's views every status[7] path meets timing (hold at least +71.8 ps at FF) and slew, and the top keeps the spare cluster's cells and wires | F3 |
+| Engine with spares | SIGNOFF PASS | +7.8 ps | +2.9 ps | 704 cells added in 32 islands, 350 nets rerouted | S3 (as P1) |
+| Cluster with spares | SIGNOFF PASS | +27.5 ps | +5.8 ps | 352 cells added in 16 islands, 104 nets rerouted | S3 (as P2) |
+| Engine with the flush flag | SIGNOFF PASS | +6.9 ps | +3.3 ps | 48 spares used, no cell added, removed or moved, base layers unchanged, 236 nets rerouted (bound 250) | S3 |
+| Cluster with the flush flag | SIGNOFF PASS | +27.5 ps | +5.8 ps | none in the top: on the flag engine's views every status[7] path meets timing (hold at least +71.8 ps at FF) and slew, and the top keeps the spare cluster's cells and wires, 0 nets rerouted | S3 (as F3) |
 
-Each layout keeps the outline, pins, pin order and placement of the one it
-starts from, and the flush flag also every base layer, by the sign-off
-command's frozen check. Every timing figure rests on the typical-only SRAM
-views and is an estimate. The engine with the flush flag was routed with
-every untouched net held (run F2); a first layout, routed without the
-hold, moved 148 neighbours of the changed nets and failed the change's
-goals (run F1).
+The project's checks on the same build gave the figures below (run S3).
+
+| Target | Limit | With spares | With the flush flag |
+|---|---|---|---|
+| Flat setup at SS, both modes | slack at least 0 | +21.7 ps | +21.2 ps |
+| Flat hold at SS, TT and FF, both modes | slack at least 0 | +21.6 / +10.9 / +5.0 ps | +21.6 / +10.9 / +4.9 ps |
+| Scan shift | every chain | pass, 64 idle spare flops in the engine and 32 in the top | pass, the five new flops on the engine's chains |
+| Static IR drop, engine plus cluster | 3% | 2.15% | 2.15% |
+| SLVT share, engine and cluster | at most 35% | 9.15%, 4.07% | 9.15%, 4.07% |
+| Mean clock arrival at the engine's registers, SS | at most 300 ps | 281.2 ps | 281.3 ps |
+| Dense tile pair | at most 1,024 cycles | 1,024 | 1,024 |
+| Bench, coverage, mutants, gate-level runs | as release 1.0 | pass in both sign-off runs | pass in both sign-off runs, the cluster bench reading the flag through AXI4-Lite |
+| `make signoff` from a clean checkout | under six hours | 311 minutes for the whole release | |
+
+The flat timing and measures of the spare layouts ran once after `make
+signoff` on its build folder, since the target runs them on the flag
+layouts only. The engine with the flush flag was routed with every
+untouched net held; a first layout, routed without the hold, moved 148
+neighbours of the changed nets and failed the change's goals (run F1).
 
 ## Targets and measured results of release 1.0
 
@@ -127,35 +148,28 @@ the cluster's GDS on every drawn layer. All of it was rebuilt and judged in
 one `make signoff` from a clean checkout (run S2, 4 hours 45 minutes on
 this machine's 15 cores), followed by the release runs.
 
-Release 1.1, closed so far, stage by stage: spare cells in the engine and
-in the top, each signed off (runs P1 and P2), with scan shift through
-every chain, flat timing at SS, TT and FF in both modes and the measures
-passing on them (run K3); the flush flag specified (Interface
-Specification, section 12; specification, section 15), patched in `eco/`
-on top of the late change, with its model switch, cases, bench, coverage
-and mutants passing at both levels; its metal-only mapping onto the
-engine's spares (48 spares, five new flops joined to the chains in metal)
-and its route with every untouched net held, signed off with the base
-layers unchanged and 244 nets rerouted (run F2); the cluster with the flag
-engines, whose top keeps the spare cluster's cells and wires (run F3); the
-cluster's pins frozen from release 1.1 on (specification, section 7.6);
-the hand-off's shift-mode timing view of the cluster and the check that
-reads both modes' views back (tried on release 1.0's databases); and the
-closing route of the cluster on seven threads, which gives release 1.0's
-layout byte for byte (run T1).
+Release 1.1, closed: spare cells in the engine and in the top; the flush
+flag specified (Interface Specification, section 12; specification,
+section 15), patched in `eco/` on top of the late change, with its model
+switch, cases, bench, coverage and mutants passing at both levels; its
+metal-only mapping onto the engine's spares (48 spares, five new flops
+joined to the chains in metal) and its route with every untouched net
+held; the cluster with the flag engines, whose top keeps the spare
+cluster's cells and wires; the cluster's pins frozen from release 1.1 on
+(specification, section 7.6); the hand-off's shift-mode timing view of the
+cluster and the check that reads both modes' views back; and the closing
+route of the cluster on seven threads, which gives release 1.0's layout
+byte for byte (run T1). All of it was rebuilt and judged in one `make
+signoff` from a clean checkout (run S3), followed by the release runs.
+Each layout was first built and signed off stage by stage (runs P1, P2,
+F2, F3, with the checks of run K3). Run F2 reached its layout through two
+earlier forms of the flush flag's route loop; the committed loop gives the
+layout of runs F4 and S3, which is the one release 1.1 ships.
 
-Open: the items in `signoff/pending`: one `make signoff` of release 1.1
-from a clean checkout, with the hand-off written from its databases, and
-the release runs. `make handoff` on the stage-by-stage databases of
-release 1.1 (runs F2 and F3) wrote every view and passed each SDC, view and
-flat-set check, and the flat layout matched the cluster's GDS on every
-drawn layer (44 minutes on four cores). Run F2 reached its signed-off layout through two earlier
-forms of the flush flag's route loop; the loop as committed, run once from
-the map's database to its end, converged in 9 attempts with 237 nets
-routed (run F4), and that layout has not yet been finished or signed off. The checks that
-were not run in full are listed in the integration notes (section 12): the
-kit's DRC deck ran on the windows the sign-off command draws, and no
-chip-level DRC or LVS was run.
+Open: `signoff/pending` is empty. The checks that were not run in full
+are listed in the integration notes (section 12): the kit's DRC deck ran on
+the windows the sign-off command draws, and no chip-level DRC or LVS was
+run.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
@@ -184,6 +198,12 @@ register is clocked about 35 ps ahead of the mean arrival (245.5 ps against
 clock tree uses the largest SLVT buffer (`BUFx12_ASAP7_75t_SL`) at every
 level, which costs clock power that smaller buffers at the leaves would
 save.
+
+`make signoff` of release 1.1 needs most of this machine's 47 GB: the flush
+flag's route (20.6 GB) and the cluster's closing route (21.1 GB) run side by
+side, and memory in use reached 41 GB then and 44 GB with release runs
+beside the cluster sign-off runs (run S3). A machine with less memory must
+run those steps apart.
 
 ## Tools
 
