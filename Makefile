@@ -8,7 +8,7 @@ THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned cluster-place cluster-ci clean \
-        signoff signoff-1.0 handoff
+        signoff signoff-1.0 signoff-1.1 handoff
 
 all: ci
 
@@ -20,6 +20,7 @@ include flow/engine.mk
 -include flow/flag.mk
 -include flow/handoff.mk
 -include flow/spare.mk
+-include flow/start.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -93,13 +94,18 @@ ci-function-pinned:
 # change, the spare cells and the flush flag at both levels, the sign-off
 # command on each layout that release 1.1 ships (the engine and the cluster
 # with spares, and both with the flush flag), the project's own checks on
-# them, and the hand-off. The sign-off runs of release 1.0's layouts, which
+# each of them, the start files of release 1.2 compared with the committed
+# ones, and the hand-off. The sign-off runs of release 1.0's layouts, which
 # release 1.1 does not ship, are left to make signoff-1.0, which builds and
-# judges release 1.0 as run S2 did. flow/signoff.sh runs the engine's and
-# the cluster's tracks side by side on their own cores. A failing step does
-# not stop the others, and the target fails at the end if any failed.
-signoff:
-	bash flow/signoff.sh
+# judges release 1.0 as run S2 did. flow/signoff_1.1.sh runs the engine's
+# and the cluster's tracks side by side on their own cores, within a memory
+# plan that keeps the largest routes apart. A failing step does not stop
+# the others, and the target fails at the end if any failed. Until release
+# 1.2 has its own script, make signoff builds release 1.1.
+signoff: signoff-1.1
+
+signoff-1.1:
+	bash flow/signoff_1.1.sh
 
 signoff-1.0:
 	bash flow/signoff_1.0.sh

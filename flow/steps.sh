@@ -32,3 +32,28 @@ after() {
     sleep 20
   done
 }
+
+# Waits for a marker that another track leaves whatever its step gave.
+wait_for() {
+  while [ ! -e "$logs/$1.ended" ]; do
+    sleep 20
+  done
+}
+
+# Memory in use and swap, in GB, with the three largest processes, every
+# 30 seconds into $logs/memory.log. memory_peak prints the largest sample.
+memory_sampler() {
+  while true; do
+    echo "$(date '+%H:%M:%S') $(awk '/^MemTotal/ {total = $2} /^MemAvailable/ {free = $2}
+        /^SwapTotal/ {swap = $2} /^SwapFree/ {swapfree = $2}
+        END {printf "%.1f %.1f", (total - free) / 1048576, (swap - swapfree) / 1048576}' /proc/meminfo)" \
+        "$(ps -eo rss=,comm= --sort=-rss | head -3 | awk '{printf "%s %.1f ", $2, $1 / 1048576}')" \
+        >> "$logs/memory.log"
+    sleep 30
+  done
+}
+
+memory_peak() {
+  sort -k2,2 -g "$logs/memory.log" | tail -1 |
+    awk '{printf "PEAK MEMORY %s GB at %s, swap in use %s GB (largest: %s %s GB)\n", $2, $1, $3, $4, $5}'
+}
