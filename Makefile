@@ -125,6 +125,16 @@ clean:
 PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
     openroad -exit -no_init -threads 4 flow/picture.tcl > /dev/null 2>&1
 
+# The spare islands of each level, boxed, and on the engine the nets that
+# the flush flag rerouted.
+ISLAND_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DB=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=480 PICTURE_NETS="$(3)" \
+    openroad -exit -no_init -threads 1 flow/picture_spares.tcl > /dev/null 2>&1
+
+pictures-1.1:
+	$(call ISLAND_PICTURE,build/flag/engine/final.odb,runs/images/engine_1.1_islands.png,\
+	    build/flag/engine/changed_nets.txt build/flag/engine/route_access_nets.txt)
+	$(call ISLAND_PICTURE,build/flag/cluster/final.odb,runs/images/cluster_1.1_islands.png,)
+
 pictures:
 	$(call PICTURE,build/engine/placed.odb,runs/images/engine_placed.png,480)
 	$(call PICTURE,build/cluster/placed.odb,runs/images/cluster_placed.png,480)
