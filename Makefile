@@ -21,6 +21,7 @@ include flow/engine.mk
 -include flow/handoff.mk
 -include flow/spare.mk
 -include flow/start.mk
+-include flow/rel12.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases

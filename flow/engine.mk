@@ -4,6 +4,12 @@
 
 export ENGINE_BUILD ?= build/engine
 
+# Release 1.2 synthesizes its own patched copy of the RTL and reads its
+# floorplan from release 1.1's start file. The defaults build release 1.0.
+ENGINE_RTL              ?= rtl
+ENGINE_FLOORPLAN        ?= floorplan
+export ENGINE_START_DEF ?=
+
 ENGINE_ORFS     = $(ENGINE_BUILD)/orfs
 ENGINE_NETLIST  = $(ENGINE_ORFS)/results/asap7/spgemm_engine/base/1_2_yosys.v
 ENGINE_SCRIPTS  = flow/engine/settings.tcl flow/engine/timing.tcl
@@ -29,10 +35,11 @@ ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ----------------------------------------------------------------------------
 engine-synth: $(ENGINE_NETLIST)
 
-$(ENGINE_NETLIST): $(wildcard rtl/*.sv) flow/engine/config.mk $(ENGINE_SDC)
+$(ENGINE_NETLIST): $(wildcard $(ENGINE_RTL)/*.sv) flow/engine/config.mk $(ENGINE_SDC)
 	mkdir -p $(ENGINE_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
 	    WORK_HOME=$(CURDIR)/$(ENGINE_ORFS) NUM_CORES=$(ENGINE_THREADS) \
+	    $(if $(filter-out rtl,$(ENGINE_RTL)),ENGINE_SOURCES="$$(ls $(CURDIR)/$(ENGINE_RTL)/*.sv | sort | tr '\n' ' ')") \
 	    DONT_USE_CELLS="$(ENGINE_DONT_USE)" synth > $(ENGINE_BUILD)/logs/synth.log 2>&1 || \
 	    { tail -40 $(ENGINE_BUILD)/logs/synth.log; exit 1; }
 
@@ -45,8 +52,8 @@ engine-pdn:          $(ENGINE_BUILD)/pdn.odb
 engine-global-place: $(ENGINE_BUILD)/global_place.odb
 engine-place:        $(ENGINE_BUILD)/placed.odb
 
-$(ENGINE_BUILD)/floorplan.odb: $(ENGINE_NETLIST) flow/engine/floorplan.tcl $(ENGINE_SCRIPTS)
-	$(call engine_stage,floorplan)
+$(ENGINE_BUILD)/floorplan.odb: $(ENGINE_NETLIST) flow/engine/$(ENGINE_FLOORPLAN).tcl $(ENGINE_SCRIPTS)
+	$(call engine_stage,$(ENGINE_FLOORPLAN))
 
 $(ENGINE_BUILD)/scan.odb: $(ENGINE_BUILD)/floorplan.odb flow/engine/scan_replace.tcl
 	$(call engine_stage,scan_replace)
