@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned cluster-place cluster-ci clean \
+.PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned ci-rel12 cluster-place cluster-ci clean \
         signoff signoff-1.0 signoff-1.1 handoff
 
 all: ci
@@ -82,8 +82,12 @@ ci-flow:
 	taskset -c 4-7 $(MAKE) engine-ci
 	$(MAKE) cluster-ci
 
+# Release 1.2's function checks on its patched RTL take cores 8-11.
+ci-rel12:
+	$(MAKE) rel12-bench REL12_FUNCTION_CORES=8-11 REL12_FUNCTION_THREADS=4
+
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function-pinned ci-flow
+	$(MAKE) -j3 --output-sync=target ci-function-pinned ci-flow ci-rel12
 
 ci-function-pinned:
 	taskset -c 0-3 $(MAKE) ci-function

@@ -841,6 +841,62 @@ power, more than the 15.2 mW of the statement of work because the macros'
 Liberty power is counted as well. The entry is 60.7 mW. It rests on the
 typical-only SRAM views, so it and the cluster's drop are estimates.
 
+8.5 Where the engine's power goes
+---------------------------------
+
+The engine of release 1.1 with the flush flag draws the power below at TT on
+the sign-off command's workload (the bench's sustained dense run, with the
+activity of the routed netlist's own simulation). The logic power is the
+engine's power less its SRAM macros (``power_mw - macro_power_mw``), which
+also carry the fixed macro figures of section 8.3. Leakage is counted in
+each class. The figures come from ``scripts/power_breakdown.py`` on the
+engine's sign-off run in run S3 (``runs/excerpts/power_breakdown_s3.rpt``).
+
+=======================  ======  ==========  =========  ===================
+Class                    Cells   Power (mW)  Leakage    Sign-off group
+                                             (uW)
+=======================  ======  ==========  =========  ===================
+Flops                    9,345   7.051       25.6       sequential
+Clock tree buffers       718     5.105       34.9       clock
+Clock gates              20      0.007       0.1        clock
+Logic                    42,596  3.972       50.7       combinational
+Repair buffers           3,156   1.266       4.1        combinational
+Hold buffers             4,285   0.042       0.4        combinational
+Port buffers             540     0.007       0.6        combinational
+Spare and tie cells      642     0.001       0.5        combinational
+Logic power                      17.451
+SRAM macros              8       42.091      1,031.2
+Engine                           59.542      1,148.0
+=======================  ======  ==========  =========  ===================
+
+The lines that can be attacked are the following.
+
+- Clock tree. Every one of its 718 buffers is ``BUFx12_ASAP7_75t_SL``. The
+  517 leaf buffers drive 15.5 loads each on average and draw 4.12 mW, of
+  which most is the buffers' own internal power. The upper seven levels
+  draw under 1 mW.
+- Flops held still. The merge's 3,821 flops draw 3.72 mW. The queue's 2,332
+  entry flops (2.19 mW) and the 256 drain word flops (0.25 mW) change in
+  fewer than 1% of cycles, but only an enable mux holds them, so each takes
+  every clock edge. The stage registers (1,148 flops, 1.19 mW) load every
+  cycle, though a merge passes a stage in about one cycle of sixteen in the
+  dense workload. Of all 9,281 functional flops, 3,395 change in under 1% of
+  cycles while clocked every cycle (3.24 mW). The 20 clock gates of the A
+  ring and B buffers hold 3,268 flops off for 99.2% of their cycles.
+- Hold buffers. 921 of the 4,285 buffers sit between the ``wr_*`` inputs
+  and the ingress registers, and 2,286 on scan paths, 1,773 of them into
+  the A ring and B buffer registers. They draw 0.04 mW, since the inputs
+  change in few cycles and the scan paths not at all in functional mode,
+  but the input ones cost setup on every input path. The worst setup path,
+  ``wr_data[207]`` to ``u_ingress.write_values[207]`` at +6.9 ps, carries
+  the port buffer and four hold buffers. The ingress registers are clocked
+  from 36 ps before the mean arrival (``wr_data[207]`` at SS) to 29 ps
+  after it (``wr_data[119]`` at FF), and the late ones need the hold
+  buffers against the -5 ps input window.
+- Vt. 9.7% of the cells are SLVT, the clock tree among them, and they leak
+  82 uW of the standard cells' 117 uW. The engine's leakage is 92% SRAM
+  macros.
+
 9. Timing
 =========
 

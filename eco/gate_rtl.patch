@@ -11,7 +11,7 @@ index 9f859ba..9a50a11 100644
        .request_element      (element_id),
        .request_ktile_first  (element_ktile_first),
 diff --git a/rtl/spgemm_merge.sv b/rtl/spgemm_merge.sv
-index 14f2422..e5d4e49 100644
+index 14f2422..2442cbb 100644
 --- a/rtl/spgemm_merge.sv
 +++ b/rtl/spgemm_merge.sv
 @@ -9,6 +9,7 @@ module spgemm_merge #(
@@ -58,7 +58,22 @@ index 14f2422..e5d4e49 100644
    end
  
    always_ff @(posedge clk) begin
-@@ -114,6 +133,28 @@ module spgemm_merge #(
+@@ -98,9 +117,11 @@ module spgemm_merge #(
+   // that reads waits while one of them holds the same element, because the
+   // regfile returns the old word on a read at the write edge. A merge on a
+   // First k-tile does not read, so neither the drain nor a hazard holds it.
+-  logic       stage_valid   [1:5];
+-  logic [6:0] stage_element [1:5];
+-  logic       hazard;
++  // The element numbers are a packed array, because each stage loads its
++  // own on a gated clock, and synthesis takes an unpacked one for a memory.
++  logic             stage_valid   [1:5];
++  logic [5:1][6:0]  stage_element;
++  logic             hazard;
+ 
+   always_comb begin
+     hazard = 1'b0;
+@@ -114,6 +135,28 @@ module spgemm_merge #(
    assign pop        = head_valid && (head_ktile_first || (!drain_read && !hazard));
    assign merge_read = pop && !head_ktile_first;
  
@@ -87,7 +102,7 @@ index 14f2422..e5d4e49 100644
    // ==========================================================================
    // Accumulator
    // ==========================================================================
-@@ -154,7 +195,7 @@ module spgemm_merge #(
+@@ -154,7 +197,7 @@ module spgemm_merge #(
        stage_valid[1] <= pop;
    end
  
@@ -96,7 +111,7 @@ index 14f2422..e5d4e49 100644
      stage_element[1] <= head_element;
      read_ktile_first <= head_ktile_first;
      read_sum         <= head_sum;
-@@ -187,7 +228,7 @@ module spgemm_merge #(
+@@ -187,7 +230,7 @@ module spgemm_merge #(
        stage_valid[2] <= stage_valid[1];
    end
  
@@ -105,7 +120,7 @@ index 14f2422..e5d4e49 100644
      stage_element[2] <= stage_element[1];
      add_sum          <= read_sum;
      add_previous     <= previous_value;
-@@ -213,7 +254,7 @@ module spgemm_merge #(
+@@ -213,7 +256,7 @@ module spgemm_merge #(
        stage_valid[3] <= stage_valid[2];
    end
  
@@ -114,7 +129,7 @@ index 14f2422..e5d4e49 100644
      stage_element[3] <= stage_element[2];
      normalize_raw    <= merged_raw;
    end
-@@ -237,7 +278,7 @@ module spgemm_merge #(
+@@ -237,7 +280,7 @@ module spgemm_merge #(
        stage_valid[4] <= stage_valid[3];
    end
  
@@ -123,7 +138,7 @@ index 14f2422..e5d4e49 100644
      stage_element[4] <= stage_element[3];
      round_value      <= merged_value;
    end
-@@ -269,7 +310,7 @@ module spgemm_merge #(
+@@ -269,7 +312,7 @@ module spgemm_merge #(
      end
    end
  
@@ -132,7 +147,7 @@ index 14f2422..e5d4e49 100644
      stage_element[5] <= stage_element[4];
      write_word       <= rounded_word;
      write_finite     <= round_value[44:43] == CLASS_FINITE;
-@@ -311,6 +352,7 @@ module spgemm_merge #(
+@@ -311,6 +354,7 @@ module spgemm_merge #(
    // The word read with drain_read in cycle c is on drain_data from cycle c + 2
    // until the next drain read returns.
    logic drain_returned;
@@ -140,7 +155,7 @@ index 14f2422..e5d4e49 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n)
-@@ -319,9 +361,15 @@ module spgemm_merge #(
+@@ -319,9 +363,15 @@ module spgemm_merge #(
        drain_returned <= drain_read;
    end
  

@@ -34,17 +34,22 @@ puts "Macro clock pins: [llength $macro_clock_pins] taken off [$clock_net getNam
 # SLVT buffers shorten the insertion delay, and with it the on-chip
 # variation that the port paths carry against the mean arrival. With both
 # corners loaded the builder finds no master for its dummy load cell
-# (CTS-0118), so the tree is balanced without dummy loads.
-repair_clock_inverters
-clock_tree_synthesis \
-    -root_buf                     BUFx12_ASAP7_75t_SL \
-    -buf_list                     BUFx12_ASAP7_75t_SL \
-    -sink_clustering_enable \
-    -sink_clustering_size         $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -dont_use_dummy_load \
-    -repair_clock_nets
-set_propagated_clock [all_clocks]
+# (CTS-0118), so the tree is balanced without dummy loads. Release 1.2
+# builds its tree by the plan in clock_plan.tcl.
+if {$clock_plan eq "sized"} {
+    source flow/engine/clock_plan.tcl
+} else {
+    repair_clock_inverters
+    clock_tree_synthesis \
+        -root_buf                     BUFx12_ASAP7_75t_SL \
+        -buf_list                     BUFx12_ASAP7_75t_SL \
+        -sink_clustering_enable \
+        -sink_clustering_size         $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter \
+        -dont_use_dummy_load \
+        -repair_clock_nets
+    set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Macros on the register tree

@@ -77,6 +77,9 @@ set clock_cluster_size     16
 set clock_cluster_diameter 20
 set clock_slew_target      60
 
+# Release 1.2 builds the tree by plan (clock_plan.tcl), release 1.0 stock.
+set clock_plan [expr {[info exists ::env(ENGINE_CLOCK_PLAN)] ? $::env(ENGINE_CLOCK_PLAN) : "stock"}]
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -1,0 +1,93 @@
+.. ============================================================================
+.. G1_engine_gated_tree_trials.rst : release 1.2 engine, gates and tree trials
+.. ============================================================================
+
+================================================================
+G1. Release 1.2 Engine: Merge Clock Gates and Clock Tree Trials
+================================================================
+
+The merge's clock gates (``eco/gate_rtl.patch``) were synthesized with the
+engine's settings from ``build/rel12/src`` and taken through the engine
+flow of release 1.0 to placement, with release 1.1's die, rows, pins and
+SRAM places read from ``flow/start/spgemm_engine.def``
+(``make rel12-engine-place``, commit a042ec0 with the packed element
+array of the following commit). Five clock tree builds then ran from the
+same placed database, on one thread each on cores 12 to 14, beside run S4.
+Nothing was routed. Every figure here rests on placement parasitics and
+default switching activity, and is a guide for the plan, not a result.
+
+1. Synthesis and Placement
+==========================
+
+The first synthesis stopped in Yosys's ``check -assert``: with each stage's
+element number loaded on its own gated clock, the unpacked
+``stage_element`` array became a ``$mem_v2`` cell that the flow does not
+map. The patch now declares it as a packed array, and the bench, coverage
+and mutants passed again on it.
+
+The gates remove the enable muxes in front of about 2,900 flops. The
+synthesized engine has 49,983 cells (10,662 um2), and the floorplan from
+the start file reads 10,852 um2 and 60% utilization against 11,418 um2 and
+63% for release 1.1's netlist on the same floorplan. Placement ended with
+setup +7.9 ps at SS on ideal clocks, and the 88 clock gates (20 of release
+1.1 and 68 new ones) stand as ``ICGx1``.
+
+2. Clock Tree Trials
+====================
+
+The trials use ``flow/engine/clock_plan.tcl`` through
+``ENGINE_CLOCK_PLAN=sized`` and its knobs, except T0, which is the stock
+tree of ``flow/engine/cts.tcl``. The tree power is the sum over the tree's
+buffers and gates at SS with placement parasitics and the tool's default
+activity, so it compares the trees with one another only. The arrivals are
+at SS after the tree's timing repair, and the setup slack is the tree
+stage's own figure after that repair.
+
+======  ==========================================  =====  =========  ======  ======  =====  =========
+Trial   Tree                                        Cells  Power      Mean    Spread  Ports  Setup
+                                                           (mW)       (ps)    (ps)    off    (ps)
+                                                                                      mean
+======  ==========================================  =====  =========  ======  ======  =====  =========
+S3      release 1.1, no new gates, stock            738    4.98       278.7   73.9    12.3   -1.5
+T0      stock: BUFx12 SLVT, leaves of 16            959    3.89       303.5   82.9    19.5   -14.1
+T1      LVT, x4f to x12f, BUFx6f leaves of 16,      969    2.55       305.9   93.2    49.9   -5.8
+        port registers on a branch of their own
+T2      BUFx12 SLVT, leaves of 30                   797    3.25       304.6   130.5   37.9   -21.7
+T3      BUFx12 SLVT, BUFx6f LVT leaves of 24        843    2.72       313.2   113.3   36.2   -27.2
+T4      T0 through the plan script                  959    3.89       303.5   82.9    19.5   -14.1
+======  ==========================================  =====  =========  ======  ======  =====  =========
+
+T4 equals T0 in every figure, so the plan script builds the stock tree when
+it is given the stock buffers. The S3 row is release 1.1's own database
+after its tree stage, read by the same script.
+
+3. Diagnosis
+============
+
+- The new gates deepen the tree. The tool builds the gates' clock pins a
+  tree of their own (88 sinks), builds two buffer levels under each gate,
+  and balances the ungated register tree against them with delay buffers
+  at its root. The deepest sinks are eleven levels down, against eight in
+  release 1.1, and the mean arrival at SS rises from 278.7 ps to about
+  304 ps, above the specification's 300 ps. It would also widen the port
+  windows that the 5% derates take from the insertion delay.
+- Smaller LVT buffers cut the tree's power by a third (T1, T3), but every
+  such tree is later still, and its spread grows.
+- Larger leaves (T2) save buffers but spread the arrivals by 130 ps.
+- A branch of its own for the 278 input registers (T1) did not bring them
+  to the mean: the tool built it as a separate tree and balanced it no
+  closer than 50 ps. Without it the port registers sat within 19.5 ps of
+  the mean (T0), against 12.3 ps in release 1.1.
+
+The tree therefore needs a plan of its own rather than the tool's
+balancing: the gates placed at a fixed, shallow depth of a trunk, so that
+gated and ungated leaves sit at the same depth without delay buffers, with
+sizes set by each level's load. That is the next trial.
+
+4. Not Checked
+==============
+
+No trial was routed, extracted or judged by the sign-off command, because
+the machine's memory was held for run S4's routes. The power figures use
+default activity, so the merge gates' real saving (section 8.5 of the
+specification) is not measured here.
