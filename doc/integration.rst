@@ -560,7 +560,12 @@ the clock leaves of each island's flops. Six engine islands stand off their
 grid points, moved off the SRAMs' halos (run P1). The engine's boxes are in
 its own coordinates, with the origin at its south-west corner in R0, and the
 engine positions of section 3 carry them into the cluster, mirrored for
-``u_engine2`` and ``u_engine3``.
+``u_engine2`` and ``u_engine3``. The pictures
+``runs/images/engine_1.1_islands.png`` and
+``runs/images/cluster_1.1_islands.png`` show each level of release 1.1 with
+its islands boxed, and the engine's with the nets that the flush flag
+rerouted, written by ``make pictures-1.1`` from the databases that ``make
+signoff-1.1`` builds.
 
 ==========  ===================  ===================
 Island      x (um)               y (um)

@@ -38,11 +38,15 @@ rel12-bench: rel12-src
 # ----------------------------------------------------------------------------
 # The engine flow of release 1.0 on the patched copy, in its own folder,
 # with release 1.1's die, rows, pins and SRAM places from the start file.
-REL12_ENGINE      ?= $(REL12_BUILD)/engine
+# The spare islands go in at the end of placement (specification, section
+# 16), and the clock tree is built by REL12_CLOCK_PLAN.
+REL12_ENGINE       ?= $(REL12_BUILD)/engine
 REL12_ENGINE_CORES ?= 0-7
-REL12_ENGINE_MAKE  = taskset -c $(REL12_ENGINE_CORES) $(MAKE) -f flow/engine.mk ENGINE_BUILD=$(REL12_ENGINE) \
-                     ENGINE_RTL=$(REL12_SRC)/rtl ENGINE_FLOORPLAN=floorplan_start \
-                     ENGINE_START_DEF=flow/start/spgemm_engine.def
+REL12_CLOCK_PLAN   ?= stock
+REL12_ENGINE_MAKE   = taskset -c $(REL12_ENGINE_CORES) env ENGINE_SPARES=1 SPARE_STEP=flow SPARE_LEVEL=engine \
+                      SPARE_BUILD=$(REL12_ENGINE)/spares ENGINE_CLOCK_PLAN=$(REL12_CLOCK_PLAN) \
+                      $(MAKE) -f flow/engine.mk ENGINE_BUILD=$(REL12_ENGINE) ENGINE_RTL=$(REL12_SRC)/rtl \
+                      ENGINE_FLOORPLAN=floorplan_start ENGINE_START_DEF=flow/start/spgemm_engine.def
 
 rel12-engine-%: rel12-src
 	$(REL12_ENGINE_MAKE) engine-$*

@@ -14,6 +14,7 @@ set plan_buffers     [plan_setting ENGINE_CLOCK_BUFFERS {BUFx4f_ASAP7_75t_L BUFx
 set plan_leaf_buffer [plan_setting ENGINE_CLOCK_LEAF   BUFx6f_ASAP7_75t_L]
 set plan_port_tree   [plan_setting ENGINE_CLOCK_PORT_TREE 1]
 set plan_cluster     [plan_setting ENGINE_CLOCK_CLUSTER $clock_cluster_size]
+set plan_options     [plan_setting ENGINE_CLOCK_OPTIONS {}]
 
 # ----------------------------------------------------------------------------
 # Port registers on a branch of their own
@@ -68,7 +69,8 @@ clock_tree_synthesis \
     -sink_clustering_size         $plan_cluster \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -dont_use_dummy_load \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$plan_options
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

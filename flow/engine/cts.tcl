@@ -51,6 +51,14 @@ if {$clock_plan eq "sized"} {
     set_propagated_clock [all_clocks]
 }
 
+# Spare flops of release 1.2 are sinks of the tree and take their
+# dont_touch mark once it is built.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Macros on the register tree
 # ----------------------------------------------------------------------------

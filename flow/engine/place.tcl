@@ -27,6 +27,16 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Release 1.2 puts its spare islands into the placed rows here, so that the
+# tree builder takes the spare flops among its sinks.
+if {$engine_spares} {
+    source flow/spare/spares.tcl
+}
+
 global_connect
 
 write_db $build_dir/placed.odb

@@ -56,6 +56,9 @@ set supply_pin_layer      M6
 # Placement
 # ----------------------------------------------------------------------------
 set place_density         0.66
+
+# Release 1.2 places its spare islands at the end of placement.
+set engine_spares [expr {[info exists ::env(ENGINE_SPARES)] ? $::env(ENGINE_SPARES) : 0}]
 set tap_distance          25
 
 # A lane's offset register fed 210 loads, and the placer's repair gave one

@@ -91,6 +91,9 @@ proc set_level_routing {} {
 # ============================================================================
 # Step place: islands, ties, clocks and global route
 # ============================================================================
+# Step flow does the same inside the engine flow of release 1.2, sourced by
+# place.tcl on the placed rows before the clock tree: no lock, fill or
+# route, and the spare flops join the clock net as sinks of the tree.
 proc island_points {block} {
     global level
     set core [$block getCoreArea]
@@ -413,8 +416,10 @@ proc nearest_leaf {leaves x y} {
     return [list $best $best_gap]
 }
 
-if {$step eq "place"} {
-    read_db $start_db
+if {$step in {place flow}} {
+    if {$step eq "place"} {
+        read_db $start_db
+    }
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set dbu   [$block getDbUnitsPerMicron]
@@ -425,38 +430,40 @@ if {$step eq "place"} {
 
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} {
-            error "[$inst getName] is already in $start_db: the stage starts from a database without spares"
+            error "[$inst getName] is already in the database: the stage starts from a database without spares"
         }
     }
 
-    # ------------------------------------------------------------------------
-    # Fill out and lock
-    # ------------------------------------------------------------------------
-    remove_fillers
     set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    if {$step eq "place"} {
+        # --------------------------------------------------------------------
+        # Fill out and lock
+        # --------------------------------------------------------------------
+        remove_fillers
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
-    }
-    puts "Locked cells: [llength $locked]"
+        puts "Locked cells: [llength $locked]"
 
-    # ------------------------------------------------------------------------
-    # Global route of the locked layout
-    # ------------------------------------------------------------------------
-    # The incremental mode needs a global route in the same session. Nets
-    # that keep their wires ignore their new guides in detailed route.
-    set_level_routing
-    if {$level eq "engine"} {
-        set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-        global_route -congestion_iterations 50 -verbose \
-            -congestion_report_file $report_dir/global_route_congestion.rpt
-    } else {
-        set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
-        global_route -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
+        # --------------------------------------------------------------------
+        # Global route of the locked layout
+        # --------------------------------------------------------------------
+        # The incremental mode needs a global route in the same session. Nets
+        # that keep their wires ignore their new guides in detailed route.
+        set_level_routing
+        if {$level eq "engine"} {
+            set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+            global_route -congestion_iterations 50 -verbose \
+                -congestion_report_file $report_dir/global_route_congestion.rpt
+        } else {
+            set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+            global_route -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
+        }
+        global_route -start_incremental
     }
-    global_route -start_incremental
 
     # ------------------------------------------------------------------------
     # Island points
@@ -506,9 +513,12 @@ if {$step eq "place"} {
     # Ties and clocks
     # ------------------------------------------------------------------------
     # Each input goes to the nearer of its island's two ties, the inputs
-    # split evenly between them. The flops' clock pins join the nearest leaf.
-    set leaves [leaf_nets $block]
-    puts "Clock leaf nets: [dict size $leaves]"
+    # split evenly between them. The flops' clock pins join the nearest leaf,
+    # or in step flow the clock port's net, before the tree is built.
+    if {$step eq "place"} {
+        set leaves [leaf_nets $block]
+        puts "Clock leaf nets: [dict size $leaves]"
+    }
     set leaf_joined [dict create]
     foreach {island x y} $points {
         set ties {}
@@ -523,6 +533,12 @@ if {$step eq "place"} {
             }
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "CLK" && $step eq "flow"} {
+                    set clock_net [[$block findBTerm clk] getNet]
+                    $iterm connect $clock_net
+                    dict lappend leaf_joined [$clock_net getName] [$inst getName]
                     continue
                 }
                 if {[[$iterm getMTerm] getName] eq "CLK"} {
@@ -567,13 +583,19 @@ if {$step eq "place"} {
     global_connect
 
     # The database refuses new connections to a dont_touch cell, so the
-    # mark comes after the ties, clocks and supplies.
+    # mark comes after the ties, clocks and supplies. In step flow the flops
+    # stay free until the tree is built, since the tree builder stops on a
+    # dont_touch sink (ODB-0370).
     foreach inst [concat {*}[dict values $island_insts]] {
-        $inst setDoNotTouch 1
+        if {$step eq "place" || ![is_register [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
     }
 
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_spares.rpt
+    if {$step eq "place"} {
+        global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_spares.rpt
+    }
 
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -608,6 +630,9 @@ if {$step eq "place"} {
     puts $channel [format "%-24s %8d" "Clock leaves joined" [dict size $leaf_joined]]
     close $channel
 
+    if {$step eq "flow"} {
+        return
+    }
     write_db $spare_dir/global_route.odb
     exit
 }

@@ -11,7 +11,7 @@ engine's settings from ``build/rel12/src`` and taken through the engine
 flow of release 1.0 to placement, with release 1.1's die, rows, pins and
 SRAM places read from ``flow/start/spgemm_engine.def``
 (``make rel12-engine-place``, commit a042ec0 with the packed element
-array of the following commit). Five clock tree builds then ran from the
+array of the following commit). Six clock tree builds then ran from the
 same placed database, on one thread each on cores 12 to 14, beside run S4.
 Nothing was routed. Every figure here rests on placement parasitics and
 default switching activity, and is a guide for the plan, not a result.
@@ -55,6 +55,7 @@ T1      LVT, x4f to x12f, BUFx6f leaves of 16,      969    2.55       305.9   93
 T2      BUFx12 SLVT, leaves of 30                   797    3.25       304.6   130.5   37.9   -21.7
 T3      BUFx12 SLVT, BUFx6f LVT leaves of 24        843    2.72       313.2   113.3   36.2   -27.2
 T4      T0 through the plan script                  959    3.89       303.5   82.9    19.5   -14.1
+T5      T4 with ``-balance_levels``                 959    3.89       303.5   82.9    19.5   -14.1
 ======  ==========================================  =====  =========  ======  ======  =====  =========
 
 T4 equals T0 in every figure, so the plan script builds the stock tree when
@@ -78,6 +79,15 @@ after its tree stage, read by the same script.
   to the mean: the tool built it as a separate tree and balanced it no
   closer than 50 ps. Without it the port registers sat within 19.5 ps of
   the mean (T0), against 12.3 ps in release 1.1.
+
+A count of T4's tree by depth shows where the levels go. Each of the 88
+gates drives one buffer, the root of the tree that the tool builds for the
+gate's own net, which drives two to four leaf buffers. The register tree
+starts with 23 delay buffers, chained one to one at levels 1 to 8, that
+hold the ungated registers back to the gated ones. The gate's own buffer
+is there because an ``ICGx1`` cannot drive its leaves, so each gated
+register pays two levels for its gate. With ``-balance_levels`` the tool
+built the same tree (trial T5).
 
 The tree therefore needs a plan of its own rather than the tool's
 balancing: the gates placed at a fixed, shallow depth of a trunk, so that
