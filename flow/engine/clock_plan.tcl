@@ -4,7 +4,9 @@
 
 # Sourced by cts.tcl in place of the stock tree, once the macros' clock pins
 # are off the clock net. The knobs come from the environment so that trials
-# can compare them on one placed database.
+# can compare them on one placed database. The defaults are the plan that
+# trial T12 of run G1 chose: clock gates split to at most 27 registers, and
+# LVT buffers throughout, BUFx6f at the leaves.
 proc plan_setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
@@ -12,9 +14,10 @@ proc plan_setting {name default} {
 set plan_root_buffer [plan_setting ENGINE_CLOCK_ROOT   BUFx12f_ASAP7_75t_L]
 set plan_buffers     [plan_setting ENGINE_CLOCK_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 set plan_leaf_buffer [plan_setting ENGINE_CLOCK_LEAF   BUFx6f_ASAP7_75t_L]
-set plan_port_tree   [plan_setting ENGINE_CLOCK_PORT_TREE 1]
+set plan_port_tree   [plan_setting ENGINE_CLOCK_PORT_TREE 0]
 set plan_cluster     [plan_setting ENGINE_CLOCK_CLUSTER $clock_cluster_size]
 set plan_options     [plan_setting ENGINE_CLOCK_OPTIONS {}]
+set plan_gate_sinks  [plan_setting ENGINE_CLOCK_GATE_SINKS 27]
 
 # ----------------------------------------------------------------------------
 # Port registers on a branch of their own
@@ -23,7 +26,9 @@ set plan_options     [plan_setting ENGINE_CLOCK_OPTIONS {}]
 # so that the tree builder gives them a tree of their own and balances it
 # against the rest, as it balances a clock gate's branch. Spread over the
 # leaves of the whole tree they sat up to 36 ps from the mean arrival (run
-# S3), and the late ones took four hold buffers an input.
+# S3), and the late ones took four hold buffers an input. The tool balanced
+# the branch no closer than 50 ps (run G1, trial T1), so it is off by
+# default.
 if {$plan_port_tree} {
     set port_set [dict create]
     foreach name [port_registers] {
@@ -53,6 +58,75 @@ if {$plan_port_tree} {
     $port_buffer setPlacementStatus PLACED
     detailed_placement
     puts "Port registers: $moved clock pins moved to [$port_net getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates split by place
+# ----------------------------------------------------------------------------
+# A gate with more registers than one leaf takes is copied, each copy with
+# the same enable and its own share of the registers, split at the median
+# of the longer side until every share fits a leaf. The tool then builds
+# each gate's net as one leaf instead of a tree of its own, which cost two
+# levels below every gate (run G1).
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+if {$plan_gate_sinks > 0} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set copies 0
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        set shares [split_sinks $sinks $plan_gate_sinks]
+        set index 0
+        foreach share [lrange $shares 1 end] {
+            incr index
+            set name  "[$gate getName]_$index"
+            set copy  [odb::dbInst_create $block [$gate getMaster] $name]
+            set net   [odb::dbNet_create $block "[$gated_net getName]_$index"]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach sink $share {
+                lassign $sink iterm x y
+                $iterm disconnect
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $copy setLocation [expr {$sum_x / [llength $share]}] [expr {$sum_y / [llength $share]}]
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    detailed_placement
+    puts "Clock gates: [llength $gates], copies added: $copies, at most $plan_gate_sinks registers a gate"
 }
 
 # ----------------------------------------------------------------------------

@@ -144,6 +144,59 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
     }
     puts "Setup swaps: $setup_swaps"
 
+    # Vt recovery
+    # Release 1.2 keeps an SLVT cell only where a routed path needs it. Each
+    # SLVT cell outside the clock tree, most setup slack first, is tried as
+    # its LVT twin and kept so if its pins keep the recovery floor at SS and
+    # their hold at both corners gets no worse.
+    if {$engine_vt_recovery} {
+        set vt_floor    15.0
+        set vt_swaps    0
+        set candidates  {}
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem] || [dict exists $tried [$inst getName]] || \
+                [[ord::get_db] findMaster ${stem}L] eq "NULL"} {
+                continue
+            }
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                    set output $iterm
+                    break
+                }
+            }
+            if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$output getMTerm] getName]]
+            if {[catch {expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}} slack]} {
+                continue
+            }
+            lappend candidates [list $inst $pin $slack $stem $master]
+        }
+        foreach entry [lsort -real -decreasing -index 2 $candidates] {
+            lassign $entry inst pin slack stem master
+            if {$slack < $vt_floor} {
+                break
+            }
+            if {[catch {expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}} hold_before]} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+            set setup_after [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+            set hold_after  [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+            if {$setup_after < $vt_floor || $hold_after < min($hold_before, $hold_floor)} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                continue
+            }
+            dict set tried [$inst getName] 1
+            lappend swaps [list [$inst getName] ${stem}L]
+            incr vt_swaps
+        }
+        puts "Vt recovery: $vt_swaps of [llength $candidates] SLVT cells swapped to LVT"
+    }
+
     set list [open $hold_swaps w]
     foreach swap $swaps {
         puts $list $swap

@@ -57,8 +57,10 @@ set supply_pin_layer      M6
 # ----------------------------------------------------------------------------
 set place_density         0.66
 
-# Release 1.2 places its spare islands at the end of placement.
-set engine_spares [expr {[info exists ::env(ENGINE_SPARES)] ? $::env(ENGINE_SPARES) : 0}]
+# Release 1.2 places its spare islands at the end of placement and swaps
+# SLVT cells with slack to spare to LVT after routing.
+set engine_spares      [expr {[info exists ::env(ENGINE_SPARES)] ? $::env(ENGINE_SPARES) : 0}]
+set engine_vt_recovery [expr {[info exists ::env(ENGINE_VT_RECOVERY)] ? $::env(ENGINE_VT_RECOVERY) : 0}]
 set tap_distance          25
 
 # A lane's offset register fed 210 loads, and the placer's repair gave one

@@ -11,7 +11,7 @@ engine's settings from ``build/rel12/src`` and taken through the engine
 flow of release 1.0 to placement, with release 1.1's die, rows, pins and
 SRAM places read from ``flow/start/spgemm_engine.def``
 (``make rel12-engine-place``, commit a042ec0 with the packed element
-array of the following commit). Six clock tree builds then ran from the
+array of the following commit). Thirteen clock tree builds then ran from the
 same placed database, on one thread each on cores 12 to 14, beside run S4.
 Nothing was routed. Every figure here rests on placement parasitics and
 default switching activity, and is a guide for the plan, not a result.
@@ -56,6 +56,16 @@ T2      BUFx12 SLVT, leaves of 30                   797    3.25       304.6   13
 T3      BUFx12 SLVT, BUFx6f LVT leaves of 24        843    2.72       313.2   113.3   36.2   -27.2
 T4      T0 through the plan script                  959    3.89       303.5   82.9    19.5   -14.1
 T5      T4 with ``-balance_levels``                 959    3.89       303.5   82.9    19.5   -14.1
+T6      T1 with ``-balance_levels``, no branch      965    2.53       315.8   100.1   55.0   -12.2
+T7      BUFx12 SLVT, BUFx6f LVT leaves,             959    2.94       307.8   94.3    55.0   -14.4
+        ``-balance_levels``
+T8      T4, gates split to 16 registers             2,507  7.19       281.3   56.7    26.3   +0.1
+T9      T4, gates split to 27 registers             1,742  5.58       260.1   56.6    22.9   +5.6
+T10     T7 without ``-balance_levels``, gates       1,743  4.53       261.5   58.2    24.5   +6.2
+        split to 27 registers
+T11     T4, gates split to 40 registers             1,471  4.93       255.8   56.6    19.4   +3.0
+T12     LVT, x4f to x12f, BUFx6f leaves, gates      1,754  3.65       269.0   60.8    24.8   +2.0
+        split to 27 registers
 ======  ==========================================  =====  =========  ======  ======  =====  =========
 
 T4 equals T0 in every figure, so the plan script builds the stock tree when
@@ -89,10 +99,26 @@ is there because an ``ICGx1`` cannot drive its leaves, so each gated
 register pays two levels for its gate. With ``-balance_levels`` the tool
 built the same tree (trial T5).
 
-The tree therefore needs a plan of its own rather than the tool's
-balancing: the gates placed at a fixed, shallow depth of a trunk, so that
-gated and ungated leaves sit at the same depth without delay buffers, with
-sizes set by each level's load. That is the next trial.
+The trials from T8 on therefore split each clock gate whose net has more
+registers than a leaf into copies with the same enable, each driving the
+registers of one part of the group, split at the median of the longer side
+(``ENGINE_CLOCK_GATE_SINKS``). The tool then builds each gated net as a
+leaf or two below one buffer, and the delay buffers at the root go. At 27
+registers a gate (T9) the 88 gates become 360, the deepest sinks are nine
+levels down, the mean arrival falls to 260.1 ps and setup meets after the
+tree's repair. Splitting finer (T8) adds buffers and arrives later,
+coarser (T11) leaves fewer gates but the same spread.
+
+The 40 ps that splitting gains pay for LVT buffers throughout (T12): the
+mean arrival is 269.0 ps, below release 1.1's 278.7 ps at the same stage,
+and the tree's power at default activity is 3.65 mW against T0's 3.89 mW
+with 1,754 cells against 959. With the bench's activity the gated branches
+switch only when their enables open, so the extra buffers, nearly all
+below gates, are expected to cost less than this figure shows. T12 is the
+plan for release 1.2's first routed engine (``clock_plan.tcl`` defaults).
+Its port registers sit up to 24.8 ps from the mean, against the 30 ps
+that sign-off allows and 12.3 ps in release 1.1, which the routed run must
+show.
 
 4. Not Checked
 ==============
