@@ -215,3 +215,63 @@ listed below.
        own sign-off run E6, an estimate on the typical-only SRAM views
        (Specification, section 8.4).
      - Cluster power and IR, run C5 (2.47% against 2.25%, open)
+
+4. Review of the Release 1.2 Plan
+=================================
+
+The plan for a power-recovered engine that drops into release 1.1's
+cluster was read against the project at release 1.1 and the sign-off
+command, for faults that would make the job fail, compare unlike figures or
+give margin away. Each finding below changed the plan. The merge's clock
+gates rest on the breakdown of release 1.1's engine power in the
+Specification, section 8.5, whose line on flops held still is their
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 43 22
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - A frozen check that starts from release 1.1's databases puts the
+       whole release 1.1 build in front of release 1.2's, past six hours
+       or the machine's memory.
+     - Each level's start is a committed DEF of release 1.1's die, rows
+       and pins with its hardened instances in place
+       (``flow/start/``), written by ``flow/start/write_start.tcl`` and
+       compared with a fresh release 1.1 build by ``make start-check``.
+       Release 1.2's engine reads its floorplan from it.
+     - ``make start-check`` in ``make signoff-1.1``; the frozen check of
+       the release 1.2 configurations
+   * - P2
+     - A power goal left in the pending list cannot pass a release run,
+       where nothing may be open.
+     - The goal gates release 1.2. After three well-founded attempts that
+       miss it, it stays listed with its best figure and release 1.2 is not
+       named as released.
+     - ``signoff/spgemm_engine_rel12.toml`` goals
+   * - P3
+     - Clock gating written into ``rtl/`` changes the netlists of releases
+       1.0 and 1.1 and moves the hunks of their patches.
+     - The gates are ``eco/gate_rtl.patch``, applied after the flush flag's
+       patches into ``build/rel12/src``, which release 1.2's synthesis and
+       CI's function checks read.
+     - ``make rel12-bench`` in CI; ``make signoff-1.0`` and ``make
+       signoff-1.1``
+   * - P4
+     - The cluster carries each engine as a fixed 60.7 mW entry, not its
+       measured power, so changing the entry lowers the cluster's figure by
+       bookkeeping, and the engine's leakage sits inside the sign-off groups.
+     - The cluster is compared on the top's own power less its engines,
+       the groups are reported with leakage inside them, and every baseline
+       figure comes from one clean run of release 1.1.
+     - Specification, section 8.5; the release 1.2 power table
+   * - P5
+     - Slack could be traded for power, and the engine's +6.9 ps setup and
+       +3.3 ps hold are estimates for a block placed 128 times.
+     - Release 1.2's configurations hold setup and hold at or above release
+       1.1's at both levels, and flat timing too.
+     - ``signoff/spgemm_engine_rel12.toml`` goals

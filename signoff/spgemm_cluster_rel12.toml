@@ -765,3 +765,22 @@ reason = "flops become scan flops after the floorplan and the top's four chains 
 start  = "flow/start/spgemm_cluster.def"
 keep   = ["outline", "pins", "pin_order", "placement"]
 reason = "release 1.2's cluster keeps release 1.1's outline, frozen pins and engine places"
+
+# ----------------------------------------------------------------------------
+# Power and margin against release 1.1
+# ----------------------------------------------------------------------------
+# Release 1.1's cluster with the flush flag: setup +27.465 ps at SS and hold
+# +5.778 ps at FF. The engines enter the power as fixed macro entries, so the
+# top is compared on its own power less theirs, which is computed and
+# recorded with no bound.
+[[goal]]
+figure = "top_logic_power_mw"
+value  = "power_mw - macro_power_mw"
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.027465
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005778
