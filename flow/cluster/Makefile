@@ -71,9 +71,13 @@ scan:      $(BUILD)/scan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/placed.odb
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth/1_2_yosys.v $(VIEW)/spgemm_engine.lef flow/cluster/floorplan.tcl \
+# Release 1.2 reads its floorplan from release 1.1's start file
+# (FLOORPLAN=floorplan_start with CLUSTER_START_DEF).
+FLOORPLAN ?= floorplan
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth/1_2_yosys.v $(VIEW)/spgemm_engine.lef flow/cluster/$(FLOORPLAN).tcl \
                         flow/cluster/settings.tcl
-	$(OPENROAD) flow/cluster/floorplan.tcl $(call RUN,floorplan)
+	$(OPENROAD) flow/cluster/$(FLOORPLAN).tcl $(call RUN,floorplan)
 
 $(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/cluster/scan_replace.tcl
 	$(OPENROAD) flow/cluster/scan_replace.tcl $(call RUN,scan_replace)

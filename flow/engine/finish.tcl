@@ -145,14 +145,16 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
     puts "Setup swaps: $setup_swaps"
 
     # Vt recovery
-    # Release 1.2 keeps an SLVT cell only where a routed path needs it. Each
-    # SLVT cell outside the clock tree, most setup slack first, is tried as
-    # its LVT twin and kept so if its pins keep the recovery floor at SS and
-    # their hold at both corners gets no worse.
+    # Release 1.2 keeps an SLVT cell only where a routed path needs it. The
+    # SLVT cells outside the clock tree are swapped to their LVT twins in
+    # bands of their output pin's setup slack at SS, most slack first. A
+    # band is kept if the worst setup slack stays above the recovery floor,
+    # or the slack before recovery if that is lower, and the worst hold at
+    # both corners gets no worse, and tried again in halves otherwise. One
+    # cell at a time took over 20 minutes.
     if {$engine_vt_recovery} {
-        set vt_floor    15.0
-        set vt_swaps    0
-        set candidates  {}
+        set vt_floor   15.0
+        set candidates {}
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
             if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem] || [dict exists $tried [$inst getName]] || \
@@ -173,28 +175,47 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
             if {[catch {expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}} slack]} {
                 continue
             }
-            lappend candidates [list $inst $pin $slack $stem $master]
-        }
-        foreach entry [lsort -real -decreasing -index 2 $candidates] {
-            lassign $entry inst pin slack stem master
-            if {$slack < $vt_floor} {
-                break
+            if {$slack >= $vt_floor} {
+                lappend candidates [list $inst $slack $stem $master]
             }
-            if {[catch {expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}} hold_before]} {
+        }
+        set candidates [lsort -real -decreasing -index 1 $candidates]
+
+        proc vt_band_meets {floor hold_ss hold_ff} {
+            return [expr {[engine_slack ss max] >= $floor && [engine_slack ss min] >= $hold_ss && \
+                          [engine_slack ff min] >= $hold_ff}]
+        }
+        set vt_swaps 0
+        set vt_setup [expr {min($vt_floor, [engine_slack ss max])}]
+        set bands [list $candidates]
+        while {[llength $bands]} {
+            set band  [lindex $bands 0]
+            set bands [lrange $bands 1 end]
+            set hold_ss [engine_slack ss min]
+            set hold_ff [engine_slack ff min]
+            foreach entry $band {
+                lassign $entry inst slack stem master
+                $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+            }
+            if {[vt_band_meets $vt_setup $hold_ss $hold_ff]} {
+                foreach entry $band {
+                    lassign $entry inst slack stem master
+                    dict set tried [$inst getName] 1
+                    lappend swaps [list [$inst getName] ${stem}L]
+                }
+                incr vt_swaps [llength $band]
                 continue
             }
-            $inst swapMaster [[ord::get_db] findMaster ${stem}L]
-            set setup_after [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
-            set hold_after  [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
-            if {$setup_after < $vt_floor || $hold_after < min($hold_before, $hold_floor)} {
+            foreach entry $band {
+                lassign $entry inst slack stem master
                 $inst swapMaster [[ord::get_db] findMaster $master]
-                continue
             }
-            dict set tried [$inst getName] 1
-            lappend swaps [list [$inst getName] ${stem}L]
-            incr vt_swaps
+            if {[llength $band] > 8} {
+                set half  [expr {[llength $band] / 2}]
+                set bands [concat [list [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]] $bands]
+            }
         }
-        puts "Vt recovery: $vt_swaps of [llength $candidates] SLVT cells swapped to LVT"
+        puts "Vt recovery: $vt_swaps of [llength $candidates] SLVT cells with $vt_floor ps or more swapped to LVT"
     }
 
     set list [open $hold_swaps w]
