@@ -9,7 +9,7 @@ REL12_FUNCTION_CHECKS  ?= lock,design,bench,coverage,mutants
 REL12_FUNCTION_CORES   ?= 12-14
 REL12_FUNCTION_THREADS ?= 3
 
-.PHONY: rel12-src rel12-bench
+.PHONY: rel12-src rel12-bench rel12-engine-gds
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -48,5 +48,30 @@ REL12_ENGINE_MAKE   = taskset -c $(REL12_ENGINE_CORES) env ENGINE_SPARES=1 SPARE
                       $(MAKE) -f flow/engine.mk ENGINE_BUILD=$(REL12_ENGINE) ENGINE_RTL=$(REL12_SRC)/rtl \
                       ENGINE_FLOORPLAN=floorplan_start ENGINE_START_DEF=flow/start/spgemm_engine.def
 
+# engine-final would also redraw release 1.0's committed picture, so the
+# layout's end is its own target.
 rel12-engine-%: rel12-src
 	$(REL12_ENGINE_MAKE) engine-$*
+
+rel12-engine-gds: rel12-src
+	$(REL12_ENGINE_MAKE) $(REL12_ENGINE)/final.gds
+
+# ----------------------------------------------------------------------------
+# Cluster
+# ----------------------------------------------------------------------------
+# The cluster flow of release 1.0 on release 1.2's engine views, in its own
+# folder, with release 1.1's die, rows, pins and engine places from the
+# start file and the top's spare islands put in at the end of placement.
+# The top's RTL is release 1.1's, since every patch is inside the engine.
+REL12_CLUSTER       ?= $(REL12_BUILD)/cluster
+REL12_ENGINE_SPEF   ?= build/signoff/spgemm_engine_rel12/parasitics/%.spef
+REL12_CLUSTER_MAKE   = env CLUSTER_BUILD=$(REL12_CLUSTER) CLUSTER_SPARES=1 SPARE_STEP=flow SPARE_LEVEL=cluster \
+                       SPARE_BUILD=$(REL12_CLUSTER)/spares CLUSTER_START_DEF=flow/start/spgemm_cluster.def \
+                       $(MAKE) -f flow/cluster/Makefile BUILD=$(REL12_CLUSTER) FLOORPLAN=floorplan_start \
+                       ENGINE_DB=$(REL12_ENGINE)/final.odb ENGINE_SPEF=$(REL12_ENGINE_SPEF) \
+                       ENGINE_GDS=$(REL12_ENGINE)/final.gds
+
+# Any stage up to final; the picture and signoff targets of the cluster
+# flow belong to release 1.0.
+rel12-cluster-%:
+	$(REL12_CLUSTER_MAKE) $*

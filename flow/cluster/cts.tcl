@@ -29,6 +29,14 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 
+# Spare flops of release 1.2 are sinks of the tree and take their
+# dont_touch mark once it is built.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # The builder's trunk nets in the spine ran up to 165 um, and extraction
 # clocked their far registers up to 60 ps later than the estimate, which
 # cost 14 ps of hold at FF. Long clock nets are split before the trims.

@@ -51,6 +51,15 @@ check_placement -verbose
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Release 1.2 puts the top's spare islands into the placed rows here, so that
+# the tree builder takes the spare flops among its sinks.
+if {[info exists ::env(CLUSTER_SPARES)] && $::env(CLUSTER_SPARES)} {
+    source flow/spare/spares.tcl
+}
+
 report_worst_slack -max
 report_tns
 write_db $build_dir/placed.odb
