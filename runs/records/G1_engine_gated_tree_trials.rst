@@ -120,7 +120,37 @@ Its port registers sit up to 24.8 ps from the mean, against the 30 ps
 that sign-off allows and 12.3 ps in release 1.1, which the routed run must
 show.
 
-4. Not Checked
+4. Engine with Spares and the Plan, and Vt Recovery
+===================================================
+
+``make rel12-engine-global-route`` then built the engine with the spare
+islands put in at the end of placement (704 cells in 32 islands, six moved
+off the SRAM halos, as in run P1) and the tree of plan T12. At the tree
+stage, after repair, setup was -3.7 ps at SS and hold +11.8 ps at SS and
++0.6 ps at FF, and the arrivals at SS were as below.
+
+=========  =====  =====  =====  ======  ========
+Sinks      Count  Min    Mean   Max     Off mean
+=========  =====  =====  =====  ======  ========
+Registers  9,334  236.7  268.9  297.2   32.2
+Ungated    2,342  253.5  271.9  297.2   28.3
+Gated      6,992  236.7  267.9  286.3   32.2
+Ports      534    256.0  267.2  276.9   12.9
+=========  =====  =====  =====  ======  ========
+
+The port registers sit as close to the mean as in release 1.1 (12.3 ps).
+
+The Vt recovery of ``finish.tcl`` was tried on release 1.0's routed engine
+from run S3's build, in a scratch folder. It took 4,853 of the 4,863 SLVT
+cells outside the clock tree in its first band and left setup at -1427.5 ps
+at SS, although the band is kept only if setup stays above the floor. A
+session that read the written SPEF and swapped every such cell read
+-180.2 ps, so the band's own check read a wrong slack after the swaps in
+the session that extracted. The recovery stays off (``ENGINE_VT_RECOVERY``
+unset) until that is found, and release 1.2's SLVT cells are so far the
+ones that synthesis and repair chose.
+
+5. Not Checked
 ==============
 
 No trial was routed, extracted or judged by the sign-off command, because
