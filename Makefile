@@ -8,7 +8,7 @@ THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned ci-rel12 cluster-place cluster-ci clean \
-        signoff signoff-1.0 signoff-1.1 handoff
+        signoff signoff-1.0 signoff-1.1 signoff-1.2 handoff
 
 all: ci
 
@@ -111,6 +111,12 @@ signoff: signoff-1.1
 
 signoff-1.1:
 	bash flow/signoff_1.1.sh
+
+# Release 1.2 end to end: the engine, then the cluster on its views, each
+# with its sign-off run and spare check, the project's checks and the
+# hand-off. It becomes make signoff once release 1.2 is signed off.
+signoff-1.2:
+	bash flow/signoff.sh
 
 signoff-1.0:
 	bash flow/signoff_1.0.sh

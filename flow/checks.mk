@@ -19,7 +19,8 @@ check-reset:
 	$(CHECKS_ENV) $(if $(RESET_RTL),RESET_RTL=$(RESET_RTL)) bash scripts/reset_xcheck.sh
 
 check-latency:
-	$(CHECKS_ENV) LATENCY_BOUND=$(LATENCY_BOUND) bash scripts/latency_check.sh
+	$(CHECKS_ENV) LATENCY_BOUND=$(LATENCY_BOUND) $(if $(LATENCY_DESIGN),LATENCY_DESIGN=$(LATENCY_DESIGN)) \
+	    bash scripts/latency_check.sh
 
 # ----------------------------------------------------------------------------
 # Placed netlists

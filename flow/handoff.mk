@@ -6,13 +6,15 @@
 # and parasitics that their sign-off runs wrote and judged. None of these
 # inputs is a prerequisite here, so that no make run rebuilds a stage
 # upstream of the hand-off. A missing input fails the target instead.
-# Release 1.1 is the default, and make handoff-1.0 writes release 1.0's
-# hand-off again in a folder of its own.
+# Release 1.1 is the default until release 1.2 is signed off, and make
+# handoff-1.0 and handoff-1.2 write the other releases' hand-offs in folders
+# of their own.
 HANDOFF_RELEASE ?= 1.1
 
 #                 folder              layouts     sign-off runs
 HANDOFF_1.0     := build/handoff_1.0  build/eco   build/signoff/spgemm_%_eco
 HANDOFF_1.1     := build/handoff      build/flag  build/signoff/spgemm_%_flag
+HANDOFF_1.2     := build/handoff_1.2  build/rel12 build/signoff/spgemm_%_rel12
 
 ifeq ($(words $(HANDOFF_$(HANDOFF_RELEASE))),3)
 HANDOFF_LAYOUTS      = $(word 2,$(HANDOFF_$(HANDOFF_RELEASE)))
@@ -23,7 +25,7 @@ HANDOFF_CLUSTER_DB  ?= $(HANDOFF_LAYOUTS)/cluster/final.odb
 HANDOFF_ENGINE_RUN  ?= $(subst %,engine,$(HANDOFF_RUNS))
 HANDOFF_CLUSTER_RUN ?= $(subst %,cluster,$(HANDOFF_RUNS))
 else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_ENGINE_GDS  ?= $(basename $(HANDOFF_ENGINE_DB)).gds
 HANDOFF_CLUSTER_GDS ?= $(basename $(HANDOFF_CLUSTER_DB)).gds
@@ -68,7 +70,7 @@ HANDOFF_SDC_CHECKS = $(foreach level,engine cluster,$(foreach mode,$(HANDOFF_MOD
 HANDOFF_VIEW_CHECKS = $(foreach mode,$(HANDOFF_MODES), \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/view.$(mode).$(corner).pass))
 
-.PHONY: handoff handoff-1.0 handoff-inputs handoff-views handoff-check handoff-check-bad handoff-flat-check
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-inputs handoff-views handoff-check handoff-check-bad handoff-flat-check
 
 # ----------------------------------------------------------------------------
 # Whole hand-off
@@ -79,8 +81,8 @@ handoff: handoff-inputs
 	$(MAKE) handoff-views handoff-check handoff-flat-check
 	$(MAKE) $(HANDOFF)/MANIFEST
 
-handoff-1.0:
-	$(MAKE) handoff HANDOFF_RELEASE=1.0
+handoff-1.0 handoff-1.1 handoff-1.2: handoff-%:
+	$(MAKE) handoff HANDOFF_RELEASE=$*
 
 handoff-inputs:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \

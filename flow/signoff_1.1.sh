@@ -148,7 +148,7 @@ flag_checks_job=$!
 
 step flag_cluster_signoff make flag-cluster-signoff FLAG_CORES=0-7 FLAG_CLUSTER_THREADS=8
 touch "$logs/flag_signoff.ended"
-step handoff make handoff HANDOFF_CORES=0-7 HANDOFF_XOR_THREADS=8
+step handoff make handoff-1.1 HANDOFF_CORES=0-7 HANDOFF_XOR_THREADS=8
 
 wait $spare_track $flag_checks_job
 memory_peak

@@ -31,10 +31,12 @@ rm -f "$build"/*.log
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
+# LATENCY_DESIGN names another release's design file.
+design=${LATENCY_DESIGN:-designs/spgemm_cluster.json}
 sources=$(python3 -c '
-import json
-print(" ".join(json.load(open("designs/spgemm_cluster.json"))["files"]))
-') || fail "cannot read designs/spgemm_cluster.json"
+import json, sys
+print(" ".join(json.load(open(sys.argv[1]))["files"]))
+' "$design") || fail "cannot read $design"
 
 models="tb/models/ICGx1_ASAP7_75t_L.v tb/models/DFFASRHQNx1_ASAP7_75t_L.v
         tb/models/fakeram7_64x256.v tb/models/fakeram7_64x21.v tb/models/fakeregfile_64x64.v"
