@@ -140,6 +140,32 @@ Ports      534    256.0  267.2  276.9   12.9
 
 The port registers sit as close to the mean as in release 1.1 (12.3 ps).
 
+Hold buffers after the tree's repair were counted by name, and those on a
+chain from an input port by walking back through hold and port buffers.
+
+=====================================  =========  ================
+Database                               Hold       On input chains
+=====================================  =========  ================
+Release 1.1 engine, tree stage (S3)    3,669      938
+Release 1.1 engine with the flag, S3   4,285      939
+Release 1.2 engine, tree stage         5,418      920
+=====================================  =========  ================
+
+Clocking the port registers at the mean does not remove the input chains.
+An input may change 5 ps before the mean arrival, and at FF the port
+buffer gives about 12 ps, while the capture needs the 10 ps hold
+uncertainty, the flop's hold time and the 5% derates on both clock paths,
+about 25 to 30 ps in all, or two to four hold buffers. In release 1.1 the
+worst input (``wr_data[119]`` at FF) was also clocked 29 ps after the
+mean. The inputs need no chain only if their registers are clocked about
+25 ps ahead of the mean at FF, within the 30 ps that sign-off allows, for
+example on leaves hung one level higher in the tree. That would give each
+input path at SS the four hold buffers' 120 ps back. Why release 1.2 has
+about 1,750 more hold buffers between registers, with a narrower spread
+over all registers (60.5 ps against 73.9 ps), has not been read from its
+paths yet. The 360 gates now split the registers of one unit over more
+leaves, and scan paths run between them.
+
 The Vt recovery of ``finish.tcl`` was tried on release 1.0's routed engine
 from run S3's build, in a scratch folder. It took 4,853 of the 4,863 SLVT
 cells outside the clock tree in its first band and left setup at -1427.5 ps
