@@ -11,7 +11,7 @@ engine's settings from ``build/rel12/src`` and taken through the engine
 flow of release 1.0 to placement, with release 1.1's die, rows, pins and
 SRAM places read from ``flow/start/spgemm_engine.def``
 (``make rel12-engine-place``, commit a042ec0 with the packed element
-array of the following commit). Thirteen clock tree builds then ran from the
+array of the following commit). Fifteen clock tree builds then ran from the
 same placed database, on one thread each on cores 12 to 14, beside run S4.
 Nothing was routed. Every figure here rests on placement parasitics and
 default switching activity, and is a guide for the plan, not a result.
@@ -165,6 +165,15 @@ about 1,750 more hold buffers between registers, with a narrower spread
 over all registers (60.5 ps against 73.9 ps), has not been read from its
 paths yet. The 360 gates now split the registers of one unit over more
 leaves, and scan paths run between them.
+
+Two more trials (T13, T14) drove each leaf whose registers were mostly
+input registers (17 leaves, 255 registers) from one or two levels higher.
+The input chains kept 903 and 847 buffers, and setup fell to -11.9 ps. The
+hold path of ``wr_data[100]`` at FF in T13 shows why: the leaf buffer,
+a ``BUFx6f`` driving 16 registers spread along the pin band, takes 41.3 ps,
+so the register is still clocked 32.5 ps after the reference pin and needs
+three hold buffers. The port leaves need a stronger, shorter leaf before
+any move up the tree can help, and the knob was taken out again.
 
 The Vt recovery of ``finish.tcl`` was tried on release 1.0's routed engine
 from run S3's build, in a scratch folder. It took 4,853 of the 4,863 SLVT
