@@ -897,6 +897,50 @@ The lines that can be attacked are the following.
   82 uW of the standard cells' 117 uW. The engine's leakage is 92% SRAM
   macros.
 
+8.6 Power recovery of release 1.2
+---------------------------------
+
+Release 1.2's engine is built anew from release 1.1's function and must
+drop into release 1.1's cluster slot with the same outline, pins, pin
+order and SRAM places and no less slack. Its logic power must be at most
+85% of release 1.1's, 14.833 mW, with leakage no higher than 1.148 mW.
+Each change below answers one line of section 8.5.
+
+=======================  ==============================================  ===========================
+Change                   What it does                                    Line of section 8.5
+=======================  ==============================================  ===========================
+Merge clock gates        A gate for each queue entry (open in the        Flops held still
+                         cycle that writes it), for each stage's data
+                         registers (open when a merge enters the
+                         stage) and for each lane's drain word
+Split clock gates        Each gate with more than 27 registers is        Clock tree depth that the
+                         copied, each copy driving one part of its       new gates add
+                         group, so that its net is a leaf
+LVT tree by level        LVT buffers from ``BUFx4f`` to ``BUFx12f``,     Clock tree, 517 SLVT leaf
+                         ``BUFx6f`` at the leaves                        buffers
+Input registers early    Port leaves clocked ahead of the mean, so       Hold buffers on inputs
+                         that inputs need no hold chain (open)
+Vt recovery              SLVT cells with slack swapped to LVT after      Vt
+                         routing (open)
+=======================  ==============================================  ===========================
+
+The gates are ``eco/gate_rtl.patch``, applied after the flush flag's
+patches. Each gate's enable is the condition under which its registers
+load, so every register holds the value that the ungated design would
+hold whenever the value is used. A queue entry is read only while it is
+occupied, a stage's registers only while the stage is valid, and the drain
+word only from the cycle after a drain read returns. An ungated stage
+register loaded data in cycles without a merge, which no output reads. The
+gates' test enable is ``scan_en``, so every register shifts in shift mode.
+
+In the dense workload a lane pushes one merge every row step of 16 cycles
+and its queue has ten entries, so an entry's gate is open in about one
+cycle of 160 and a stage's in one of 16. From section 8.5, the gated
+flops drew 3.6 mW and the leaf buffers that drive them about 1.6 mW in
+release 1.1. The split gates and the LVT tree at the tree stage are given
+in run G1. The engine's measured figures wait for its routed sign-off
+run.
+
 9. Timing
 =========
 
