@@ -68,13 +68,7 @@ checks=(CHECKS_BUILD=build/checks_rel12 CHECKS_CORES=12-14)
   step cluster_scan make check-scan-cluster CLUSTER_SCAN_DB=build/rel12/cluster/final.odb "${checks[@]}"
   step flat make check-flat "FLAT_CORNERS=SS TT FF" FLAT_ENGINE_RUN=build/signoff/spgemm_engine_rel12 \
       FLAT_CLUSTER_RUN=build/signoff/spgemm_cluster_rel12 "${checks[@]}"
-  step measures make check-measures MEASURE_ENGINE_DB=build/rel12/engine/final.odb \
-      MEASURE_CLUSTER_DB=build/rel12/cluster/final.odb \
-      MEASURE_ENGINE_SPEF=build/signoff/spgemm_engine_rel12/parasitics/SS.spef \
-      MEASURE_CLUSTER_SPEF=build/signoff/spgemm_cluster_rel12/parasitics/SS.spef \
-      MEASURE_ENGINE_VIEW=build/rel12/cluster/engine/spgemm_engine_SS.lib \
-      IR_ENGINE_REPORT=build/signoff/spgemm_engine_rel12/report.json \
-      IR_CLUSTER_REPORT=build/signoff/spgemm_cluster_rel12/report.json "${checks[@]}"
+  measures_step measures build/rel12 rel12 build/rel12/cluster/engine/spgemm_engine_SS.lib "${checks[@]}"
   step power python3 scripts/power_breakdown.py build/signoff/spgemm_engine_rel12
 ) &
 checks_job=$!

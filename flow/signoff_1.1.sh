@@ -114,13 +114,8 @@ rtl_track=$!
   step spare_cluster_signoff make spare-cluster-signoff SPARE_CORES=8-11 SPARE_SIGNOFF_THREADS=4 &&
   step spare_flat make check-flat "FLAT_CORNERS=SS TT FF" FLAT_ENGINE_RUN=build/signoff/spgemm_engine_spare \
       FLAT_CLUSTER_RUN=build/signoff/spgemm_cluster_spare "${spare_checks[@]}" &&
-  step spare_measures make check-measures MEASURE_ENGINE_DB=build/spare/engine/final.odb \
-      MEASURE_CLUSTER_DB=build/spare/cluster/final.odb \
-      MEASURE_ENGINE_SPEF=build/signoff/spgemm_engine_spare/parasitics/SS.spef \
-      MEASURE_CLUSTER_SPEF=build/signoff/spgemm_cluster_spare/parasitics/SS.spef \
-      MEASURE_ENGINE_VIEW=build/spare/engine/views/spgemm_engine_SS.lib \
-      IR_ENGINE_REPORT=build/signoff/spgemm_engine_spare/report.json \
-      IR_CLUSTER_REPORT=build/signoff/spgemm_cluster_spare/report.json "${spare_checks[@]}"
+  measures_step spare_measures build/spare spare build/spare/engine/views/spgemm_engine_SS.lib \
+      "${spare_checks[@]}"
 ) &
 spare_track=$!
 
@@ -135,13 +130,7 @@ flag_checks=(CHECKS_BUILD=build/checks_flag CHECKS_CORES=12-14)
   after flag_cluster_signoff flag_signoff || exit 1
   step flag_flat make check-flat "FLAT_CORNERS=SS TT FF" FLAT_ENGINE_RUN=build/signoff/spgemm_engine_flag \
       FLAT_CLUSTER_RUN=build/signoff/spgemm_cluster_flag "${flag_checks[@]}"
-  step flag_measures make check-measures MEASURE_ENGINE_DB=build/flag/engine/final.odb \
-      MEASURE_CLUSTER_DB=build/flag/cluster/final.odb \
-      MEASURE_ENGINE_SPEF=build/signoff/spgemm_engine_flag/parasitics/SS.spef \
-      MEASURE_CLUSTER_SPEF=build/signoff/spgemm_cluster_flag/parasitics/SS.spef \
-      MEASURE_ENGINE_VIEW=build/flag/engine/views/spgemm_engine_SS.lib \
-      IR_ENGINE_REPORT=build/signoff/spgemm_engine_flag/report.json \
-      IR_CLUSTER_REPORT=build/signoff/spgemm_cluster_flag/report.json "${flag_checks[@]}"
+  measures_step flag_measures build/flag flag build/flag/engine/views/spgemm_engine_SS.lib "${flag_checks[@]}"
   step start_check make start-check START_CORES=12-14
 ) &
 flag_checks_job=$!

@@ -57,3 +57,17 @@ memory_peak() {
   sort -k2,2 -g "$logs/memory.log" | tail -1 |
     awk '{printf "PEAK MEMORY %s GB at %s, swap in use %s GB (largest: %s %s GB)\n", $2, $1, $3, $4, $5}'
 }
+
+# The measures of one release's layouts, as a step: name, layout folder,
+# suffix of the sign-off runs, engine view, then make's other variables.
+measures_step() {
+  local name=$1 layouts=$2 suffix=$3 view=$4
+  shift 4
+  step "$name" make check-measures MEASURE_ENGINE_DB="$layouts/engine/final.odb" \
+      MEASURE_CLUSTER_DB="$layouts/cluster/final.odb" \
+      MEASURE_ENGINE_SPEF="build/signoff/spgemm_engine_$suffix/parasitics/SS.spef" \
+      MEASURE_CLUSTER_SPEF="build/signoff/spgemm_cluster_$suffix/parasitics/SS.spef" \
+      MEASURE_ENGINE_VIEW="$view" \
+      IR_ENGINE_REPORT="build/signoff/spgemm_engine_$suffix/report.json" \
+      IR_CLUSTER_REPORT="build/signoff/spgemm_cluster_$suffix/report.json" "$@"
+}
