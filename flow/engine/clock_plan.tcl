@@ -125,6 +125,11 @@ if {$plan_gate_sinks > 0} {
             incr copies
         }
     }
+    # The copies load the enable and scan enable nets of their gates, which
+    # placement repaired for one gate each (eight scan enable pins missed
+    # the slew limit at global route in run G1).
+    estimate_parasitics -placement
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     detailed_placement
     puts "Clock gates: [llength $gates], copies added: $copies, at most $plan_gate_sinks registers a gate"
 }

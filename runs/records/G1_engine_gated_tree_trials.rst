@@ -185,7 +185,32 @@ the session that extracted. The recovery stays off (``ENGINE_VT_RECOVERY``
 unset) until that is found, and release 1.2's SLVT cells are so far the
 ones that synthesis and repair chose.
 
-5. Not Checked
+The global route stage of the same build ended with setup -3.0 ps at SS
+after repair, hold -0.3 ps at FF, a mean arrival of 282.1 ps at SS, and
+eight scan enable pins of the A ring's split gates over the slew limit
+(328.9 ps against 320 ps), so the stage failed its electrical check. The
+copies load their gates' enable and scan enable nets, which placement had
+repaired for one gate each, so the plan now repairs those nets after the
+split. The worst setup path is an input again::
+
+    wr_data[179] -> u_ingress.write_values[179]   -3.0 ps at SS
+    reference register clock   302.1 ps (late derate)
+    capture register clock     260.5 ps (early derate)
+    four hold buffers and the port buffer          148.9 ps
+
+At FF an input register at the mean needs about 27 ps of data delay for
+hold: the reference pin's early derate and the capture's late derate take
+about 16 ps of the 165 ps arrival, the hold uncertainty 10 ps and the
+hold time 5.7 ps, against -5 ps of input window and about 10 ps of port
+buffer. Without a hold chain the register must be clocked about 26 ps
+ahead of the reference at FF, about 40 ps at SS, which is beyond the 30 ps
+that the port registers may stand from the mean. The input hold chains
+therefore follow from the port window itself, not from a late register,
+and removing them needs the engine's port registers clocked apart by
+design (the sign-off command's ``[[timing.offset]]``) with the cluster's
+budget of section 9.5 moved to match, which is left open.
+
+6. Not Checked
 ==============
 
 No trial was routed, extracted or judged by the sign-off command, because
