@@ -64,7 +64,7 @@ $(ENGINE_BUILD)/pdn.odb: $(ENGINE_BUILD)/scan.odb flow/engine/pdn.tcl
 $(ENGINE_BUILD)/global_place.odb: $(ENGINE_BUILD)/pdn.odb flow/engine/global_place.tcl flow/engine/scan_stitch.tcl $(ENGINE_SDC)
 	$(call engine_stage,global_place)
 
-$(ENGINE_BUILD)/placed.odb: $(ENGINE_BUILD)/global_place.odb flow/engine/place.tcl
+$(ENGINE_BUILD)/placed.odb: $(ENGINE_BUILD)/global_place.odb flow/engine/place.tcl flow/spare/spares.tcl
 	$(call engine_stage,place)
 
 # ----------------------------------------------------------------------------
@@ -84,7 +84,7 @@ engine-global-route: $(ENGINE_BUILD)/global_route.odb
 engine-route:        $(ENGINE_BUILD)/routed.odb
 engine-final:        $(ENGINE_BUILD)/final.gds runs/images/engine_routed.png
 
-$(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/placed.odb flow/engine/cts.tcl $(ENGINE_CORNERS)
+$(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/placed.odb flow/engine/cts.tcl flow/engine/clock_plan.tcl $(ENGINE_CORNERS)
 	$(call engine_route_stage,cts)
 
 $(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb flow/engine/global_route.tcl $(ENGINE_CORNERS)
