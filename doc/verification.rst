@@ -478,3 +478,43 @@ passes the top-level bench and is caught by the merge bench alone.
 
 The conversion of a subnormal stored value stays without a use with the
 flag, as section 7.3 describes, and its mutant survives on this copy too.
+
+9. Merge Clock Gates (Release 1.2)
+==================================
+
+9.1 Bench and checks
+--------------------
+
+Release 1.2 changes no function, so its RTL (release 1.1's with
+``eco/gate_rtl.patch``) is judged by release 1.1's bench, cases and bench
+patches, which are locked and are not changed for it. ``make rel12-bench``
+runs the sign-off command's lock, design, bench, coverage and mutant checks
+on it at both levels, and CI runs the same target. The results are listed
+below.
+
+========================  ================  ================
+Check                     Engine            Cluster
+========================  ================  ================
+Bench runs                all 12 pass       all 12 pass
+Mutants, all modules      30 of 30          27 of 30
+Mutants, control          20 of 20          20 of 20
+Dense tile pair           1,024 cycles      1,024 cycles
+========================  ================  ================
+
+The gates' function argument is in the Specification, section 8.6. A gate
+whose enable is stuck at one gives the ungated design, so a mutant there
+changes no output and the command replaces it as equivalent where its
+proof ends. A gate whose enable is stuck at zero or inverted loses merges
+and fails the bench. The sign-off command's equivalence check, which takes
+clock gates as enables, compares release 1.2's layout with its own
+synthesized netlist, not with release 1.1's.
+
+9.2 Known limits
+----------------
+
+The mutant draw comes from the RTL's text, so the gated RTL draws other
+mutants than release 1.1's. The cluster's three survivors on it are in
+code that the gates do not touch (the ingress row count, the stored
+value's conversion and the aligned adder's zero test), and one draw on the
+engine was replaced as equivalent. With the bench locked, no test was
+added for them.
