@@ -160,11 +160,26 @@ worst input (``wr_data[119]`` at FF) was also clocked 29 ps after the
 mean. The inputs need no chain only if their registers are clocked about
 25 ps ahead of the mean at FF, within the 30 ps that sign-off allows, for
 example on leaves hung one level higher in the tree. That would give each
-input path at SS the four hold buffers' 120 ps back. Why release 1.2 has
-about 1,750 more hold buffers between registers, with a narrower spread
-over all registers (60.5 ps against 73.9 ps), has not been read from its
-paths yet. The 360 gates now split the registers of one unit over more
-leaves, and scan paths run between them.
+input path at SS the four hold buffers' 120 ps back.
+
+The extra hold buffers of release 1.2 sit on scan paths. Each hold chain
+was followed to the pin it ends on:
+
+==================================  =============  =============
+End of the chain                    Release 1.1    Release 1.2
+==================================  =============  =============
+``D`` of the ingress registers      922            903
+``SI`` in the four lanes            385            2,074
+``SI`` in the B buffers             795            1,034
+``SI`` in the A ring                526            329
+==================================  =============  =============
+
+The chains are stitched by place after global placement, before the tree
+exists, and the split gates put neighbouring lane registers on different
+leaves, so a shift path often crosses from one gated leaf to another.
+These buffers switch only in shift mode, so they cost area and leakage but
+no functional power. Stitching the lanes' chains by leaf once the tree is
+built would remove most of them.
 
 Two more trials (T13, T14) drove each leaf whose registers were mostly
 input registers (17 leaves, 255 registers) from one or two levels higher.
