@@ -897,6 +897,13 @@ The lines that can be attacked are the following.
   82 uW of the standard cells' 117 uW. The engine's leakage is 92% SRAM
   macros.
 
+The top's own logic draws 2.97 mW of the cluster's 245.77 mW, since the
+four engines enter its power as fixed entries of 60.7 mW each (section
+8.4). Its tree (1.20 mW) is already LVT with ``BUFx4`` leaves, and its 14
+clock gates hold 3,525 flops off for 95% of their cycles, so the top's tree
+shows none of the engine's waste and keeps its plan
+(``runs/excerpts/power_breakdown_cluster_s3.rpt``).
+
 8.6 Power recovery of release 1.2
 ---------------------------------
 
