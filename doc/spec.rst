@@ -850,7 +850,9 @@ activity of the routed netlist's own simulation). The logic power is the
 engine's power less its SRAM macros (``power_mw - macro_power_mw``), which
 also carry the fixed macro figures of section 8.3. Leakage is counted in
 each class. The figures come from ``scripts/power_breakdown.py`` on the
-engine's sign-off run in run S3 (``runs/excerpts/power_breakdown_s3.rpt``).
+engine's sign-off run in run S4, the clean build of release 1.1 that is
+release 1.2's baseline (``runs/excerpts/power_breakdown_s4.rpt``). Run S3
+gave the same report to the last digit.
 
 =======================  ======  ==========  =========  ===================
 Class                    Cells   Power (mW)  Leakage    Sign-off group

@@ -87,6 +87,8 @@ F4         flag route loop, clean   bba0bac    n/a        n/a      n/a      0   
                                                                                                237 nets routed; not signed off
 S3         make signoff 1.1, clean  1e9139c    +6.9       0        +2.9     0          0       all four release 1.1 layouts
                                                                                                and checks PASS, release PASS
+S4         make signoff-1.1, clean  57bde6e    +6.9       0        +2.9     0          0       as run S3, 376 minutes,
+                                                                                               own peak about 33 GB
 G1         1.2 engine to global     47f7c8a    -3.0       -8.0     -2.9     0          n/a     gated RTL, 49,983 cells
            route, tree trials                                                                  synthesized, 704 spares
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
@@ -109,7 +111,8 @@ scan nets that carry no global-route estimate. The S2 row gives the worst
 of its four sign-off runs, both at the engine with the late change; its
 cluster runs give +29.6 ps and +5.8 ps, as run C9. The S3 row gives the
 worst of the four release 1.1 layouts: setup at the engine with the flush
-flag and hold at the engine with spares. The G1 row gives release 1.2's
+flag and hold at the engine with spares, and the S4 row the same layouts
+built again within the memory plan. The G1 row gives release 1.2's
 engine at global route with its tree of plan T12, propagated clocks and
 hold at FF.
 
@@ -126,7 +129,9 @@ byte for byte. Report excerpts of the same runs are in ``excerpts/``, those
 of runs C8 and C9 as ``excerpts/cluster_c8_*`` and
 ``excerpts/cluster_c9_*``, those of run S2 in
 ``excerpts/s2_make_signoff.rpt``, and those of run S3 in
-``excerpts/s3_make_signoff.rpt``. The pictures ``images/engine_1.1_islands.png``
+``excerpts/s3_make_signoff.rpt``, and those of run S4 in
+``excerpts/s4_make_signoff.rpt``. The pictures ``images/engine_1.1_islands.png``
 and ``images/cluster_1.1_islands.png`` show release 1.1's spare islands
-(``make pictures-1.1``), and ``excerpts/power_breakdown_s3.rpt`` is the
-power breakdown of release 1.1's engine with the flush flag.
+(``make pictures-1.1``), and ``excerpts/power_breakdown_s4.rpt`` and
+``excerpts/power_breakdown_cluster_s3.rpt`` are the power breakdowns of
+release 1.1's engine and cluster with the flush flag.

@@ -15,7 +15,10 @@ status and counters. A late change, taken as an ECO on the closed engine,
 flushes subnormal merge results to zero and sets a sticky overflow flag on
 engine status bit 6. Release 1.1 adds spare cells at both levels and, as a
 change in the metal and via layers alone, a sticky flag on engine status
-bit 7 for results that the flush to zero cleared.
+bit 7 for results that the flush to zero cleared. Release 1.2, in
+progress, rebuilds the engine to draw less power in release 1.1's cluster
+slot: clock gates on the merge pipeline, spare cells placed in the flow, a
+clock tree by plan and SLVT cells only where a path needs them.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`,
 `integration.rst`, `verification.rst`, and the review table in
@@ -29,7 +32,8 @@ its own make targets.
 | Release | Holds | Commit and run | State |
 |---|---|---|---|
 | 1.0 | Both levels with the late change (status bit 6) | 944311f, run S2 (`make signoff-1.0`) | Signed off |
-| 1.1 | Release 1.0's layouts with spare cells at both levels, and the flush flag (status bit 7) made from them in metal only | 1e9139c, run S3 (`make signoff`) | Signed off |
+| 1.1 | Release 1.0's layouts with spare cells at both levels, and the flush flag (status bit 7) made from them in metal only | 1e9139c, run S3; rebuilt by `make signoff-1.1` at 57bde6e (run S4) | Signed off |
+| 1.2 | A new engine for release 1.1's slot with the merge's clock gates, spares placed in the flow and a clock tree by plan, and the cluster closed again on it | none yet | In progress, not released |
 
 Release 1.1 is signed off. One `make signoff` from a clean checkout of
 commit 1e9139c with an empty build folder (run S3) rebuilt release 1.0's
@@ -68,11 +72,71 @@ The project's checks on the same build gave the figures below (run S3).
 | Bench, coverage, mutants, gate-level runs | as release 1.0 | pass in both sign-off runs | pass in both sign-off runs, the cluster bench reading the flag through AXI4-Lite |
 | `make signoff` from a clean checkout | under six hours | 311 minutes for the whole release | |
 
-The flat timing and measures of the spare layouts ran once after `make
-signoff` on its build folder, since the target runs them on the flag
-layouts only. The engine with the flush flag was routed with every
-untouched net held; a first layout, routed without the hold, moved 148
-neighbours of the changed nets and failed the change's goals (run F1).
+The engine with the flush flag was routed with every untouched net held;
+a first layout, routed without the hold, moved 148 neighbours of the
+changed nets and failed the change's goals (run F1).
+
+`make signoff-1.1` (`flow/signoff_1.1.sh`) now builds release 1.1 within a
+memory plan and runs every project check on every layout that release 1.1
+ships, the spare layouts' flat timing and measures included. Run S4 ran it
+once from a clean checkout of commit 57bde6e with an empty build folder and
+no swap. Every step passed in 376 minutes (03:37 to 09:53), the six sign-off
+runs gave SIGNOFF PASS with every figure equal to run S3's, and the
+project's checks passed on all four layouts. The run's own processes
+peaked at about 33 GB, an estimate from the machine's 43.1 GB at 06:03
+less about 10 GB of other jobs of the same session, and at 29.0 GB where
+they were measured alone (from 06:24 on). The 65 minutes over run S3 are
+the flag route's 43-minute wait for the closing route and those other
+jobs. Run S4 is the baseline of release 1.2, whose figures below come from
+it.
+
+## Release 1.2 (in progress)
+
+The engine is placed 128 times on the chip, so each milliwatt of its logic
+is 128 mW of chip power. Release 1.1's engine with the flush flag draws the
+power below at TT on the sign-off command's workload (run S4,
+`scripts/power_breakdown.py`, specification section 8.5). Logic power is
+the engine's power less its SRAM macros. Release 1.2's column stays empty
+until its engine is routed and signed off.
+
+| Group | Release 1.1 (mW) | Release 1.2 target | Release 1.2 |
+|---|---|---|---|
+| Clock network (718 BUFx12 SLVT, 20 gates) | 5.111 | | not measured |
+| Sequential (9,345 flops) | 7.051 | | not measured |
+| Combinational | 5.289 | | not measured |
+| Engine logic power | 17.451 | at most 14.833 (85%) | not measured |
+| Leakage, SRAMs included | 1.148 | not above 1.148 | not measured |
+| SRAM macros, with the fixed IR figures | 42.091 | unchanged | |
+
+Built so far, in `build/rel12/` by `make rel12-src`, `rel12-bench` and
+`rel12-engine-STAGE`:
+
+- `eco/gate_rtl.patch`, applied after the flush flag's patches, gives each
+  merge queue entry, each merge stage's data registers and each lane's
+  drain word their own clock gate. They hold the 2,332 queue flops and 256
+  drain flops that change in under 1% of cycles (2.4 mW in release 1.1).
+  The locked bench, coverage and mutants pass on it at both levels (engine
+  30 of 30 and 20 of 20, cluster 27 of 30 and 20 of 20, dense tile pair
+  1,024 cycles), and CI runs them.
+- The engine's floorplan and the cluster's read release 1.1's die, rows,
+  pins and hardened instances from `flow/start/`, which `make start-check`
+  compares with a fresh release 1.1 build.
+- The spare islands go in at the end of placement, and the tree is built
+  by plan: each clock gate is split into copies of at most 27 registers,
+  and LVT buffers are used throughout. At the tree stage the mean arrival
+  at SS is 269.0 ps against 303.5 ps for the stock tree on the gated
+  engine and 278.7 ps for release 1.1 (run G1). At global route the
+  engine has -3.0 ps of setup at SS and -2.9 ps of hold at FF, and no
+  overflow.
+
+Open for release 1.2: the routed engine, its sign-off run and power
+figure, the cluster closed again on its views, `make signoff-1.2` and its
+release runs (`signoff/pending`). The input hold chains stay: with the
+-5 ps input window, the derates and the hold uncertainty an input register
+at the mean needs about 27 ps of data delay at FF, and clocking it early
+enough would break the 30 ps port window (run G1). The Vt recovery in
+`flow/engine/finish.tcl` is off, because its check read a wrong slack
+after its swaps in a trial.
 
 ## Targets and measured results of release 1.0
 
@@ -166,10 +230,10 @@ F2, F3, with the checks of run K3). Run F2 reached its layout through two
 earlier forms of the flush flag's route loop; the committed loop gives the
 layout of runs F4 and S3, which is the one release 1.1 ships.
 
-Open: `signoff/pending` is empty. The checks that were not run in full
-are listed in the integration notes (section 12): the kit's DRC deck ran on
-the windows the sign-off command draws, and no chip-level DRC or LVS was
-run.
+Open: release 1.2, as its section above and `signoff/pending` list. The
+checks that were not run in full are listed in the integration notes
+(section 12): the kit's DRC deck ran on the windows the sign-off command
+draws, and no chip-level DRC or LVS was run.
 
 Known weaknesses: the 5-bit nonzero count stored beside each row mask is
 written and never read, so its 69 cells of popcount logic serve no function
@@ -199,11 +263,14 @@ clock tree uses the largest SLVT buffer (`BUFx12_ASAP7_75t_SL`) at every
 level, which costs clock power that smaller buffers at the leaves would
 save.
 
-`make signoff` of release 1.1 needs most of this machine's 47 GB: the flush
-flag's route (20.6 GB) and the cluster's closing route (21.1 GB) run side by
-side, and memory in use reached 41 GB then and 44 GB with release runs
-beside the cluster sign-off runs (run S3). A machine with less memory must
-run those steps apart.
+The routes of release 1.1 take 18.5 to 21.2 GB each. In run S3 the flush
+flag's route ran beside the cluster's closing route, and memory in use
+reached 41 of 47 GB. `make signoff-1.1` now starts the flag's route once
+the closing route has ended, at a cost of about half an hour, and its
+largest pair of routes is the engine's late change beside the cluster's
+route (38.2 GB of peaks). Run S4's own processes peaked at about 33 GB, without swap.
+On the release 1.2 RTL, three cluster mutants survive in the new draw, as
+on release 1.1's, and the bench is locked, so no test was added for them.
 
 ## Tools
 
@@ -217,7 +284,7 @@ Icarus Verilog, GNU patch, KLayout and Python 3 with `numpy` and `pytest`
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: model tests, unit benches, the reset and latency checks, signoff lock, design, bench, coverage and mutants at both levels, both late changes' merge benches and the cluster bench on each patched RTL, the engine flow through global placement with its checks and early sign-off, and the cluster placed on the engine's views with its checks and early sign-off |
+| `make ci` | The test command of CI: model tests, unit benches, the reset and latency checks, signoff lock, design, bench, coverage and mutants at both levels, both late changes' merge benches and the cluster bench on each patched RTL, release 1.2's bench, coverage and mutants at both levels, the engine flow through global placement with its checks and early sign-off, and the cluster placed on the engine's views with its checks and early sign-off |
 | `make model` | Reference-model tests |
 | `make cases` | Regenerate `tests/cases/` from the model |
 | `make unit` | Unit benches of the macro models, numerics, engine and cluster |
@@ -225,14 +292,20 @@ Icarus Verilog, GNU patch, KLayout and Python 3 with `numpy` and `pytest`
 | `make eco-src`, `eco-unit`, `eco-bench` | The late change applied to a copy of the sources, its merge bench, and its function checks at both levels |
 | `make engine-place` | Engine from RTL to the placed database in `build/engine/` |
 | `make cluster-place` | Cluster placed on views of the placed engine in `build/cluster/` |
-| `make signoff` | Release 1.1 from RTL to GDS: release 1.0's engine and cluster with the late change, the spare cells and the flush flag at both levels, the whole `signoff` run of each layout that release 1.1 ships, the project's own checks on them (reset, latency, scan shift, flat timing, measures), and the hand-off; it takes hours |
+| `make signoff-1.1` | Release 1.1 from RTL to GDS: release 1.0's engine and cluster with the late change, the spare cells and the flush flag at both levels, the whole `signoff` run of each layout that release 1.1 ships, the project's own checks on each of them (reset, latency, scan shift, flat timing, measures, spare islands, the start files of release 1.2), and the hand-off, within a memory plan; it takes hours |
+| `make signoff` | Release 1.1, until release 1.2 is signed off |
+| `make signoff-1.2` | Release 1.2 end to end (`flow/signoff.sh`): the engine, then the cluster on its views, each with its spare check and sign-off run, the project's checks and `make handoff-1.2`; written and dry-run, not yet run |
 | `make signoff-1.0` | Release 1.0 as run S2 built and judged it: both levels, the late change, the four sign-off runs, the checks and release 1.0's hand-off |
 | `make flag-src`, `flag-unit`, `flag-bench` | The flush flag's patches applied on top of the late change's, its model tests and merge bench, and its function checks at both levels |
 | `make spare-engine`, `spare-cluster`, `spare-check` | Spare cells in the released layouts of each level, and the check of their islands, ties and distance to every register |
 | `make flag-engine`, `flag-cluster` | The flush flag mapped onto the engine's spares in metal only and routed with every untouched net held (a loop of route, check with every net regular and keep-outs, up to 16 attempts), and the cluster judged on the flag engine's views |
 | `make spare-engine-signoff`, `spare-cluster-signoff`, `flag-engine-signoff`, `flag-cluster-signoff` | The whole sign-off run of each release 1.1 configuration |
 | `make handoff` | The hand-off views of release 1.1 in `build/handoff/` from the flush flag's databases and their sign-off runs: GDS, LEF, Liberty per corner (the cluster's in functional and in shift mode), netlists, SPEF and resolved SDC per mode of both levels, the flat netlist with its SPEF set, and the flat database of the cluster with the engines' contents in place, each SDC and cluster view read back and the flat database's layout compared with the cluster's GDS |
-| `make handoff-1.0` | The same for release 1.0 in `build/handoff_1.0/`, from the ECO databases and their sign-off runs |
+| `make handoff-1.0`, `handoff-1.1`, `handoff-1.2` | The same for one release: release 1.0 in `build/handoff_1.0/` from the ECO databases, release 1.1 as `make handoff`, release 1.2 in `build/handoff_1.2/` |
 | `make check-reset`, `check-latency`, `check-scan`, `check-flat`, `check-measures` | The project's own checks one by one |
+| `make start-defs`, `start-check` | Each level's die, rows, pins and hardened instances written from release 1.1's databases, and their comparison with the committed `flow/start/*.def` |
+| `make pictures-1.1` | The layout of each level of release 1.1 with its spare islands boxed, and the flush flag's nets on the engine |
+| `make rel12-src`, `rel12-bench`, `rel12-engine-STAGE`, `rel12-engine-gds`, `rel12-cluster-STAGE` | Release 1.2's patched sources, their function checks at both levels, its engine flow to a stage (`place`, `cts`, `global-route`, `route`) or to GDS in `build/rel12/engine/`, and its cluster flow to a stage (`floorplan` to `final`) in `build/rel12/cluster/` |
+| `python3 scripts/power_breakdown.py RUN` | Logic power of a sign-off run by class, clock tree level, clock gate, unit, hold buffer and Vt |
 
 `build/` holds every output. It may be a link to a folder elsewhere.
