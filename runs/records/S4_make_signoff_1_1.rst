@@ -70,8 +70,8 @@ Hand-off                                       09:02   51      every view; SDC, 
 
 The script samples memory in use and swap every 30 seconds and the three
 largest processes (``build/logs/signoff_1.1/memory.log``). Beside it ran
-work of this session on other cores: trial tree builds of release 1.2 (one
-to two sessions of about 1.5 GB each), a global route of release 1.2's
+other work on the machine: trial tree builds of release 1.2 (one
+to two tool runs of about 1.5 GB each), a global route of release 1.2's
 engine (2.4 GB), CI in another clone (05:28 to 05:58) and, at 06:00, a
 power breakdown of the cluster in Python (7.5 GB). The machine's own peak
 therefore overstates the run's. From 06:24 on, a second sampler summed
@@ -98,7 +98,7 @@ engine route, as designed.
 
 The run took 376 minutes against run S3's 311. About 43 minutes of it is
 the flag route's wait, which the memory plan costs, and the rest is the
-side jobs of this session on the same cores (the engine ECO's sign-off
+other jobs on the same cores (the engine ECO's sign-off
 took 19 minutes against 12 while CI ran beside it).
 
 3. Figures

@@ -84,7 +84,7 @@ no swap. Every step passed in 376 minutes (03:37 to 09:53), the six sign-off
 runs gave SIGNOFF PASS with every figure equal to run S3's, and the
 project's checks passed on all four layouts. The run's own processes
 peaked at about 33 GB, an estimate from the machine's 43.1 GB at 06:03
-less about 10 GB of other jobs of the same session, and at 29.0 GB where
+less about 10 GB of other jobs on the machine, and at 29.0 GB where
 they were measured alone (from 06:24 on). The 65 minutes over run S3 are
 the flag route's 43-minute wait for the closing route and those other
 jobs. Run S4 is the baseline of release 1.2, whose figures below come from
