@@ -8,7 +8,7 @@ THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test model cases unit bench ci ci-function ci-flow ci-function-pinned ci-rel12 cluster-place cluster-ci clean \
-        signoff signoff-1.0 signoff-1.1 signoff-1.2 handoff
+        signoff signoff-1.0 signoff-1.1 signoff-1.2 handoff pictures pictures-1.1 pictures-1.2
 
 all: ci
 
@@ -145,6 +145,10 @@ pictures-1.1:
 	$(call ISLAND_PICTURE,build/flag/engine/final.odb,runs/images/engine_1.1_islands.png,\
 	    build/flag/engine/changed_nets.txt build/flag/engine/route_access_nets.txt)
 	$(call ISLAND_PICTURE,build/flag/cluster/final.odb,runs/images/cluster_1.1_islands.png,)
+
+pictures-1.2:
+	$(call ISLAND_PICTURE,build/rel12/engine/final.odb,runs/images/engine_1.2_islands.png,)
+	$(call ISLAND_PICTURE,build/rel12/cluster/final.odb,runs/images/cluster_1.2_islands.png,)
 
 pictures:
 	$(call PICTURE,build/engine/placed.odb,runs/images/engine_placed.png,480)

@@ -927,10 +927,12 @@ Split clock gates        Each gate with more than 27 registers is        Clock t
                          group, so that its net is a leaf
 LVT tree by level        LVT buffers from ``BUFx4f`` to ``BUFx12f``,     Clock tree, 517 SLVT leaf
                          ``BUFx6f`` at the leaves                        buffers
-Input registers early    Port leaves clocked ahead of the mean, so       Hold buffers on inputs
-                         that inputs need no hold chain (open)
+Input registers early    Not taken: port leaves clocked ahead of the     Hold buffers on inputs
+                         mean would break the 30 ps port window, so
+                         inputs keep their hold chains (866 buffers,
+                         921 in release 1.1)
 Vt recovery              SLVT cells with slack swapped to LVT after      Vt
-                         routing (open)
+                         routing, in rounds of falling slack
 =======================  ==============================================  ===========================
 
 The gates are ``eco/gate_rtl.patch``, applied after the flush flag's
@@ -947,8 +949,17 @@ and its queue has ten entries, so an entry's gate is open in about one
 cycle of 160 and a stage's in one of 16. From section 8.5, the gated
 flops drew 3.6 mW and the leaf buffers that drive them about 1.6 mW in
 release 1.1. The split gates and the LVT tree at the tree stage are given
-in run G1. The engine's measured figures wait for its routed sign-off
-run.
+in run G1.
+
+The first routed engine (run G2, sign-off at TT on the command's workload)
+draws 11.719 mW of logic power, 67% of release 1.1's: clock network 2.738
+mW, sequential 3.800 mW and combinational 5.181 mW, with leakage 1.125 mW.
+Its 360 clock gates hold 6,992 flops off 98.4% of their cycles, and 599
+flops that the workload holds still are still clocked every cycle (0.59
+mW). These figures rest on the typical-only SRAM views and are estimates.
+Its hold at FF, +0.096 ps, misses the +3.280 ps of release 1.1 on input
+registers, which a hold stage after the route puts buffers ahead of where
+their setup leaves room (run G2).
 
 9. Timing
 =========

@@ -93,8 +93,28 @@ $(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb flow/engine/global_rou
 $(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/global_route.odb flow/engine/route.tcl
 	$(call engine_route_stage,route)
 
+# Release 1.2 puts hold buffers in on the routed engine (hold_eco.tcl)
+# and finishes from that database (ENGINE_FINISH_FROM=routed_hold). The
+# stage exits with 2 while DRT-1231 names nets that must lose their wires
+# too, and is then run again.
+ENGINE_FINISH_FROM ?= routed
+export ENGINE_FINISH_FROM
+
+$(ENGINE_BUILD)/routed_hold.odb: $(ENGINE_BUILD)/routed.odb flow/engine/hold_eco.tcl $(ENGINE_CORNERS)
+	mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports
+	rm -f $(ENGINE_BUILD)/logs/hold_eco.log $(ENGINE_BUILD)/reports/hold_eco_access.txt
+	ENGINE_HOLD_ECO_STEP=plan $(ENGINE_ROUTE_OPENROAD) flow/engine/hold_eco.tcl > $(ENGINE_BUILD)/logs/hold_eco_plan.log 2>&1 || \
+	    { tail -40 $(ENGINE_BUILD)/logs/hold_eco_plan.log; exit 1; }
+	for attempt in 1 2 3 4; do \
+	    ENGINE_HOLD_ECO_STEP=apply ENGINE_HOLD_ECO_LOG=$(ENGINE_BUILD)/logs/hold_eco.log \
+	        $(ENGINE_ROUTE_OPENROAD) flow/engine/hold_eco.tcl >> $(ENGINE_BUILD)/logs/hold_eco.log 2>&1; status=$$?; \
+	    [ $$status -eq 2 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -40 $(ENGINE_BUILD)/logs/hold_eco.log; exit 1; }
+
 # A first session lists the hold swaps that the second applies.
-$(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.def &: $(ENGINE_BUILD)/routed.odb flow/engine/finish.tcl $(ENGINE_CORNERS)
+$(ENGINE_BUILD)/final.odb $(ENGINE_BUILD)/final.def &: $(ENGINE_BUILD)/$(ENGINE_FINISH_FROM).odb flow/engine/finish.tcl \
+                                                      $(ENGINE_CORNERS)
 	mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports
 	ENGINE_HOLD_PASS=1 $(ENGINE_ROUTE_OPENROAD) flow/engine/finish.tcl > $(ENGINE_BUILD)/logs/finish_hold.log 2>&1 || \
 	    { tail -40 $(ENGINE_BUILD)/logs/finish_hold.log; exit 1; }

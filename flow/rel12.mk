@@ -39,12 +39,17 @@ rel12-bench: rel12-src
 # The engine flow of release 1.0 on the patched copy, in its own folder,
 # with release 1.1's die, rows, pins and SRAM places from the start file.
 # The spare islands go in at the end of placement (specification, section
-# 16), and the clock tree is built by plan (flow/engine/clock_plan.tcl).
+# 16), the clock tree is built by plan (flow/engine/clock_plan.tcl), the
+# routed engine gets hold buffers where its route left hold short
+# (flow/engine/hold_eco.tcl), and its SLVT cells are swapped to LVT where
+# slack allows (flow/engine/finish.tcl).
 REL12_ENGINE       ?= $(REL12_BUILD)/engine
 REL12_ENGINE_CORES ?= 0-7
 REL12_CLOCK_PLAN   ?= sized
+REL12_VT_RECOVERY  ?= 1
 REL12_ENGINE_MAKE   = taskset -c $(REL12_ENGINE_CORES) env ENGINE_SPARES=1 SPARE_STEP=flow SPARE_LEVEL=engine \
                       SPARE_BUILD=$(REL12_ENGINE)/spares ENGINE_CLOCK_PLAN=$(REL12_CLOCK_PLAN) \
+                      ENGINE_VT_RECOVERY=$(REL12_VT_RECOVERY) ENGINE_FINISH_FROM=routed_hold \
                       $(MAKE) -f flow/engine.mk ENGINE_BUILD=$(REL12_ENGINE) ENGINE_RTL=$(REL12_SRC)/rtl \
                       ENGINE_FLOORPLAN=floorplan_start ENGINE_START_DEF=flow/start/spgemm_engine.def
 

@@ -91,6 +91,9 @@ S4         make signoff-1.1, clean  57bde6e    +6.9       0        +2.9     0   
                                                                                                own peak about 33 GB
 G1         1.2 engine to global     47f7c8a    -3.0       -8.0     -2.9     0          n/a     gated RTL, 49,983 cells
            route, tree trials                                                                  synthesized, 704 spares
+G2         1.2 engine routed,       13eaeef    +7.2       0        +0.1     0          0       logic power 11.719 mW (goal
+           signed off                                                                          14.833), hold goal missed;
+                                                                                               cluster on its views -82.2 ps
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
@@ -114,7 +117,9 @@ worst of the four release 1.1 layouts: setup at the engine with the flush
 flag and hold at the engine with spares, and the S4 row the same layouts
 built again within the memory plan. The G1 row gives release 1.2's
 engine at global route with its tree of plan T12, propagated clocks and
-hold at FF.
+hold at FF, and the G2 row the same engine routed, in its sign-off run's
+figures (hold at FF); its cluster figure is the closing stage's setup at
+SS on the engine's views.
 
 2. Pictures and Excerpts
 ========================
@@ -134,4 +139,6 @@ of runs C8 and C9 as ``excerpts/cluster_c8_*`` and
 and ``images/cluster_1.1_islands.png`` show release 1.1's spare islands
 (``make pictures-1.1``), and ``excerpts/power_breakdown_s4.rpt`` and
 ``excerpts/power_breakdown_cluster_s3.rpt`` are the power breakdowns of
-release 1.1's engine and cluster with the flush flag.
+release 1.1's engine and cluster with the flush flag, and
+``excerpts/power_breakdown_g2.rpt`` that of release 1.2's first routed
+engine (run G2).

@@ -10,11 +10,11 @@ design  = "designs/spgemm_cluster_rel12.json"
 # engine's files with -D.
 [vars]
 layout       = "build/rel12/cluster"
-engine_views = "build/rel12/engine/views"
+engine_views = "build/rel12/cluster/engine"
 engine_gds   = "build/rel12/engine/final.gds"
 
 [files]
-synth = "build/cluster/synth/1_2_yosys.v"
+synth = "build/rel12/cluster/synth/1_2_yosys.v"
 odb   = "$layout/final.odb"
 gds   = "$layout/final.gds"
 

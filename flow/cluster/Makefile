@@ -38,7 +38,7 @@ ENGINE_SPEF  ?=
 
 $(VIEW)/spgemm_engine_%.lib: $(ENGINE_DB) flow/cluster/abstract.tcl flow/cluster/engine_view.sdc
 	mkdir -p $(VIEW)
-	ENGINE_DATABASE=$(ENGINE_DB) ABSTRACT_CORNER=$* $(if $(ENGINE_SPEF),ENGINE_SPEF=$(ENGINE_SPEF)) \
+	ENGINE_DATABASE=$(ENGINE_DB) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(VIEW) $(if $(ENGINE_SPEF),ENGINE_SPEF=$(ENGINE_SPEF)) \
 	    $(OPENROAD) flow/cluster/abstract.tcl $(call RUN,abstract_$*)
 
 $(VIEW)/spgemm_engine.lef: $(VIEW)/spgemm_engine_SS.lib
@@ -59,7 +59,8 @@ $(BUILD)/synth/1_2_yosys.v: $(wildcard rtl/*.sv) flow/cluster/config.mk constrai
                             $(VIEW)/spgemm_engine_stub.v
 	rm -rf $(ORFS_WORK)
 	$(PIN) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/cluster/config.mk) WORK_HOME=$(ORFS_WORK) \
-	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_NETLIST) $(call RUN,synth)
+	    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" ENGINE_STUB=$(abspath $(VIEW))/spgemm_engine_stub.v \
+	    $(ORFS_NETLIST) $(call RUN,synth)
 	mkdir -p $(@D)
 	cp $(ORFS_NETLIST) $@
 

@@ -188,6 +188,16 @@ proc report_clock_arrivals {file} {
     close $report
 }
 
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+proc extract_engine {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+}
+
 proc engine_slack {corner min_max} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
 }

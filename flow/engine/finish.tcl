@@ -4,21 +4,11 @@
 
 source flow/engine/settings.tcl
 
-read_db $build_dir/routed.odb
+read_db $build_dir/$engine_finish_from.odb
 
 set report_dir $build_dir/reports
 set block      [ord::get_db_block]
 set hold_swaps $report_dir/hold_swaps.txt
-
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-proc extract_engine {spef} {
-    global platform_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner ss $spef
-    read_spef -corner ff $spef
-}
 
 # ----------------------------------------------------------------------------
 # Hold swaps
@@ -26,8 +16,9 @@ proc extract_engine {spef} {
 # Flat timing at the top reads hold inside the engine a few picoseconds
 # worse, so paths left under 5 ps at either corner get one cell swapped from
 # LVT or SLVT to the RVT cell of the same footprint, which needs no new
-# wire. A swap is kept only if setup still meets and the worst hold
-# at each corner gets no worse. Extraction drops the router's patches, so a
+# wire. A swap is kept only if setup still meets, or gets no worse where it
+# missed before (the setup swaps below come after), and the worst hold at
+# each corner gets no worse. Extraction drops the router's patches, so a
 # first session (ENGINE_HOLD_PASS) only lists the swaps.
 if {[info exists ::env(ENGINE_HOLD_PASS)]} {
     set ::clock_tree_built 1
@@ -75,8 +66,9 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
             dict set tried [$inst getName] 1
             set hold_ss [engine_slack ss min]
             set hold_ff [engine_slack ff min]
+            set setup   [expr {min(0.0, [engine_slack ss max])}]
             $inst swapMaster [[ord::get_db] findMaster ${stem}R]
-            if {[engine_slack ss max] < 0 || [engine_slack ss min] < $hold_ss || \
+            if {[engine_slack ss max] < $setup || [engine_slack ss min] < $hold_ss || \
                 [engine_slack ff min] < $hold_ff} {
                 $inst swapMaster [[ord::get_db] findMaster $master]
                 continue
@@ -147,14 +139,36 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
     # Vt recovery
     # Release 1.2 keeps an SLVT cell only where a routed path needs it. The
     # SLVT cells outside the clock tree are swapped to their LVT twins in
-    # bands of their output pin's setup slack at SS, most slack first. A
-    # band is kept if the worst setup slack stays above the recovery floor,
-    # or the slack before recovery if that is lower, and the worst hold at
-    # both corners gets no worse, and tried again in halves otherwise. One
-    # cell at a time took over 20 minutes.
+    # rounds, one for each threshold of their output pin's setup slack at
+    # SS, highest first, with the slacks read again at the start of each
+    # round. A round's band is kept if the worst setup slack at SS stays at
+    # or above the recovery floor, or the slack before recovery if that is
+    # lower, and the worst hold at SS and FF gets no worse. A band that
+    # fails is tried again with its upper half of slacks, and its lower half
+    # waits for the next round; a failing band of 16 cells or fewer stays
+    # SLVT. Bisection of one band of all candidates took over 90 minutes on
+    # release 1.0's routed engine.
+    #
+    # After the swaps and the pin queries above, the timer's incremental
+    # worst slack read -1427.5 ps at SS on release 1.0's routed engine where
+    # a full update read +10.0 ps. Each reading here follows a full update.
     if {$engine_vt_recovery} {
-        set vt_floor   15.0
-        set candidates {}
+        set vt_floor      15.0
+        set vt_thresholds {320 160 80 40 25 15}
+        proc vt_meets {floor hold_ss hold_ff} {
+            sta::find_timing_cmd 1
+            return [expr {[engine_slack ss max] >= $floor && [engine_slack ss min] >= $hold_ss && \
+                          [engine_slack ff min] >= $hold_ff}]
+        }
+        proc vt_output_slack {inst pin_name} {
+            set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/$pin_name"]
+            if {$pin eq "" || [catch {expr {min([get_property $pin slack_max_rise], \
+                                               [get_property $pin slack_max_fall])}} slack]} {
+                return ""
+            }
+            return $slack
+        }
+        set pool {}
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
             if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem] || [dict exists $tried [$inst getName]] || \
@@ -171,51 +185,66 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
             if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} {
                 continue
             }
-            set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$output getMTerm] getName]]
-            if {[catch {expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}} slack]} {
-                continue
-            }
-            if {$slack >= $vt_floor} {
-                lappend candidates [list $inst $slack $stem $master]
-            }
+            lappend pool [list $inst $stem $master [[$output getMTerm] getName]]
         }
-        set candidates [lsort -real -decreasing -index 1 $candidates]
+        set vt_candidates [llength $pool]
 
-        proc vt_band_meets {floor hold_ss hold_ff} {
-            return [expr {[engine_slack ss max] >= $floor && [engine_slack ss min] >= $hold_ss && \
-                          [engine_slack ff min] >= $hold_ff}]
-        }
-        set vt_swaps 0
+        sta::find_timing_cmd 1
         set vt_setup [expr {min($vt_floor, [engine_slack ss max])}]
-        set bands [list $candidates]
-        while {[llength $bands]} {
-            set band  [lindex $bands 0]
-            set bands [lrange $bands 1 end]
-            set hold_ss [engine_slack ss min]
-            set hold_ff [engine_slack ff min]
-            foreach entry $band {
-                lassign $entry inst slack stem master
-                $inst swapMaster [[ord::get_db] findMaster ${stem}L]
-            }
-            if {[vt_band_meets $vt_setup $hold_ss $hold_ff]} {
-                foreach entry $band {
-                    lassign $entry inst slack stem master
-                    dict set tried [$inst getName] 1
-                    lappend swaps [list [$inst getName] ${stem}L]
+        set vt_swaps  0
+        set vt_trials 0
+        foreach threshold $vt_thresholds {
+            sta::find_timing_cmd 1
+            set band {}
+            set rest {}
+            foreach entry $pool {
+                set slack [vt_output_slack [lindex $entry 0] [lindex $entry 3]]
+                if {$slack ne "" && $slack >= $threshold} {
+                    lappend band [list $slack $entry]
+                } else {
+                    lappend rest $entry
                 }
-                incr vt_swaps [llength $band]
-                continue
             }
-            foreach entry $band {
-                lassign $entry inst slack stem master
-                $inst swapMaster [[ord::get_db] findMaster $master]
+            set band [lsort -real -decreasing -index 0 $band]
+            set kept 0
+            while {[llength $band]} {
+                set hold_ss [engine_slack ss min]
+                set hold_ff [engine_slack ff min]
+                foreach item $band {
+                    lassign [lindex $item 1] inst stem master
+                    $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+                }
+                incr vt_trials
+                if {[vt_meets $vt_setup $hold_ss $hold_ff]} {
+                    foreach item $band {
+                        lassign [lindex $item 1] inst stem master
+                        dict set tried [$inst getName] 1
+                        lappend swaps [list [$inst getName] ${stem}L]
+                    }
+                    incr kept [llength $band]
+                    break
+                }
+                foreach item $band {
+                    lassign [lindex $item 1] inst stem master
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                }
+                sta::find_timing_cmd 1
+                if {[llength $band] <= 16} {
+                    break
+                }
+                set half [expr {[llength $band] / 2}]
+                foreach item [lrange $band $half end] {
+                    lappend rest [lindex $item 1]
+                }
+                set band [lrange $band 0 [expr {$half - 1}]]
             }
-            if {[llength $band] > 8} {
-                set half  [expr {[llength $band] / 2}]
-                set bands [concat [list [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]] $bands]
-            }
+            incr vt_swaps $kept
+            puts [format "Vt recovery at %5.1f ps of slack: %5d cells swapped, %d trials so far" \
+                $threshold $kept $vt_trials]
+            set pool $rest
         }
-        puts "Vt recovery: $vt_swaps of [llength $candidates] SLVT cells with $vt_floor ps or more swapped to LVT"
+        sta::find_timing_cmd 1
+        puts "Vt recovery: $vt_swaps of $vt_candidates SLVT cells swapped to LVT in $vt_trials trials"
     }
 
     set list [open $hold_swaps w]

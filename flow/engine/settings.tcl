@@ -60,6 +60,9 @@ set place_density         0.66
 # Release 1.2 places its spare islands at the end of placement and swaps
 # SLVT cells with slack to spare to LVT after routing.
 set engine_spares      [expr {[info exists ::env(ENGINE_SPARES)] ? $::env(ENGINE_SPARES) : 0}]
+# The database that finish.tcl starts from: routed, or routed_hold after the
+# hold buffers of hold_eco.tcl.
+set engine_finish_from [expr {[info exists ::env(ENGINE_FINISH_FROM)] ? $::env(ENGINE_FINISH_FROM) : "routed"}]
 set engine_vt_recovery [expr {[info exists ::env(ENGINE_VT_RECOVERY)] ? $::env(ENGINE_VT_RECOVERY) : 0}]
 set tap_distance          25
 

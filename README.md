@@ -96,47 +96,65 @@ The engine is placed 128 times on the chip, so each milliwatt of its logic
 is 128 mW of chip power. Release 1.1's engine with the flush flag draws the
 power below at TT on the sign-off command's workload (run S4,
 `scripts/power_breakdown.py`, specification section 8.5). Logic power is
-the engine's power less its SRAM macros. Release 1.2's column stays empty
-until its engine is routed and signed off.
+the engine's power less its SRAM macros. Release 1.2's column is its first
+routed engine (run G2, built from commit 13eaeef in `build/rel12/engine`
+and signed off with `signoff/spgemm_engine_rel12.toml`); its figures rest
+on the typical-only SRAM views and are estimates.
 
-| Group | Release 1.1 (mW) | Release 1.2 target | Release 1.2 |
+| Group | Release 1.1 (mW) | Release 1.2 target | Release 1.2, run G2 (mW) |
 |---|---|---|---|
-| Clock network (718 BUFx12 SLVT, 20 gates) | 5.111 | | not measured |
-| Sequential (9,345 flops) | 7.051 | | not measured |
-| Combinational | 5.289 | | not measured |
-| Engine logic power | 17.451 | at most 14.833 (85%) | not measured |
-| Leakage, SRAMs included | 1.148 | not above 1.148 | not measured |
-| SRAM macros, with the fixed IR figures | 42.091 | unchanged | |
+| Clock network | 5.111 (718 BUFx12 SLVT, 20 gates) | | 2.738 (1,403 LVT buffers, 360 gates) |
+| Sequential | 7.051 (9,345 flops) | | 3.800 (9,334 flops) |
+| Combinational | 5.289 | | 5.181 |
+| Engine logic power | 17.451 | at most 14.833 (85%) | 11.719 (67%), met |
+| Leakage, SRAMs included | 1.148 | not above 1.148 | 1.125, met |
+| SRAM macros | 42.091 | unchanged | 42.092 |
+| Setup at SS | +6.894 ps | at least +6.894 ps | +7.225 ps, met |
+| Hold at FF | +3.280 ps | at least +3.280 ps | +0.096 ps, missed |
 
-Built so far, in `build/rel12/` by `make rel12-src`, `rel12-bench` and
-`rel12-engine-STAGE`:
+Run G2's sign-off run passed every check but the hold goal and the
+record (no row yet), the frozen check included: outline, pins, pin order
+and SRAM places are release 1.1's. The hold misses are input registers of
+`u_ingress`, clocked 31 ps after the port reference at FF and 35 ps before
+it at SS, so that the same path has 40 ps of setup at SS and none of hold
+at FF (`runs/records/G2_engine_routed.rst`).
+
+What release 1.2's engine flow does, in `build/rel12/` by `make
+rel12-src`, `rel12-bench` and `rel12-engine-gds`:
 
 - `eco/gate_rtl.patch`, applied after the flush flag's patches, gives each
   merge queue entry, each merge stage's data registers and each lane's
   drain word their own clock gate. They hold the 2,332 queue flops and 256
-  drain flops that change in under 1% of cycles (2.4 mW in release 1.1).
-  The locked bench, coverage and mutants pass on it at both levels (engine
-  30 of 30 and 20 of 20, cluster 27 of 30 and 20 of 20, dense tile pair
-  1,024 cycles), and CI runs them.
+  drain flops that change in under 1% of cycles (2.4 mW in release 1.1;
+  run G2 leaves 599 flops held still but clocked, 0.59 mW). The locked
+  bench, coverage and mutants pass on it at both levels (engine 30 of 30
+  and 20 of 20, cluster 27 of 30 and 20 of 20, dense tile pair 1,024
+  cycles), and CI runs them.
 - The engine's floorplan and the cluster's read release 1.1's die, rows,
   pins and hardened instances from `flow/start/`, which `make start-check`
   compares with a fresh release 1.1 build.
 - The spare islands go in at the end of placement, and the tree is built
   by plan: each clock gate is split into copies of at most 27 registers,
-  and LVT buffers are used throughout. At the tree stage the mean arrival
-  at SS is 269.0 ps against 303.5 ps for the stock tree on the gated
-  engine and 278.7 ps for release 1.1 (run G1). At global route the
-  engine has -3.0 ps of setup at SS and -2.9 ps of hold at FF, and no
-  overflow.
+  and LVT buffers are used throughout (run G1). The routed tree's mean
+  arrival is 254.2 ps at SS (bound 300 ps, release 1.1 281.2 ps).
+- `flow/engine/hold_eco.tcl` puts hold buffers on the routed engine where
+  the route left hold under 6 ps and setup has room, and routes the nets
+  again; the finish stage then swaps hold cells to RVT and SLVT cells with
+  slack to LVT in rounds (`flow/engine/finish.tcl`). Neither has yet run
+  to a signed-off layout.
 
-Open for release 1.2: the routed engine, its sign-off run and power
-figure, the cluster closed again on its views, `make signoff-1.2` and its
-release runs (`signoff/pending`). The input hold chains stay: with the
--5 ps input window, the derates and the hold uncertainty an input register
-at the mean needs about 27 ps of data delay at FF, and clocking it early
-enough would break the 30 ps port window (run G1). The Vt recovery in
-`flow/engine/finish.tcl` is off, because its check read a wrong slack
-after its swaps in a trial.
+Open for release 1.2 (`signoff/pending`): the engine's hold goal, the
+cluster closed again on the new engine, `make signoff-1.2` and its release
+runs. A first cluster, built on run G2's engine views, missed setup by
+82.2 ps at SS after its closing stage, on the top's input `in_last`
+behind six hold buffers. Its spare flops, put on the clock before the
+top's tree, are clocked 90 to 187 ps after the mean of the top's
+registers, and the top's clock skew is 175.8 ps against 80.4 ps in
+release 1.1; the cause is not yet found. The input
+hold chains stay: with the -5 ps input window, the derates and the hold
+uncertainty an input register at the mean needs about 27 ps of data delay
+at FF, and clocking it early enough would break the 30 ps port window
+(run G1).
 
 ## Targets and measured results of release 1.0
 
