@@ -951,15 +951,18 @@ flops drew 3.6 mW and the leaf buffers that drive them about 1.6 mW in
 release 1.1. The split gates and the LVT tree at the tree stage are given
 in run G1.
 
-The first routed engine (run G2, sign-off at TT on the command's workload)
-draws 11.719 mW of logic power, 67% of release 1.1's: clock network 2.738
-mW, sequential 3.800 mW and combinational 5.181 mW, with leakage 1.125 mW.
-Its 360 clock gates hold 6,992 flops off 98.4% of their cycles, and 599
-flops that the workload holds still are still clocked every cycle (0.59
-mW). These figures rest on the typical-only SRAM views and are estimates.
-Its hold at FF, +0.096 ps, misses the +3.280 ps of release 1.1 on input
-registers, which a hold stage after the route puts buffers ahead of where
-their setup leaves room (run G2).
+The routed engine of run G2 (sign-off at TT on the command's workload,
+after the hold stage that follows the route) draws 11.681 mW of logic
+power, 67% of release 1.1's: clock network 2.739 mW, sequential 3.800 mW
+and combinational 5.143 mW, with leakage 1.113 mW. Its 360 clock gates
+hold 6,992 flops off 98.4% of their cycles, and 599 flops that the
+workload holds still are still clocked every cycle (0.59 mW). Setup is
++7.624 ps at SS and hold +5.137 ps at FF, against +6.894 ps and +3.280 ps
+in release 1.1. These figures rest on the typical-only SRAM views and are
+estimates. Before the hold stage the same layout had +0.096 ps of hold at
+FF, on input registers clocked 31 ps after the port reference at FF and
+35 ps before it at SS; the stage puts buffers ahead of the endpoints under
+6 ps of hold where their setup leaves room, and routes them.
 
 9. Timing
 =========

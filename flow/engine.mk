@@ -64,7 +64,7 @@ $(ENGINE_BUILD)/pdn.odb: $(ENGINE_BUILD)/scan.odb flow/engine/pdn.tcl
 $(ENGINE_BUILD)/global_place.odb: $(ENGINE_BUILD)/pdn.odb flow/engine/global_place.tcl flow/engine/scan_stitch.tcl $(ENGINE_SDC)
 	$(call engine_stage,global_place)
 
-$(ENGINE_BUILD)/placed.odb: $(ENGINE_BUILD)/global_place.odb flow/engine/place.tcl flow/spare/spares.tcl
+$(ENGINE_BUILD)/placed.odb: $(ENGINE_BUILD)/global_place.odb flow/engine/place.tcl flow/spare/spares.tcl flow/spare/leaves.tcl
 	$(call engine_stage,place)
 
 # ----------------------------------------------------------------------------

@@ -49,7 +49,7 @@ spare_require = @for file in $(1); do \
 # ----------------------------------------------------------------------------
 # Engine
 # ----------------------------------------------------------------------------
-$(SPARE_ENGINE)/global_route.odb: flow/spare/spares.tcl flow/engine/settings.tcl
+$(SPARE_ENGINE)/global_route.odb: flow/spare/spares.tcl flow/spare/leaves.tcl flow/engine/settings.tcl
 	$(call spare_require,$(SPARE_ENGINE_START))
 	$(call spare_step,engine,$(SPARE_ENGINE),place,$(SPARE_ENGINE_THREADS),$(SPARE_ENGINE_START))
 
@@ -97,7 +97,7 @@ spare-engine-views: $(foreach corner,SS TT FF,$(SPARE_VIEWS)/spgemm_engine_$(cor
 # The top is timed on the spare engine's views in its finish step.
 SPARE_CLUSTER_ENV = SPARE_ENGINE_VIEWS=$(SPARE_VIEWS)
 
-$(SPARE_CLUSTER)/global_route.odb: flow/spare/spares.tcl flow/cluster/settings.tcl
+$(SPARE_CLUSTER)/global_route.odb: flow/spare/spares.tcl flow/spare/leaves.tcl flow/cluster/settings.tcl
 	$(call spare_require,$(SPARE_CLUSTER_START) $(SPARE_CLUSTER_LEF))
 	$(call spare_step,cluster,$(SPARE_CLUSTER),place,$(SPARE_CLUSTER_THREADS),$(SPARE_CLUSTER_START))
 

@@ -91,9 +91,10 @@ S4         make signoff-1.1, clean  57bde6e    +6.9       0        +2.9     0   
                                                                                                own peak about 33 GB
 G1         1.2 engine to global     47f7c8a    -3.0       -8.0     -2.9     0          n/a     gated RTL, 49,983 cells
            route, tree trials                                                                  synthesized, 704 spares
-G2         1.2 engine routed,       13eaeef    +7.2       0        +0.1     0          0       logic power 11.719 mW (goal
-           signed off                                                                          14.833), hold goal missed;
-                                                                                               cluster on its views -82.2 ps
+G2         1.2 engine routed,       39cd1ea    +7.6       0        +5.1     0          0       SIGNOFF PASS, logic power
+           hold stage, signed off                                                              11.681 mW (goal 14.833); scan
+                                                                                               chains two apart; cluster on
+                                                                                               its first views -82.2 ps
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
@@ -140,5 +141,7 @@ and ``images/cluster_1.1_islands.png`` show release 1.1's spare islands
 (``make pictures-1.1``), and ``excerpts/power_breakdown_s4.rpt`` and
 ``excerpts/power_breakdown_cluster_s3.rpt`` are the power breakdowns of
 release 1.1's engine and cluster with the flush flag, and
-``excerpts/power_breakdown_g2.rpt`` that of release 1.2's first routed
-engine (run G2).
+``excerpts/power_breakdown_g2.rpt`` and
+``excerpts/power_breakdown_g2_routed.rpt`` those of release 1.2's routed
+engine with and without its hold stage (run G2), whose spare islands
+``images/engine_1.2_islands.png`` shows.

@@ -103,17 +103,38 @@ if {![dict size $islands]} {
 # ----------------------------------------------------------------------------
 # Cells and connections
 # ----------------------------------------------------------------------------
+# A leaf is a net that a buffer of the clock tree drives: its driver's
+# input chain, through buffers, inverters and clock gates, reaches the clk
+# port. Release 1.2's engine takes its spare flops into the tree, which can
+# give them leaves of their own, so a leaf need not reach another register.
 proc is_leaf {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
         return 0
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match spare_* [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK" &&
-            [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
-            return 1
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} {
+                return 1
+            }
         }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set input [$inst findITerm A]
+        } elseif {[regexp {^ICG} $master]} {
+            set input [$inst findITerm CLK]
+        } else {
+            return 0
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
     }
     return 0
 }

@@ -87,6 +87,7 @@ $(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/cluster/pdn.tcl
 	$(OPENROAD) flow/cluster/pdn.tcl $(call RUN,pdn)
 
 $(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/cluster/place.tcl flow/cluster/scan_stitch.tcl flow/cluster/timing.tcl \
+                     flow/spare/spares.tcl flow/spare/leaves.tcl \
                      constraints/spgemm_cluster.func.sdc $(VIEW)/spgemm_engine_SS.lib
 	$(OPENROAD) flow/cluster/place.tcl $(call RUN,place)
 
@@ -107,7 +108,7 @@ ENGINE_VIEWS := $(VIEW)/spgemm_engine_SS.lib $(VIEW)/spgemm_engine_FF.lib
 # mode at FF and at SS, one corner a session.
 HOLD          = HOLD_MODE=$(1) HOLD_CORNERS="$(2)" HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) $(OPENROAD) flow/cluster/hold.tcl
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/cluster/cts.tcl flow/cluster/balance.tcl flow/cluster/hold.tcl \
+$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/cluster/cts.tcl flow/cluster/balance.tcl flow/cluster/hold.tcl flow/spare/leaves.tcl \
                   $(STAGE_TCL) $(ENGINE_VIEWS) constraints/spgemm_cluster.shift.sdc
 	$(OPENROAD) flow/cluster/cts.tcl $(call RUN,cts)
 	$(call HOLD,func,SS FF,clock_tree,clock_tree_hold) $(call RUN,cts_hold)

@@ -29,11 +29,27 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 
-# Spare flops of release 1.2 are sinks of the tree and take their
-# dont_touch mark once it is built.
+# Spare flops of release 1.2 join the nearest leaf once the tree is built,
+# as release 1.1's do after routing (flow/spare/spares.tcl), which may be a
+# gated leaf. They take their dont_touch mark after the clock nets' repair
+# below, which buffers before them.
+source flow/spare/leaves.tcl
+set spare_leaves [leaf_nets [ord::get_db_block]]
+set spare_flops  {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq "NULL"} {
+            lassign [$clock_pin getAvgXY] found pin_x pin_y
+            lassign [nearest_leaf $spare_leaves $pin_x $pin_y] leaf gap
+            if {$leaf eq ""} {
+                error "no clock leaf found for [$inst getName]"
+            }
+            $clock_pin connect [[ord::get_db_block] findNet $leaf]
+            puts [format "%s/CLK joins %s, %.2f um from its nearest register" [$inst getName] $leaf \
+                [expr {$gap / double([[ord::get_db_block] getDefUnits])}]]
+        }
+        lappend spare_flops $inst
     }
 }
 
@@ -43,6 +59,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_clock_nets -max_wire_length $clock_wire_max
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # The constraints are read again as sign-off reads them, which gives every

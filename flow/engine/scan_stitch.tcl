@@ -51,10 +51,19 @@ foreach inst [$block getInsts] {
     }
 }
 set scan_flops [lsort -integer -decreasing -index 2 $scan_flops]
-set chain_length [expr {int(ceil([llength $scan_flops] / double($chain_count)))}]
+# The first chains take one flop more where the count does not divide, so
+# that the chains differ by one flop at most (specification, section 12).
+# Slices of the rounded-up length left release 1.2's last chain two short
+# (2,318, 2,318, 2,318 and 2,316 of 9,270, run G2); where the count
+# divides, as in release 1.0, both give the same chains.
+set chain_base  [expr {[llength $scan_flops] / $chain_count}]
+set chain_extra [expr {[llength $scan_flops] % $chain_count}]
 
+set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set quarter [lrange $scan_flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+    set chain_length [expr {$chain_base + ($chain < $chain_extra ? 1 : 0)}]
+    set quarter [lrange $scan_flops $first [expr {$first + $chain_length - 1}]]
+    incr first $chain_length
     set half    [expr {[llength $quarter] / 2}]
     set order   [concat [column_order [lrange $quarter 0 [expr {$half - 1}]] 1] \
                         [column_order [lrange $quarter $half end] 0]]

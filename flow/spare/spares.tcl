@@ -369,52 +369,7 @@ proc nearest_site {x y width height} {
     return $best
 }
 
-proc is_register {master_name} {
-    return [regexp {^(SDF|DFF|ASYNC_DFF)} $master_name]
-}
-
-proc is_spare {inst_name} {
-    return [string match spare_* $inst_name]
-}
-
-# Leaf nets of the clock tree: nets driven by a clock buffer that reach
-# register clock pins. Each keeps the places of those pins.
-proc leaf_nets {block} {
-    set leaves [dict create]
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![is_register $master] || [is_spare [$inst getName]]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-            continue
-        }
-        set net    [$clock_pin getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        lassign [$clock_pin getAvgXY] found x y
-        dict lappend leaves [$net getName] [list $x $y]
-    }
-    return $leaves
-}
-
-proc nearest_leaf {leaves x y} {
-    set best ""
-    dict for {name places} $leaves {
-        foreach place $places {
-            lassign $place px py
-            set gap [expr {abs($px - $x) + abs($py - $y)}]
-            if {$best eq "" || $gap < $best_gap} {
-                set best $name
-                set best_gap $gap
-            }
-        }
-    }
-    return [list $best $best_gap]
-}
+source flow/spare/leaves.tcl
 
 if {$step in {place flow}} {
     if {$step eq "place"} {
@@ -514,7 +469,11 @@ if {$step in {place flow}} {
     # ------------------------------------------------------------------------
     # Each input goes to the nearer of its island's two ties, the inputs
     # split evenly between them. The flops' clock pins join the nearest leaf,
-    # or in step flow the clock port's net, before the tree is built.
+    # or in step flow the clock port's net, before the tree is built. The
+    # top's islands lie far from its registers, and as sinks of the tree they
+    # were clocked 90 to 187 ps after the mean and took real registers on
+    # their branches with them (run G2), so in step flow at the cluster the
+    # clock pins stay free until cts.tcl joins them to the nearest leaf.
     if {$step eq "place"} {
         set leaves [leaf_nets $block]
         puts "Clock leaf nets: [dict size $leaves]"
@@ -533,6 +492,9 @@ if {$step in {place flow}} {
             }
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "CLK" && $step eq "flow" && $level eq "cluster"} {
                     continue
                 }
                 if {[[$iterm getMTerm] getName] eq "CLK" && $step eq "flow"} {

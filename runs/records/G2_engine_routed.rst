@@ -90,15 +90,50 @@ slacks again each round and halving a failing band once per trial: on the
 same engine it swapped 1,025 of the 4,863 cells in 26 trials, with setup
 +10.0 ps at SS and hold +18.0 ps at SS and +4.9 ps at FF after it.
 
-4. Hold Stage on the Routed Engine
-==================================
+4. Hold Stage on the Routed Engine and Second Sign-off
+======================================================
 
 The stage legalized its 279 buffers within 8.1 um of their loads with
 every other cell locked, took the wires off 278 nets and routed the block
 again with the other wires kept. The router's passes each swept the whole
-die (about 18 minutes a pass on eight threads) and left 1,402 and then
-1,172 markers; in the third pass it stopped with DRT-1231 on two nets
-beside new buffers, which lose their wires in the stage's next attempt.
+die (9 to 18 minutes a pass on eight threads) and left 1,402 and then
+1,172 markers; in its third pass the first attempt stopped with DRT-1231
+on two nets beside new buffers. The second attempt, with those nets'
+wires taken off too, ended with no marker after five passes (13:31 to
+14:33). The stage took 110 minutes in all, more than the engine's own
+detailed route.
+
+The finish stage then read setup -3.3 ps at SS and hold +0.4 ps at FF,
+made 36 hold swaps (now allowed while setup missed), 76 setup swaps and
+the Vt recovery: 1,376 of 4,943 SLVT cells swapped to LVT in 26 trials
+(415, 401, 49, 27, 249 and 235 at 320, 160, 80, 40, 25 and 15 ps), and
+ended at setup +10.2 ps at SS and hold +2.4 ps at FF.
+
+The sign-off run of that layout passed every check and goal; only
+``record`` failed, for want of a row, and a run with ``--record`` wrote
+it.
+
+=====================  ===========  ===========  ===========  ==================
+Figure                 Release 1.1  First        With hold    Goal or limit
+                       (run S4)     sign-off     stage
+=====================  ===========  ===========  ===========  ==================
+Logic power            17.451 mW    11.719 mW    11.681 mW    at most 14.833 mW
+Clock network          5.111 mW     2.738 mW     2.739 mW
+Sequential             7.051 mW     3.800 mW     3.800 mW
+Combinational          5.289 mW     5.181 mW     5.143 mW
+Leakage, SRAMs in      1.148 mW     1.125 mW     1.113 mW     at most 1.148 mW
+Power, SRAMs in        59.542 mW    53.811 mW    53.773 mW
+Setup, SS              +6.894 ps    +7.225 ps    +7.624 ps    at least +6.894 ps
+Hold, FF               +3.280 ps    +0.096 ps    +5.137 ps    at least +3.280 ps
+Mean clock arrival SS  263.1 ps     254.2 ps     254.6 ps     at most 300 ps
+Port skew              13.3 ps      14.8 ps      15.0 ps      at most 30 ps
+Placed cells           61,302       58,625       58,904
+Cell area              8,379.6 um2  8,305.4 um2  8,325.7 um2
+=====================  ===========  ===========  ===========  ==================
+
+The frozen check passed in both runs: outline, pins, pin order and the
+SRAM places are those of ``flow/start/spgemm_engine.def``. The spare
+check passed after its leaf rule was widened (section 6).
 
 5. Cluster on the Engine's Views
 ================================
@@ -120,3 +155,31 @@ whatever the build folder (``ABSTRACT_DIR`` is now passed), and synthesis
 read the engine stub from there too (``ENGINE_STUB``). The release 1.2
 cluster configuration now names the views and netlist that its flow
 writes.
+
+6. Project Checks on the Engine
+===============================
+
+- Spare check (``make spare-check-engine``): 32 islands, every register
+  within 22.2 um of a spare (bound 30 um). Its clock rule first failed on
+  8 spare flops: the tree builder gave them leaves of their own, which
+  reach no other register, and the rule asked for one. A leaf is now a net
+  that a buffer of the tree drives, traced back to ``clk``; the check
+  still fails on the placed database, where the spare flops sit on the
+  clock port's net (64 flops), and passes on release 1.1's spare layouts
+  at both levels.
+- Measures (``make check-measures-engine``): pass. Cell utilization
+  59.30% (at most 65), SLVT share 6.06% (at most 35; 9.15% in release
+  1.1), mean clock arrival at the flops 276.5 ps (at most 300; 281.2 ps in
+  release 1.1), spread at the 534 port registers 24.4 ps (at most 60).
+- Power breakdown: 6,151 hold buffers (0.083 mW), 17,532 SLVT cells of
+  which 3,523 logic (4,899 before the Vt recovery), SLVT leakage 0.035
+  mW against 0.048 mW before it (``runs/excerpts/power_breakdown_g2.rpt``).
+- Scan shift (``make check-scan-engine``): fails. The stitcher cut the
+  9,270 flops into chains of 2,318, 2,318, 2,318 and 2,316, two apart,
+  where the specification (section 12) allows one. It sliced at the
+  rounded-up length, which divided release 1.0's 9,272 flops evenly.
+  ``flow/engine/scan_stitch.tcl`` now gives the first chains one flop
+  more where the count does not divide (2,318, 2,318, 2,317 and 2,317 for
+  9,270, and the same chains as before for 9,272); this layout was built
+  before that change, and the next build of release 1.2's engine starts
+  from it at global placement.

@@ -92,32 +92,36 @@ it.
 
 ## Release 1.2 (in progress)
 
+<img src="runs/images/engine_1.2_islands.png" align="right" width="160" alt="release 1.2 engine, spare islands">
+
 The engine is placed 128 times on the chip, so each milliwatt of its logic
 is 128 mW of chip power. Release 1.1's engine with the flush flag draws the
 power below at TT on the sign-off command's workload (run S4,
 `scripts/power_breakdown.py`, specification section 8.5). Logic power is
-the engine's power less its SRAM macros. Release 1.2's column is its first
-routed engine (run G2, built from commit 13eaeef in `build/rel12/engine`
-and signed off with `signoff/spgemm_engine_rel12.toml`); its figures rest
-on the typical-only SRAM views and are estimates.
+the engine's power less its SRAM macros. Release 1.2's columns are its
+routed engine of run G2, built in `build/rel12/engine` by the flow of
+commit 39cd1ea and signed off with `signoff/spgemm_engine_rel12.toml`,
+first as routed and then after the hold stage. Every figure rests on the
+typical-only SRAM views and is an estimate.
 
-| Group | Release 1.1 (mW) | Release 1.2 target | Release 1.2, run G2 (mW) |
-|---|---|---|---|
-| Clock network | 5.111 (718 BUFx12 SLVT, 20 gates) | | 2.738 (1,403 LVT buffers, 360 gates) |
-| Sequential | 7.051 (9,345 flops) | | 3.800 (9,334 flops) |
-| Combinational | 5.289 | | 5.181 |
-| Engine logic power | 17.451 | at most 14.833 (85%) | 11.719 (67%), met |
-| Leakage, SRAMs included | 1.148 | not above 1.148 | 1.125, met |
-| SRAM macros | 42.091 | unchanged | 42.092 |
-| Setup at SS | +6.894 ps | at least +6.894 ps | +7.225 ps, met |
-| Hold at FF | +3.280 ps | at least +3.280 ps | +0.096 ps, missed |
+| Figure | Release 1.1, run S4 | Release 1.2 goal | Run G2, routed | Run G2, with hold stage |
+|---|---|---|---|---|
+| Clock network | 5.111 mW (718 BUFx12 SLVT, 20 gates) | | 2.738 mW | 2.739 mW (1,403 LVT cells, 360 gates) |
+| Sequential | 7.051 mW (9,345 flops) | | 3.800 mW | 3.800 mW (9,334 flops) |
+| Combinational | 5.289 mW | | 5.181 mW | 5.143 mW |
+| Engine logic power | 17.451 mW | at most 14.833 mW (85%) | 11.719 mW | 11.681 mW (67%), met |
+| Leakage, SRAMs included | 1.148 mW | not above 1.148 mW | 1.125 mW | 1.113 mW, met |
+| SRAM macros | 42.091 mW | unchanged | 42.092 mW | 42.092 mW |
+| Setup at SS | +6.894 ps | at least +6.894 ps | +7.225 ps | +7.624 ps, met |
+| Hold at FF | +3.280 ps | at least +3.280 ps | +0.096 ps, missed | +5.137 ps, met |
+| Verdict | SIGNOFF PASS | | goals failed | every check and goal passes; row recorded |
 
-Run G2's sign-off run passed every check but the hold goal and the
-record (no row yet), the frozen check included: outline, pins, pin order
-and SRAM places are release 1.1's. The hold misses are input registers of
-`u_ingress`, clocked 31 ps after the port reference at FF and 35 ps before
-it at SS, so that the same path has 40 ps of setup at SS and none of hold
-at FF (`runs/records/G2_engine_routed.rst`).
+The frozen check passed: outline, pins, pin order and SRAM places are
+release 1.1's (`flow/start/spgemm_engine.def`). The mean clock arrival is
+254.6 ps at SS (bound 300 ps). The engine is not yet released: its scan
+chains are 2,318, 2,318, 2,318 and 2,316 flops long, two apart where the
+specification allows one, and the cluster has not yet been closed on it
+(`runs/records/G2_engine_routed.rst`).
 
 What release 1.2's engine flow does, in `build/rel12/` by `make
 rel12-src`, `rel12-bench` and `rel12-engine-gds`:
@@ -135,26 +139,26 @@ rel12-src`, `rel12-bench` and `rel12-engine-gds`:
   compares with a fresh release 1.1 build.
 - The spare islands go in at the end of placement, and the tree is built
   by plan: each clock gate is split into copies of at most 27 registers,
-  and LVT buffers are used throughout (run G1). The routed tree's mean
-  arrival is 254.2 ps at SS (bound 300 ps, release 1.1 281.2 ps).
-- `flow/engine/hold_eco.tcl` puts hold buffers on the routed engine where
-  the route left hold under 6 ps and setup has room, and routes the nets
-  again; the finish stage then swaps hold cells to RVT and SLVT cells with
-  slack to LVT in rounds (`flow/engine/finish.tcl`). Neither has yet run
-  to a signed-off layout.
+  and LVT buffers are used throughout (run G1).
+- `flow/engine/hold_eco.tcl` puts RVT buffers on the routed engine ahead of
+  endpoints left under 6 ps of hold where setup has room (279 in run G2)
+  and routes the changed nets again; the finish stage then swaps hold
+  cells to RVT and SLVT cells with slack to LVT in rounds (1,376 of 4,943
+  in run G2, `flow/engine/finish.tcl`).
+- `flow/engine/scan_stitch.tcl` now balances the chains to within one
+  flop; run G2's engine was built before that change.
 
-Open for release 1.2 (`signoff/pending`): the engine's hold goal, the
-cluster closed again on the new engine, `make signoff-1.2` and its release
-runs. A first cluster, built on run G2's engine views, missed setup by
-82.2 ps at SS after its closing stage, on the top's input `in_last`
-behind six hold buffers. Its spare flops, put on the clock before the
-top's tree, are clocked 90 to 187 ps after the mean of the top's
-registers, and the top's clock skew is 175.8 ps against 80.4 ps in
-release 1.1; the cause is not yet found. The input
-hold chains stay: with the -5 ps input window, the derates and the hold
-uncertainty an input register at the mean needs about 27 ps of data delay
-at FF, and clocking it early enough would break the 30 ps port window
-(run G1).
+Open for release 1.2 (`signoff/pending`): an engine built by the
+committed flow (balanced chains), the cluster closed again on it, `make
+signoff-1.2` and its release runs. A first cluster, built on run G2's
+first engine views, missed setup by 82.2 ps at SS after its closing
+stage, on the top's input `in_last` behind six hold buffers; its spare
+flops, put on the clock before the top's tree, were clocked 90 to 187 ps
+after the mean of the top's registers, and the top's flow now joins them
+to the nearest leaf once the tree is built. The input hold chains stay:
+with the -5 ps input window, the derates and the hold uncertainty an input
+register at the mean needs about 27 ps of data delay at FF, and clocking
+it early enough would break the 30 ps port window (run G1).
 
 ## Targets and measured results of release 1.0
 
