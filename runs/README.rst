@@ -94,7 +94,9 @@ G1         1.2 engine to global     47f7c8a    -3.0       -8.0     -2.9     0   
 G2         1.2 engine routed,       39cd1ea    +7.6       0        +5.1     0          0       SIGNOFF PASS, logic power
            hold stage, signed off                                                              11.681 mW (goal 14.833); scan
                                                                                                chains two apart; cluster on
-                                                                                               its first views -82.2 ps
+                                                                                               its first views -82.2 ps,
+                                                                                               +12.6 ps with spares joined
+                                                                                               after the tree
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
@@ -119,8 +121,9 @@ flag and hold at the engine with spares, and the S4 row the same layouts
 built again within the memory plan. The G1 row gives release 1.2's
 engine at global route with its tree of plan T12, propagated clocks and
 hold at FF, and the G2 row the same engine routed, in its sign-off run's
-figures (hold at FF); its cluster figure is the closing stage's setup at
-SS on the engine's views.
+figures (hold at FF); its cluster figures are the closing stage's setup
+at SS on the engine's first views, before and after the top's spare flops
+joined their leaves after the tree.
 
 2. Pictures and Excerpts
 ========================

@@ -149,7 +149,7 @@ CLOSING_ROUTE = rm -f $(BUILD)/$(2).log $(BUILD)/$(2).access; \
                 done; \
                 [ $$status -eq 0 ] || { tail -20 $(BUILD)/$(2).log; exit 1; }
 
-$(BUILD)/closed.odb: $(BUILD)/route.odb flow/cluster/closing.tcl $(STAGE_TCL) $(ENGINE_VIEWS) \
+$(BUILD)/closed.odb: $(BUILD)/route.odb flow/cluster/closing.tcl $(STAGE_TCL) $(ENGINE_VIEWS) $(VIEW)/spgemm_engine_TT.lib \
                      constraints/spgemm_cluster.shift.sdc
 	rm -f $(BUILD)/closing_*.nets
 	$(call CLOSING,skew,route,closing_skew,SS,func) $(call RUN,closing_skew)

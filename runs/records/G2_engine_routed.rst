@@ -149,6 +149,20 @@ skew of 175.8 ps at SS against 80.4 ps in release 1.1, and its 32 spare
 flops, put on the clock before the tree, are clocked 572 to 669 ps
 against a mean of 481.9 ps. The cause of the setup miss is not yet found.
 
+The top's flow then left the spare flops' clocks free through placement
+and joined each to the nearest leaf once the tree was built (as release
+1.1's spare step does after routing, gated leaves included). A second
+build on the same engine views, from placement, closed: its six judges
+(OpenRCX, both modes at SS, TT and FF) met, with setup +12.6 ps at SS and
+hold +31.8, +16.9 and +6.6 ps at SS, TT and FF, a clock skew of 128.4 ps
+and port registers within 34.3 ps of the mean. Release 1.1's closing stage
+judged setup +29.6 ps, and its sign-off +27.5 ps, which is release 1.2's
+cluster goal: this build gives about 17 ps of that away. It has not been
+streamed or signed off. Its TT judges first stopped because the flow had
+never written the engine's TT view; the closing stage now depends on it,
+and the TT view was written from the same engine database and parasitics
+as the others before the judges ran again.
+
 Two faults of the cluster flow outside its default folder came out on the
 way and are mended: the engine views were written to ``build/cluster``
 whatever the build folder (``ABSTRACT_DIR`` is now passed), and synthesis

@@ -154,8 +154,11 @@ signoff-1.2` and its release runs. A first cluster, built on run G2's
 first engine views, missed setup by 82.2 ps at SS after its closing
 stage, on the top's input `in_last` behind six hold buffers; its spare
 flops, put on the clock before the top's tree, were clocked 90 to 187 ps
-after the mean of the top's registers, and the top's flow now joins them
-to the nearest leaf once the tree is built. The input hold chains stay:
+after the mean of the top's registers. The top's flow now joins them to
+the nearest leaf once the tree is built, and a second build on the same
+views met every closing judge (setup +12.6 ps at SS, hold +6.6 ps at FF),
+but with about 17 ps less setup than release 1.1's +27.5 ps goal; it is
+not yet signed off. The input hold chains stay:
 with the -5 ps input window, the derates and the hold uncertainty an input
 register at the mean needs about 27 ps of data delay at FF, and clocking
 it early enough would break the 30 ps port window (run G1).
