@@ -477,7 +477,8 @@ if {$step eq "route"} {
 }
 
 # ----------------------------------------------------------------------------
-# Step swap: slower flavours on hold paths of the routed database
+# Step swap: slower flavours on hold paths of the routed database, faster
+# ones on setup paths
 # ----------------------------------------------------------------------------
 # The route step routes every net again, which moved hold slack at FF by up
 # to 14 ps from what the hold step left (run C9). On paths left under the
@@ -541,8 +542,123 @@ if {$step eq "swap"} {
             break
         }
     }
+
+    # Setup swaps. Hold repair before the route put buffers on shared input
+    # nets where the estimated arrivals at FF wanted them, and the route
+    # can leave those nets hold to spare: on release 1.2's first closed
+    # cluster, two such buffers behind in_data[2] took about 57 ps at SS
+    # from every path under 27.5 ps but one, while that net's worst hold at
+    # FF was 22.7 ps. (Removing them before the route was tried on the same
+    # database: hold after removal would then have been 4.4 and 3.7 ps,
+    # under the 10 ps margin.) On paths at SS under the setup target
+    # (CLOSING_SETUP_TARGET; none in releases 1.0 and 1.1, whose layouts stay
+    # as signed off; 32 ps in release 1.2, 4.5 ps over its cluster goal,
+    # since sign-off read release 1.0's cluster within 0.1 ps of its closing
+    # judge), buffers, inverters and
+    # registers take the next faster flavour of their footprint (RVT to
+    # LVT, LVT to SLVT, one step a round), the first untried one from the
+    # path's start each round; cells swapped for hold are left alone. A
+    # swap stays only if the path's endpoint gains setup at SS, the worst
+    # setup at SS gets no worse, and the worst hold at SS and FF keeps the
+    # margin or, where it was under it, gets no worse.
+    set setup_target [expr {[info exists ::env(CLOSING_SETUP_TARGET)] ? $::env(CLOSING_SETUP_TARGET) : ""}]
+    set setup_swaps  0
+    set hold_swapped [dict create]
+    foreach line $swaps {
+        dict set hold_swapped [lindex [split $line " "] 0] 1
+    }
+    set setup_tried  [dict create]
+    for {set round 0} {$setup_target ne "" && $round < 8} {incr round} {
+        set starts [dict create]
+        foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_target \
+                          -group_path_count 200 -endpoint_path_count 1] {
+            set endpoint [get_property $path endpoint]
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set inst   [sta::sta_to_db_inst [$pin instance]]
+                set master [[$inst getMaster] getName]
+                if {![dict exists $hold_swapped [$inst getName]] && ![dict exists $setup_tried "[$inst getName] $master"] && \
+                    [regexp {^(BUF|HB|INV|SDFH|DFFH)\S*_ASAP7_75t_(R|L)$} $master] && ![$inst isDoNotTouch]} {
+                    if {![dict exists $starts $inst]} {
+                        dict set starts $inst $endpoint
+                    }
+                    break
+                }
+            }
+        }
+        set changed 0
+        dict for {inst endpoint} $starts {
+            set master [[$inst getMaster] getName]
+            dict set setup_tried "[$inst getName] $master" 1
+            set faster [[ord::get_db] findMaster [regsub {_R$} [regsub {_L$} $master {_SL}] {_L}]]
+            if {$faster eq "NULL"} {
+                continue
+            }
+            set setup   [worst_slack_at SS max]
+            set own     [get_property [find_timing_paths -path_delay max -scenes SS -to $endpoint] slack]
+            set hold_ss [expr {min([worst_slack_at SS min], $closing_hold_margin)}]
+            set hold_ff [expr {min([worst_slack_at FF min], $closing_hold_margin)}]
+            $inst swapMaster $faster
+            # A path end is read at once: the next search frees it.
+            set now [get_property [find_timing_paths -path_delay max -scenes SS -to $endpoint] slack]
+            set result [format "%s %s to %s: endpoint %.1f to %.1f ps, worst setup %.1f ps, hold %.1f/%.1f ps at SS/FF" \
+                [$inst getName] $master [$faster getName] $own $now \
+                [worst_slack_at SS max] [worst_slack_at SS min] [worst_slack_at FF min]]
+            if {$now <= $own || [worst_slack_at SS max] < $setup || \
+                [worst_slack_at SS min] < $hold_ss || [worst_slack_at FF min] < $hold_ff} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                puts "  refused $result"
+                continue
+            }
+            puts "  kept    $result"
+            lappend swaps "[$inst getName] $master [$faster getName]"
+            incr setup_swaps
+            set changed 1
+        }
+        puts [format "Setup swap round %d: %d swaps, setup at SS %.1f ps, hold at FF %.1f ps" $round \
+            $setup_swaps [worst_slack_at SS max] [worst_slack_at FF min]]
+        if {!$changed} {
+            break
+        }
+    }
+
+    # A cell swapped twice is listed once, from its first master to its
+    # last, since the list is written sorted.
+    set net_swaps [dict create]
+    foreach line $swaps {
+        lassign [split $line " "] name master faster
+        if {[dict exists $net_swaps $name]} {
+            set master [lindex [dict get $net_swaps $name] 0]
+        }
+        dict set net_swaps $name [list $master $faster]
+    }
+    set swaps {}
+    dict for {name masters} $net_swaps {
+        lappend swaps "$name [join $masters { }]"
+    }
     write_names $build_dir/$output.swaps $swaps
     report_stage_slack "threshold swaps"
+    if {$setup_target ne ""} {
+        puts "Paths at SS still under $setup_target ps, with their buffers, inverters and registers:"
+        foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_target \
+                          -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+            set cells {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                    set inst [sta::sta_to_db_inst [$pin instance]]
+                    if {[regexp {^(BUF|HB|INV|SDFH|DFFH)} [[$inst getMaster] getName]]} {
+                        lappend cells "[$inst getName]:[regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}]"
+                    }
+                }
+            }
+            puts [format "  %6.1f ps  %s -> %s  %s" [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $cells]
+        }
+    }
     exit
 }
 
