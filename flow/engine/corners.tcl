@@ -69,13 +69,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Paths between registers take the margin. Port paths are repaired to the
 # budget alone, because their hold buffers cost about three times their
 # fast-corner delay in the slow-corner setup that the port budget leaves.
-proc repair_engine_hold {margin} {
+# Release 1.2 gives both more (ENGINE_HOLD_MARGIN, ENGINE_INPUT_HOLD_MARGIN),
+# since run G2's detailed route took up to 5 ps of hold from paths between
+# registers and left inputs at -1.9 ps at FF, which a hold stage on the
+# routed engine then mended at the cost of a second route. Input paths take
+# their margin only where setup at SS keeps ENGINE_INPUT_HOLD_SETUP ps.
+# Outputs keep no margin: their hold is the cluster's budget.
+set engine_hold_margin       [expr {[info exists ::env(ENGINE_HOLD_MARGIN)] ? $::env(ENGINE_HOLD_MARGIN) : 6}]
+set engine_input_hold_margin [expr {[info exists ::env(ENGINE_INPUT_HOLD_MARGIN)] ? $::env(ENGINE_INPUT_HOLD_MARGIN) : 0}]
+set engine_input_hold_setup  [expr {[info exists ::env(ENGINE_INPUT_HOLD_SETUP)] ? $::env(ENGINE_INPUT_HOLD_SETUP) : 12}]
+puts "Hold margins: $engine_hold_margin ps between registers, $engine_input_hold_margin ps on inputs"
+
+proc repair_engine_hold {margin {input_margin 0}} {
     set inputs  [all_inputs -no_clocks]
     set outputs [all_outputs]
     set_false_path -hold -from $inputs
     set_false_path -hold -to $outputs
     repair_timing -hold -hold_margin $margin
     unset_path_exceptions -hold -from $inputs
+    if {$input_margin > 0} {
+        repair_timing -hold -hold_margin $input_margin -setup_margin $::engine_input_hold_setup
+    }
     unset_path_exceptions -hold -to $outputs
     repair_timing -hold -hold_margin 0
 }

@@ -141,7 +141,7 @@ report_engine_slack "Tree built, before repair"
 # reads hold inside the engine a few picoseconds worse than the engine
 # alone. The last pass may resize but keeps the hold buffers.
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_engine_hold 6
+repair_engine_hold $engine_hold_margin $engine_input_hold_margin
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose

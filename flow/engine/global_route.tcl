@@ -30,7 +30,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 # ----------------------------------------------------------------------------
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_engine_hold 6
+repair_engine_hold $engine_hold_margin $engine_input_hold_margin
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 global_route -start_incremental

@@ -28,6 +28,11 @@ set step       $::env(ENGINE_HOLD_ECO_STEP)
 set plan_file  $report_dir/hold_eco_plan.txt
 
 set hold_floor   [expr {[info exists ::env(ENGINE_HOLD_ECO_FLOOR)] ? $::env(ENGINE_HOLD_ECO_FLOOR) : 6.0}]
+# The stage runs only where a path that it can buffer is under the trigger
+# (ENGINE_HOLD_ECO_TRIGGER, the floor by default). Above it, the finish
+# stage's hold swaps, which need no new wire, take the rest, and the routed
+# database goes on unchanged.
+set hold_trigger [expr {[info exists ::env(ENGINE_HOLD_ECO_TRIGGER)] ? $::env(ENGINE_HOLD_ECO_TRIGGER) : $hold_floor}]
 set setup_floor  10.0
 set buffer_cell  BUFx2_ASAP7_75t_R
 # One such buffer, placed beside its load, adds about 11 ps at FF and
@@ -83,6 +88,14 @@ if {$step eq "plan"} {
     foreach entry $skipped {
         puts [format "  left: %-60s hold %6.1f ps  setup %6.1f ps" {*}$entry]
     }
+    set worst 1e9
+    foreach entry $planned {
+        set worst [expr {min($worst, [lindex $entry 2])}]
+    }
+    if {$worst >= $hold_trigger} {
+        puts "No endpoint that the stage can buffer is under $hold_trigger ps: no hold buffers"
+        set planned {}
+    }
     set channel [open $plan_file w]
     foreach entry $planned {
         lassign $entry name pin slack count
@@ -108,6 +121,16 @@ set index       0
 set channel     [open $plan_file]
 set plan        [split [string trim [read $channel]] \n]
 close $channel
+
+# An empty plan leaves the routed database as it is.
+if {![llength $plan]} {
+    write_db $build_dir/routed_hold.odb
+    set status [open $build_dir/STATUS a]
+    puts $status [format "%-13s %s  no hold buffers: none needed under %.1f ps" hold_eco \
+        [clock format [clock seconds] -format "%Y-%m-%d %H:%M"] $hold_trigger]
+    close $status
+    exit
+}
 foreach line $plan {
     lassign $line inst_name pin_name slack count
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
