@@ -44,13 +44,14 @@ rel12-bench: rel12-src
 # inputs (6 and 0 in releases 1.0 and 1.1), since run G2's route took up
 # to 5 ps from them; the routed engine gets hold buffers only where a path
 # is still under 3.5 ps (flow/engine/hold_eco.tcl), which costs a second
-# route, and otherwise goes on to the finish stage's swaps; and its SLVT
-# cells are swapped to LVT where slack allows (flow/engine/finish.tcl).
+# route, and otherwise goes on to the finish stage's swaps, which there may
+# swap a capturing register to RVT too; and its SLVT cells are swapped to
+# LVT where slack allows (flow/engine/finish.tcl).
 REL12_ENGINE       ?= $(REL12_BUILD)/engine
 REL12_ENGINE_CORES ?= 0-7
 REL12_CLOCK_PLAN   ?= sized
 REL12_VT_RECOVERY  ?= 1
-REL12_HOLD_MARGINS ?= ENGINE_HOLD_MARGIN=10 ENGINE_INPUT_HOLD_MARGIN=6 ENGINE_HOLD_ECO_TRIGGER=3.5
+REL12_HOLD_MARGINS ?= ENGINE_HOLD_MARGIN=10 ENGINE_INPUT_HOLD_MARGIN=6 ENGINE_HOLD_ECO_TRIGGER=3.5 ENGINE_HOLD_FLOP_SWAP=1
 REL12_ENGINE_MAKE   = taskset -c $(REL12_ENGINE_CORES) env ENGINE_SPARES=1 SPARE_STEP=flow SPARE_LEVEL=engine \
                       SPARE_BUILD=$(REL12_ENGINE)/spares ENGINE_CLOCK_PLAN=$(REL12_CLOCK_PLAN) \
                       ENGINE_VT_RECOVERY=$(REL12_VT_RECOVERY) ENGINE_FINISH_FROM=routed_hold $(REL12_HOLD_MARGINS) \

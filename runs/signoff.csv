@@ -95,19 +95,19 @@ spgemm_engine_flag,synth_cells,56066
 spgemm_engine_flag,timed_endpoints,40032
 spgemm_engine_flag,wire_length_um,356479
 spgemm_engine_rel12,bench_dense_pair_cycles,1024
-spgemm_engine_rel12,cell_area_um2,8325.69
+spgemm_engine_rel12,cell_area_um2,8474.68
 spgemm_engine_rel12,core_area_um2,18212.2
 spgemm_engine_rel12,die_area_um2,18474.3
 spgemm_engine_rel12,excepted_endpoints,0
 spgemm_engine_rel12,exceptions,4
-spgemm_engine_rel12,hold_slack_ns,0.005137
-spgemm_engine_rel12,logic_power_mw,11.6813
+spgemm_engine_rel12,hold_slack_ns,0.004603
+spgemm_engine_rel12,logic_power_mw,11.6964
 spgemm_engine_rel12,period_ns,1.25
-spgemm_engine_rel12,power_mw,53.7729
-spgemm_engine_rel12,setup_slack_ns,0.007624
+spgemm_engine_rel12,power_mw,53.788
+spgemm_engine_rel12,setup_slack_ns,0.008649
 spgemm_engine_rel12,synth_cells,49975
 spgemm_engine_rel12,timed_endpoints,40648
-spgemm_engine_rel12,wire_length_um,360259
+spgemm_engine_rel12,wire_length_um,362826
 spgemm_engine_spare,bench_dense_pair_cycles,1024
 spgemm_engine_spare,cell_area_um2,8379.58
 spgemm_engine_spare,core_area_um2,18212.2

@@ -27,6 +27,7 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
     report_engine_slack "Routed, extracted, before hold swaps"
 
     set hold_floor 5.0
+    set flop_swaps [expr {[info exists ::env(ENGINE_HOLD_FLOP_SWAP)] && $::env(ENGINE_HOLD_FLOP_SWAP)}]
     set swaps      {}
     set tried      [dict create]
     for {set round 0} {$round < 10} {incr round} {
@@ -44,16 +45,26 @@ if {[info exists ::env(ENGINE_HOLD_PASS)]} {
                 }
                 set iterm  [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
                 set driver [[$iterm getNet] getFirstOutput]
+                set found  0
                 while {$driver ne "NULL"} {
                     set cell [$driver getInst]
                     if {[regexp {_ASAP7_75t_(L|SL)$} [[$cell getMaster] getName]]} {
                         lappend starts $cell
+                        set found 1
                         break
                     }
                     if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
                         break
                     }
                     set driver [[[$cell findITerm A] getNet] getFirstOutput]
+                }
+                # Release 1.2 (ENGINE_HOLD_FLOP_SWAP): where the walk finds
+                # no such cell, as on an input whose buffers from the port
+                # are all RVT, the capturing register itself is swapped. On
+                # run G3's engine an RVT register took 1.9 ps of hold more
+                # than its LVT twin at FF, for 4.5 ps of setup at SS.
+                if {!$found && $flop_swaps && [regexp {^(SDFH|DFFH)\S*_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} {
+                    lappend starts $inst
                 }
             }
         }
