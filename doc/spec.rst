@@ -951,18 +951,23 @@ flops drew 3.6 mW and the leaf buffers that drive them about 1.6 mW in
 release 1.1. The split gates and the LVT tree at the tree stage are given
 in run G1.
 
-The routed engine of run G2 (sign-off at TT on the command's workload,
-after the hold stage that follows the route) draws 11.681 mW of logic
-power, 67% of release 1.1's: clock network 2.739 mW, sequential 3.800 mW
-and combinational 5.143 mW, with leakage 1.113 mW. Its 360 clock gates
-hold 6,992 flops off 98.4% of their cycles, and 599 flops that the
-workload holds still are still clocked every cycle (0.59 mW). Setup is
-+7.624 ps at SS and hold +5.137 ps at FF, against +6.894 ps and +3.280 ps
-in release 1.1. These figures rest on the typical-only SRAM views and are
-estimates. Before the hold stage the same layout had +0.096 ps of hold at
-FF, on input registers clocked 31 ps after the port reference at FF and
-35 ps before it at SS; the stage puts buffers ahead of the endpoints under
-6 ps of hold where their setup leaves room, and routes them.
+The routed engine of run G3 (sign-off at TT on the command's workload),
+built by the committed flow, draws 11.696 mW of logic power, 67% of
+release 1.1's: clock network 2.738 mW, sequential 3.798 mW and
+combinational 5.161 mW, with leakage 1.111 mW. Setup is +8.649 ps at SS
+and hold +4.603 ps at FF, against +6.894 ps and +3.280 ps in release 1.1.
+These figures rest on the typical-only SRAM views and are estimates. Run
+G2's engine gave the same power within 0.02 mW, but its detailed route
+took up to 5 ps of hold from paths between registers and left inputs at
+-1.9 ps at FF, which a hold stage on the routed engine mended with 279
+buffers and a second route of 110 minutes. Release 1.2's flow therefore
+repairs hold before the route with margins of 10 ps between registers and
+6 ps on inputs (the latter only where setup at SS keeps 12 ps), runs the
+routed engine's hold stage only where an endpoint that it can buffer is
+under 3.5 ps, and lets the finish stage's hold swaps take a capturing
+register to RVT where every cell back to the port is RVT already. Its
+input registers of ``u_ingress`` are clocked after the port reference at
+FF and before it at SS (section 9.5), which is why they limit hold.
 
 9. Timing
 =========

@@ -97,6 +97,10 @@ G2         1.2 engine routed,       39cd1ea    +7.6       0        +5.1     0   
                                                                                                its first views -82.2 ps,
                                                                                                +12.6 ps with spares joined
                                                                                                after the tree
+G3         1.2 engine built again,  b26a633    +8.6       0        +4.6     0          0       SIGNOFF PASS, logic power
+           signed off                                                                          11.696 mW; balanced chains,
+                                                                                               scan shift pass; no hold
+                                                                                               stage after the route
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
@@ -123,7 +127,8 @@ engine at global route with its tree of plan T12, propagated clocks and
 hold at FF, and the G2 row the same engine routed, in its sign-off run's
 figures (hold at FF); its cluster figures are the closing stage's setup
 at SS on the engine's first views, before and after the top's spare flops
-joined their leaves after the tree.
+joined their leaves after the tree. The G3 row gives release 1.2's engine
+as the committed flow builds it, in its sign-off run's figures.
 
 2. Pictures and Excerpts
 ========================
@@ -146,5 +151,6 @@ and ``images/cluster_1.1_islands.png`` show release 1.1's spare islands
 release 1.1's engine and cluster with the flush flag, and
 ``excerpts/power_breakdown_g2.rpt`` and
 ``excerpts/power_breakdown_g2_routed.rpt`` those of release 1.2's routed
-engine with and without its hold stage (run G2), whose spare islands
+engine with and without its hold stage (run G2), and
+``excerpts/power_breakdown_g3.rpt`` that of run G3, whose spare islands
 ``images/engine_1.2_islands.png`` shows.

@@ -98,30 +98,32 @@ The engine is placed 128 times on the chip, so each milliwatt of its logic
 is 128 mW of chip power. Release 1.1's engine with the flush flag draws the
 power below at TT on the sign-off command's workload (run S4,
 `scripts/power_breakdown.py`, specification section 8.5). Logic power is
-the engine's power less its SRAM macros. Release 1.2's columns are its
-routed engine of run G2, built in `build/rel12/engine` by the flow of
-commit 39cd1ea and signed off with `signoff/spgemm_engine_rel12.toml`,
-first as routed and then after the hold stage. Every figure rests on the
-typical-only SRAM views and is an estimate.
+the engine's power less its SRAM macros. Release 1.2's column is its
+routed engine of run G3, built in `build/rel12/engine` by the flow of
+commit b26a633 and signed off with `signoff/spgemm_engine_rel12.toml`;
+run G2's is the first build, before the flow's hold changes and with
+unbalanced scan chains. Every figure rests on the typical-only SRAM views
+and is an estimate.
 
-| Figure | Release 1.1, run S4 | Release 1.2 goal | Run G2, routed | Run G2, with hold stage |
+| Figure | Release 1.1, run S4 | Release 1.2 goal | Run G2 | Run G3 |
 |---|---|---|---|---|
-| Clock network | 5.111 mW (718 BUFx12 SLVT, 20 gates) | | 2.738 mW | 2.739 mW (1,403 LVT cells, 360 gates) |
-| Sequential | 7.051 mW (9,345 flops) | | 3.800 mW | 3.800 mW (9,334 flops) |
-| Combinational | 5.289 mW | | 5.181 mW | 5.143 mW |
-| Engine logic power | 17.451 mW | at most 14.833 mW (85%) | 11.719 mW | 11.681 mW (67%), met |
-| Leakage, SRAMs included | 1.148 mW | not above 1.148 mW | 1.125 mW | 1.113 mW, met |
+| Clock network | 5.111 mW (718 BUFx12 SLVT, 20 gates) | | 2.739 mW | 2.738 mW (1,403 LVT cells, 360 gates) |
+| Sequential | 7.051 mW (9,345 flops) | | 3.800 mW | 3.798 mW (9,334 flops) |
+| Combinational | 5.289 mW | | 5.143 mW | 5.161 mW |
+| Engine logic power | 17.451 mW | at most 14.833 mW (85%) | 11.681 mW | 11.696 mW (67%), met |
+| Leakage, SRAMs included | 1.148 mW | not above 1.148 mW | 1.113 mW | 1.111 mW, met |
 | SRAM macros | 42.091 mW | unchanged | 42.092 mW | 42.092 mW |
-| Setup at SS | +6.894 ps | at least +6.894 ps | +7.225 ps | +7.624 ps, met |
-| Hold at FF | +3.280 ps | at least +3.280 ps | +0.096 ps, missed | +5.137 ps, met |
-| Verdict | SIGNOFF PASS | | goals failed | every check and goal passes; row recorded |
+| Setup at SS | +6.894 ps | at least +6.894 ps | +7.624 ps | +8.649 ps, met |
+| Hold at FF | +3.280 ps | at least +3.280 ps | +5.137 ps | +4.603 ps, met |
+| Scan chains | balanced | within one flop | two apart | 2,318/2,318/2,317/2,317, scan shift pass |
+| Verdict | SIGNOFF PASS | | SIGNOFF PASS | SIGNOFF PASS, row recorded |
 
 The frozen check passed: outline, pins, pin order and SRAM places are
-release 1.1's (`flow/start/spgemm_engine.def`). The mean clock arrival is
-254.6 ps at SS (bound 300 ps). The engine is not yet released: its scan
-chains are 2,318, 2,318, 2,318 and 2,316 flops long, two apart where the
-specification allows one, and the cluster has not yet been closed on it
-(`runs/records/G2_engine_routed.rst`).
+release 1.1's (`flow/start/spgemm_engine.def`). The spare check and the
+measures pass on run G3's engine (mean clock arrival at the flops 274.9 ps
+at SS, bound 300 ps; SLVT share 5.49%). The engine is not yet released:
+the cluster has not yet been signed off on it, and `make signoff-1.2` has
+not run (`runs/records/G3_engine_rebuilt.rst`).
 
 What release 1.2's engine flow does, in `build/rel12/` by `make
 rel12-src`, `rel12-bench` and `rel12-engine-gds`:
@@ -130,7 +132,7 @@ rel12-src`, `rel12-bench` and `rel12-engine-gds`:
   merge queue entry, each merge stage's data registers and each lane's
   drain word their own clock gate. They hold the 2,332 queue flops and 256
   drain flops that change in under 1% of cycles (2.4 mW in release 1.1;
-  run G2 leaves 599 flops held still but clocked, 0.59 mW). The locked
+  run G3 leaves 599 flops held still but clocked, 0.591 mW). The locked
   bench, coverage and mutants pass on it at both levels (engine 30 of 30
   and 20 of 20, cluster 27 of 30 and 20 of 20, dense tile pair 1,024
   cycles), and CI runs them.
@@ -140,28 +142,31 @@ rel12-src`, `rel12-bench` and `rel12-engine-gds`:
 - The spare islands go in at the end of placement, and the tree is built
   by plan: each clock gate is split into copies of at most 27 registers,
   and LVT buffers are used throughout (run G1).
-- `flow/engine/hold_eco.tcl` puts RVT buffers on the routed engine ahead of
-  endpoints left under 6 ps of hold where setup has room (279 in run G2)
-  and routes the changed nets again; the finish stage then swaps hold
-  cells to RVT and SLVT cells with slack to LVT in rounds (1,376 of 4,943
-  in run G2, `flow/engine/finish.tcl`).
-- `flow/engine/scan_stitch.tcl` now balances the chains to within one
-  flop; run G2's engine was built before that change.
+- Hold is repaired before the route with margins of 10 ps between
+  registers and 6 ps on inputs, so that the routed engine needs no hold
+  buffers (`flow/engine/hold_eco.tcl` runs only under 3.5 ps; run G2's
+  279 buffers took a second route of 110 minutes). The finish stage then
+  swaps hold cells to RVT, a capturing register too where every cell back
+  to the port is RVT, and SLVT cells with slack to LVT in rounds (1,599 of
+  4,943 in run G3, `flow/engine/finish.tcl`).
+- `flow/engine/scan_stitch.tcl` balances the chains to within one flop.
 
-Open for release 1.2 (`signoff/pending`): an engine built by the
-committed flow (balanced chains), the cluster closed again on it, `make
-signoff-1.2` and its release runs. A first cluster, built on run G2's
-first engine views, missed setup by 82.2 ps at SS after its closing
-stage, on the top's input `in_last` behind six hold buffers; its spare
-flops, put on the clock before the top's tree, were clocked 90 to 187 ps
-after the mean of the top's registers. The top's flow now joins them to
-the nearest leaf once the tree is built, and a second build on the same
-views met every closing judge (setup +12.6 ps at SS, hold +6.6 ps at FF),
-but with about 17 ps less setup than release 1.1's +27.5 ps goal; it is
-not yet signed off. The input hold chains stay:
-with the -5 ps input window, the derates and the hold uncertainty an input
-register at the mean needs about 27 ps of data delay at FF, and clocking
-it early enough would break the 30 ps port window (run G1).
+Open for release 1.2 (`signoff/pending`): the cluster closed again and
+signed off on run G3's engine, `make signoff-1.2` and its release runs. A
+first cluster on run G2's first views missed setup by 82.2 ps at SS after
+its closing stage, because the top's spare flops, put on the clock before
+the tree, were clocked 90 to 187 ps after the mean; they now join the
+nearest leaf once the tree is built. A second build met every closing
+judge with setup +12.6 ps at SS, about 17 ps under release 1.1's +27.5 ps
+goal, on two hold buffers that the repair before the route put on the
+shared net of `in_data[2]`, whose hold at FF ended 22.7 ps. The closing
+stage now swaps cells on paths under 32 ps of setup to faster flavours
+where hold keeps its margin (release 1.2 only); on that build it gave
+setup +29.5 ps and hold +6.6 ps at FF (`runs/records/G3_engine_rebuilt.rst`,
+section 5). The input hold chains stay: with the -5 ps input window, the
+derates and the hold uncertainty an input register at the mean needs
+about 27 ps of data delay at FF, and clocking it early enough would break
+the 30 ps port window (run G1).
 
 ## Targets and measured results of release 1.0
 
