@@ -434,6 +434,7 @@ if {$step eq "route"} {
         detailed_route \
             -output_drc           $build_dir/${output}_drc.rpt \
             -drc_report_iter_step 5 \
+            -droute_end_iter      20 \
             -verbose              1
     } message]} {
         set access_nets {}
@@ -460,11 +461,44 @@ if {$step eq "route"} {
         exit 2
     }
 
-    set markers 0
-    if {[file exists $build_dir/${output}_drc.rpt]} {
-        set channel [open $build_dir/${output}_drc.rpt]
-        set markers [regexp -all -line {^\s*violation type} [read $channel]]
-        close $channel
+    # Markers left by the full route are repaired in rounds: the signal
+    # nets that a marker names lose their wires and are routed again with
+    # every other wire kept. Release 1.2's first closing route on run G3's
+    # views kept one M3 spacing marker between a scan enable net and VSS at
+    # the die's bottom edge from its fifth pass to its 36th, when it was
+    # stopped; the full route therefore ends after 20 passes (release 1.1's
+    # ended clean after 14).
+    proc route_markers {report} {
+        set markers 0
+        set nets    {}
+        if {[file exists $report]} {
+            set channel [open $report]
+            set text    [read $channel]
+            close $channel
+            set markers [regexp -all -line {^\s*violation type} $text]
+            foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+                lappend nets $name
+            }
+        }
+        return [list $markers [lsort -unique $nets]]
+    }
+    lassign [route_markers $build_dir/${output}_drc.rpt] markers marker_nets
+    for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+        set cleared 0
+        foreach name $marker_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "Marker repair $round: $markers markers, $cleared signal nets routed again"
+        if {!$cleared} {
+            break
+        }
+        file delete $build_dir/${output}_drc.rpt
+        detailed_route -output_drc $build_dir/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
+        lassign [route_markers $build_dir/${output}_drc.rpt] markers marker_nets
     }
     puts "Router markers left: $markers"
     if {$markers > 0} {
