@@ -101,6 +101,9 @@ G3         1.2 engine built again,  b26a633    +8.6       0        +4.6     0   
            signed off                                                                          11.696 mW; balanced chains,
                                                                                                scan shift pass; no hold
                                                                                                stage after the route
+G4         1.2 cluster on G3's      94af904    -17.1      n/a      +18.0    0          1       routed clean; closing route
+           views, closing route                                                                left one marker at a VSS via
+                                                                                               stack; not closed
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
@@ -128,7 +131,9 @@ hold at FF, and the G2 row the same engine routed, in its sign-off run's
 figures (hold at FF); its cluster figures are the closing stage's setup
 at SS on the engine's first views, before and after the top's spare flops
 joined their leaves after the tree. The G3 row gives release 1.2's engine
-as the committed flow builds it, in its sign-off run's figures.
+as the committed flow builds it, in its sign-off run's figures, and the
+G4 row the cluster on its views after the detailed route (flow's
+parasitics, hold at SS), with the marker of its closing route.
 
 2. Pictures and Excerpts
 ========================
