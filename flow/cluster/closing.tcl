@@ -463,29 +463,98 @@ if {$step eq "route"} {
 
     # Markers left by the full route are repaired in rounds: the signal
     # nets that a marker names lose their wires and are routed again with
-    # every other wire kept. Release 1.2's first closing route on run G3's
-    # views kept one M3 spacing marker between a scan enable net and VSS at
-    # the die's bottom edge from its fifth pass to its 36th, when it was
-    # stopped; the full route therefore ends after 20 passes (release 1.1's
-    # ended clean after 14).
+    # every other wire kept, and each unfixed cell on those nets that lies
+    # within 1 um of the marker first moves its own width and 1 um away
+    # from it, legalized with every other cell locked, its nets losing
+    # their wires too. Release 1.2's first closing route on run G3's views
+    # kept one M3 spacing marker between a slew buffer's scan enable net and
+    # the VSS via stack above the buffer at the die's bottom edge, from its
+    # fifth pass to its 36th, and routing the net again without moving the
+    # buffer brought the marker back (run G4). The full route ends after 20
+    # passes (release 1.1's ended clean after 14).
     proc route_markers {report} {
-        set markers 0
-        set nets    {}
+        set boxes {}
+        set nets  {}
         if {[file exists $report]} {
             set channel [open $report]
             set text    [read $channel]
             close $channel
-            set markers [regexp -all -line {^\s*violation type} $text]
+            foreach {match x0 y0 x1 y1} [regexp -all -inline \
+                    {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+                lappend boxes [list $x0 $y0 $x1 $y1]
+            }
             foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
                 lappend nets $name
             }
+            if {[llength $boxes] != [regexp -all -line {^\s*violation type} $text]} {
+                error "Router report $report: [llength $boxes] boxes for its markers"
+            }
         }
-        return [list $markers [lsort -unique $nets]]
+        return [list $boxes [lsort -unique $nets]]
     }
-    lassign [route_markers $build_dir/${output}_drc.rpt] markers marker_nets
+    proc move_marker_cells {boxes nets} {
+        set block [ord::get_db_block]
+        set dbu   [$block getDefUnits]
+        set near  [expr {round(1.0 * $dbu)}]
+        set moved [dict create]
+        foreach box $boxes {
+            lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+            foreach name $nets {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set bbox [$inst getBBox]
+                    if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED" || \
+                        [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || \
+                        [$bbox xMax] < $x0 - $near || [$bbox xMin] > $x1 + $near || \
+                        [$bbox yMax] < $y0 - $near || [$bbox yMin] > $y1 + $near} {
+                        continue
+                    }
+                    set shift [expr {[$bbox xMax] - [$bbox xMin] + $near}]
+                    if {[$bbox xMin] + [$bbox xMax] < $x0 + $x1} {
+                        set shift [expr {-$shift}]
+                    }
+                    lassign [$inst getLocation] x y
+                    $inst setLocation [expr {$x + $shift}] $y
+                    dict set moved [$inst getName] $inst
+                }
+            }
+        }
+        if {![dict size $moved]} {
+            return {}
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set moved_nets {}
+        dict for {name inst} $moved {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend moved_nets [$net getName]
+                }
+            }
+        }
+        puts "Cells moved from markers: [dict keys $moved]"
+        return $moved_nets
+    }
+    lassign [route_markers $build_dir/${output}_drc.rpt] marker_boxes marker_nets
+    set markers [llength $marker_boxes]
     for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+        set nets [lsort -unique [concat $marker_nets [move_marker_cells $marker_boxes $marker_nets]]]
         set cleared 0
-        foreach name $marker_nets {
+        foreach name $nets {
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -497,12 +566,15 @@ if {$step eq "route"} {
             break
         }
         file delete $build_dir/${output}_drc.rpt
-        detailed_route -output_drc $build_dir/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
-        lassign [route_markers $build_dir/${output}_drc.rpt] markers marker_nets
+        global_route -congestion_report_file $build_dir/${output}_congestion.rpt
+        detailed_route -output_drc $build_dir/${output}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+        lassign [route_markers $build_dir/${output}_drc.rpt] marker_boxes marker_nets
+        set markers [llength $marker_boxes]
     }
     puts "Router markers left: $markers"
     if {$markers > 0} {
-        error "Detailed route left $markers markers"
+        write_db $build_dir/${output}_markers.odb
+        error "Detailed route left $markers markers (database in ${output}_markers.odb)"
     }
     check_antennas
     write_names $build_dir/$output.nets {}

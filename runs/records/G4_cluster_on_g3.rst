@@ -32,7 +32,8 @@ Closing: skew and hold     19:29      267 hold buffers at SS/FF, 485 nets
                                       changed
 Closing route, first       stopped    one marker from the fifth pass on
 Closing route, second      21:05      one marker after the 20 passes now set
-Marker repair, rounds 1-2  running    the marker came back in each round
+Marker repair, rounds 1-3  21:54      the marker came back in each round; the
+                                      step failed
 =========================  =========  ==========================================
 
 The first closing route kept one M3 spacing marker, between ``net1021``
@@ -44,11 +45,19 @@ stack from the M7 strap at x = 163.7 to 164.3 um down to the M2 rail at
 y = 1.62 um, right above the buffer. The closing route now ends after 20
 passes (release 1.1's ended clean after 14) and routes the nets that a
 marker names again, with every other wire kept, for up to three rounds.
-In this run the marker came back after the 20 passes and after the first
-repair round. Routing that one net again does not move the buffer's pin,
-so the cause is the buffer's place under the via stack; the repair has
-to move the cell (or keep such cells out from under the stacks), which
-the flow does not yet do.
+In this run the marker came back after the 20 passes and after each of
+the three repair rounds, and the step failed. Routing that one net again
+does not move the buffer's pin, so the cause is the buffer's place under
+the via stack. The repair now first moves each unfixed cell of a marker's
+nets that lies within 1 um of it by its own width and 1 um away,
+legalized with every other cell locked, and routes those cells' nets
+again too. A trial of that on the cluster's detailed-route database, with
+this marker's box, moved ``load_slew1020`` and two flops of its net
+(largest legalizing move 0.8 um), took the wires off 9 nets and started
+the global and detailed route; the router's first pass met 150 markers
+over the whole die, and the trial was still in its second pass when the
+run was stopped, so whether the move clears the marker is not yet
+shown.
 
 2. What Stands
 ==============
