@@ -156,8 +156,8 @@ signed off on run G3's engine, `make signoff-1.2` and its release runs. A
 build on run G3's views (run G4, `runs/records/G4_cluster_on_g3.rst`)
 routed clean, but its closing route ends on one M3 spacing marker between
 a slew buffer's scan enable net and a VSS via stack at the die's bottom
-edge; routing that net again does not clear it, and the flow does not yet
-move the cell. A
+edge; routing that net again does not clear it. The repair now moves
+the cells beside a marker first, which is not yet shown to clear it. A
 first cluster on run G2's first views missed setup by 82.2 ps at SS after
 its closing stage, because the top's spare flops, put on the clock before
 the tree, were clocked 90 to 187 ps after the mean; they now join the
