@@ -104,6 +104,10 @@ G3         1.2 engine built again,  b26a633    +8.6       0        +4.6     0   
 G4         1.2 cluster on G3's      94af904    -17.1      n/a      +18.0    0          1       routed clean; closing route
            views, closing route                                                                left one marker at a VSS via
                                                                                                stack; not closed
+G5         1.2 cluster closing      dbcf503    n/a        n/a      n/a      0          1       same marker after every
+           route, marker repair                                                                repair round in one session;
+                                                                                               a new session sees the moved
+                                                                                               cells; not closed
 =========  =======================  =========  =========  =======  =======  =========  ======  =============================
 
 Hold before the clock tree is an ideal-clock figure and says little. From
@@ -133,7 +137,9 @@ at SS on the engine's first views, before and after the top's spare flops
 joined their leaves after the tree. The G3 row gives release 1.2's engine
 as the committed flow builds it, in its sign-off run's figures, and the
 G4 row the cluster on its views after the detailed route (flow's
-parasitics, hold at SS), with the marker of its closing route.
+parasitics, hold at SS), with the marker of its closing route. The G5
+row is the closing route of run G4's layout again, with its repair rounds,
+and has no timing of its own.
 
 2. Pictures and Excerpts
 ========================

@@ -72,11 +72,10 @@ model = ["tb/models/fakeregfile_64x64.v"]
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Each engine draws the power of the closed engine's sign-off run (the
-# workload at TT): 60.7 mW, of which 42.1 mW in its SRAMs. The few spare
-# cells that the flush flag puts to use are not in that figure.
+# Each engine draws the power of release 1.2's engine in its sign-off run
+# (run G3, the workload at TT): 53.8 mW, of which 42.1 mW in its SRAMs.
 [power]
-macro_mw.spgemm_engine = 60.7
+macro_mw.spgemm_engine = 53.8
 
 # Feed points of the chip's bumps: VDD and VSS each on a 50 um grid, the
 # VSS grid offset by 25 um along both axes, 35 bumps a rail with every

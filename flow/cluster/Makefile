@@ -134,18 +134,26 @@ CLOSING       = CLOSING_STEP=$(1) CLOSING_INPUT=$(2) CLOSING_OUTPUT=$(3) CLOSING
                 CLOSING_LOG=$(BUILD)/$(3).log $(OPENROAD) flow/cluster/closing.tcl
 
 # The route step exits with 2 while DRT-1231 names nets that must lose
-# their wires too, and is then run again. Here it routes every signal net
-# again, which the router took 60 to 80 minutes for on four threads in runs
-# C8 and C9. It may take more cores: on eight threads the router met the
-# same markers in every pass and gave the same layout (run T1).
+# their wires too, and is then run again. It exits with 3 when markers are
+# left, having moved the cells beside them and written the database as
+# NAME_repair, and is then run again on that database, routing only the
+# nets without wires, up to three times. Its first run routes every signal
+# net again, which the router took 60 to 80 minutes for on four threads in
+# runs C8 and C9. It may take more cores: on eight threads the router met
+# the same markers in every pass and gave the same layout (run T1).
 CLOSING_ROUTE_CORES   ?= $(CORES)
 CLOSING_ROUTE_THREADS ?= $(THREADS)
-CLOSING_ROUTE = rm -f $(BUILD)/$(2).log $(BUILD)/$(2).access; \
-                for attempt in 1 2 3 4; do \
-                    CLOSING_REROUTE=all CLOSING_THREADS=$(CLOSING_ROUTE_THREADS) \
-                    $(subst $(PIN) openroad -exit -threads $(THREADS),taskset -c $(CLOSING_ROUTE_CORES) openroad -exit -threads $(CLOSING_ROUTE_THREADS),$(call CLOSING,route,$(1),$(2),SS,func)) \
+CLOSING_ROUTE = rm -f $(BUILD)/$(2).log $(BUILD)/$(2).access $(BUILD)/$(2)_repair.odb; \
+                input=$(1); reroute=all; repairs=0; \
+                for attempt in 1 2 3 4 5 6 7 8; do \
+                    CLOSING_REROUTE=$$reroute CLOSING_THREADS=$(CLOSING_ROUTE_THREADS) \
+                    $(subst $(PIN) openroad -exit -threads $(THREADS),taskset -c $(CLOSING_ROUTE_CORES) openroad -exit -threads $(CLOSING_ROUTE_THREADS),$(call CLOSING,route,$$input,$(2),SS,func)) \
                         >> $(BUILD)/$(2).log 2>&1; status=$$?; \
-                    [ $$status -eq 2 ] || break; \
+                    if [ $$status -eq 3 ] && [ $$repairs -lt 3 ]; then \
+                        input=$(2)_repair; reroute=none; repairs=$$((repairs + 1)); \
+                    elif [ $$status -ne 2 ]; then \
+                        break; \
+                    fi; \
                 done; \
                 [ $$status -eq 0 ] || { tail -20 $(BUILD)/$(2).log; exit 1; }
 

@@ -447,7 +447,10 @@ if {$step eq "route"} {
         }
         foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
             regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
             if {$inst eq "NULL"} {
                 error "DRT-1231 names $pin, which is not in the block"
             }
@@ -461,17 +464,19 @@ if {$step eq "route"} {
         exit 2
     }
 
-    # Markers left by the full route are repaired in rounds: the signal
-    # nets that a marker names lose their wires and are routed again with
-    # every other wire kept, and each unfixed cell on those nets that lies
-    # within 1 um of the marker first moves its own width and 1 um away
-    # from it, legalized with every other cell locked, its nets losing
-    # their wires too. Release 1.2's first closing route on run G3's views
-    # kept one M3 spacing marker between a slew buffer's scan enable net and
-    # the VSS via stack above the buffer at the die's bottom edge, from its
-    # fifth pass to its 36th, and routing the net again without moving the
-    # buffer brought the marker back (run G4). The full route ends after 20
-    # passes (release 1.1's ended clean after 14).
+    # Markers left by a route are repaired in a new session: the signal
+    # nets that a marker names lose their wires, and each unfixed cell on
+    # those nets that lies within 1 um of the marker first moves its own
+    # width and 1 um away from it, legalized with every other cell locked,
+    # its nets losing their wires too. The step then writes the database
+    # as ${output}_repair and exits with 3, and the make rule runs it again
+    # on that database, routing only the nets without wires. A router run
+    # again in the same session kept its view of the cells from before the
+    # move, so the marker stayed in place and the wires beside the moved
+    # cells went unchecked (run G5). Release 1.2's first closing route on
+    # run G3's views ended on one M3 spacing marker between a scan enable
+    # net and the VSS via stack at the die's bottom edge (run G4). The full
+    # route ends after 20 passes (release 1.1's ended clean after 14).
     proc route_markers {report} {
         set boxes {}
         set nets  {}
@@ -551,7 +556,8 @@ if {$step eq "route"} {
     }
     lassign [route_markers $build_dir/${output}_drc.rpt] marker_boxes marker_nets
     set markers [llength $marker_boxes]
-    for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+    puts "Router markers left: $markers"
+    if {$markers > 0} {
         set nets [lsort -unique [concat $marker_nets [move_marker_cells $marker_boxes $marker_nets]]]
         set cleared 0
         foreach name $nets {
@@ -561,20 +567,12 @@ if {$step eq "route"} {
                 incr cleared
             }
         }
-        puts "Marker repair $round: $markers markers, $cleared signal nets routed again"
         if {!$cleared} {
-            break
+            error "Detailed route left $markers markers on no signal wire"
         }
-        file delete $build_dir/${output}_drc.rpt
-        global_route -congestion_report_file $build_dir/${output}_congestion.rpt
-        detailed_route -output_drc $build_dir/${output}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
-        lassign [route_markers $build_dir/${output}_drc.rpt] marker_boxes marker_nets
-        set markers [llength $marker_boxes]
-    }
-    puts "Router markers left: $markers"
-    if {$markers > 0} {
-        write_db $build_dir/${output}_markers.odb
-        error "Detailed route left $markers markers (database in ${output}_markers.odb)"
+        write_db $build_dir/${output}_repair.odb
+        puts "Marker repair: $markers markers, $cleared signal nets to route again from ${output}_repair"
+        exit 3
     }
     check_antennas
     write_names $build_dir/$output.nets {}

@@ -155,9 +155,13 @@ Open for release 1.2 (`signoff/pending`): the cluster closed again and
 signed off on run G3's engine, `make signoff-1.2` and its release runs. A
 build on run G3's views (run G4, `runs/records/G4_cluster_on_g3.rst`)
 routed clean, but its closing route ends on one M3 spacing marker between
-a slew buffer's scan enable net and a VSS via stack at the die's bottom
-edge; routing that net again does not clear it. The repair now moves
-the cells beside a marker first, which is not yet shown to clear it. A
+a scan enable net and a VSS via stack at the die's bottom edge. Moving the
+cells beside it and routing their nets again in the same session left the
+marker in place in every round (run G5, `runs/records/G5_marker_repair.rst`),
+because the router kept its view of the cells from before the move; a new
+session on the same database saw the moved cells against the kept wires.
+The repair now routes again in a new session on a database written after
+the move, which has not yet run in the whole closing stage. A
 first cluster on run G2's first views missed setup by 82.2 ps at SS after
 its closing stage, because the top's spare flops, put on the clock before
 the tree, were clocked 90 to 187 ps after the mean; they now join the
