@@ -90,8 +90,12 @@ $(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/placed.odb flow/engine/cts.tcl flow/eng
 $(ENGINE_BUILD)/global_route.odb: $(ENGINE_BUILD)/cts.odb flow/engine/global_route.tcl $(ENGINE_CORNERS)
 	$(call engine_route_stage,global_route)
 
+# The router gives the same layout on any thread count (run T1), so the
+# detailed route may take more threads than the stages that repair.
+ENGINE_DRT_THREADS ?= $(ENGINE_ROUTE_THREADS)
+
 $(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/global_route.odb flow/engine/route.tcl
-	$(call engine_route_stage,route)
+	$(subst -threads $(ENGINE_ROUTE_THREADS),-threads $(ENGINE_DRT_THREADS),$(call engine_route_stage,route))
 
 # Release 1.2 puts hold buffers in on the routed engine (hold_eco.tcl)
 # and finishes from that database (ENGINE_FINISH_FROM=routed_hold). The

@@ -22,8 +22,10 @@ trap 'kill $sampler 2> /dev/null' EXIT
 # The cluster reads the engine's views, written on the engine's sign-off
 # parasitics, so the two levels run one after the other and their routes
 # (about 19 GB for the engine, 19 GB for the cluster and 21 GB for its
-# closing stage in release 1.1's runs) never overlap. Beside each runs at
-# most a sign-off run or the project's checks.
+# closing stage in release 1.1's runs, on four to eight threads) never
+# overlap. Beside each runs at most a sign-off run or the project's checks
+# on cores 12-14. The detailed routes take twelve threads on cores 0-11,
+# since the router gives the same layout on any thread count (run T1).
 
 # ----------------------------------------------------------------------------
 # RTL checks, cores 12-14
@@ -37,7 +39,7 @@ rtl_track=$!
 # ----------------------------------------------------------------------------
 # Engine, cores 0-11
 # ----------------------------------------------------------------------------
-step engine make rel12-engine-gds REL12_ENGINE_CORES=0-11 || exit 1
+step engine make rel12-engine-gds REL12_ENGINE_CORES=0-11 ENGINE_DRT_THREADS=12 || exit 1
 step engine_spares make spare-check-engine SPARE_CHECK_engine_DB=build/rel12/engine/final.odb SPARE_CORES=0-11 &&
 step engine_signoff taskset -c 0-11 signoff run signoff/spgemm_engine_rel12.toml -j 8 \
     --out build/signoff/spgemm_engine_rel12 || exit 1
@@ -46,7 +48,7 @@ step engine_signoff taskset -c 0-11 signoff run signoff/spgemm_engine_rel12.toml
 # Cluster, cores 0-11, and the engine's checks, cores 12-14
 # ----------------------------------------------------------------------------
 # The cluster flow's own steps take cores 8-11 on four threads, and its
-# closing route cores 0-11 on seven, as in release 1.1 (run T1).
+# two detailed routes cores 0-11 on twelve.
 engine_checks=(CHECKS_BUILD=build/checks_rel12 CHECKS_CORES=12-14)
 wait $rtl_track
 (
@@ -54,7 +56,8 @@ wait $rtl_track
 ) &
 engine_checks_job=$!
 
-step cluster make rel12-cluster-final CLOSING_ROUTE_CORES=0-11 CLOSING_ROUTE_THREADS=7 || exit 1
+step cluster make rel12-cluster-final ROUTE_CORES=0-11 ROUTE_THREADS=12 CLOSING_ROUTE_CORES=0-11 \
+    CLOSING_ROUTE_THREADS=12 || exit 1
 step cluster_spares make spare-check-cluster SPARE_CHECK_cluster_DB=build/rel12/cluster/final.odb SPARE_CORES=8-11
 step cluster_signoff taskset -c 0-11 signoff run signoff/spgemm_cluster_rel12.toml -j 8 \
     --out build/signoff/spgemm_cluster_rel12

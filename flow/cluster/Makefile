@@ -123,8 +123,14 @@ $(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/cluster/global_route.tcl
 	$(call HOLD,shift,FF,global_route_hold_ff,global_route_shift_ff) $(call RUN,global_route_shift_ff)
 	$(call HOLD,shift,SS,global_route_shift_ff,global_route) $(call RUN,global_route_shift_ss)
 
+# The router gives the same layout on any thread count (run T1), so the
+# detailed route may take more cores than the other stages.
+ROUTE_CORES   ?= $(CORES)
+ROUTE_THREADS ?= $(THREADS)
+
 $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/cluster/route.tcl
-	$(OPENROAD) flow/cluster/route.tcl $(call RUN,route)
+	ROUTE_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CORES) openroad -exit -threads $(ROUTE_THREADS) -no_init \
+	    flow/cluster/route.tcl $(call RUN,route)
 
 # Post-route closing: the split trunks above late port registers at SS,
 # then hold in both modes at SS and FF, all routed in one pass, threshold

@@ -14,7 +14,7 @@ source flow/cluster/summary.tcl
 # Detailed route
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $thread_count}]
 detailed_route \
     -output_drc           $build_dir/route_drc.rpt \
     -drc_report_iter_step 5 \
