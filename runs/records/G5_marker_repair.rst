@@ -26,21 +26,21 @@ ended on the same marker as run G4 every time::
 
 The repair rounds then ran in the same OpenROAD session as the route.
 
-==========  =======================================  ==========================
-Run         Repair in each round                     Marker after each round
-==========  =======================================  ==========================
-1, b5ebfbc  move the unfixed cells of ``net1021``     same box after round 1;
-            within 1 um (``load_slew1020`` and two   stopped in round 2
+==========  ==========================================  ==============================
+Run         Repair in each round                        Marker after each round
+==========  ==========================================  ==============================
+1, b5ebfbc  move the unfixed cells of ``net1021``       same box after round 1;
+            within 1 um (``load_slew1020`` and two      stopped in round 2
             flops, largest legalizing move 0.8 um),
             route 9 nets again
-2, trial    as 1, with a routing blockage on the      same box after round 1;
-            marker's own box                          stopped in round 2
-3, trial    as 1, with an M3 blockage 0.3 um wider    same box after rounds 1,
-            on both sides across the layer and        2 and 3; the step failed
-            0.02 um longer along it, and every net    and wrote
-            whose M3 guides cross it routed again     ``closing_routed_markers.odb``
+2, trial    as 1, with a routing blockage on the        same box after round 1;
+            marker's own box                            stopped in round 2
+3, trial    as 1, with an M3 blockage 0.3 um wider      same box after rounds 1,
+            on both sides across the layer and          2 and 3; the step failed
+            0.02 um longer along it, and every net      and wrote
+            whose M3 guides cross it routed again       ``closing_routed_markers.odb``
             (12 nets)
-==========  =======================================  ==========================
+==========  ==========================================  ==============================
 
 2. Diagnosis
 ============
@@ -77,9 +77,62 @@ while the database keeps them.
   it first.
 
 Neither change has yet run in the whole closing stage. Section 4 gives the
-trial of the new session on run 3's database.
+trial of the new session on run 3's database, which ended with no marker.
 
 4. Trial of a New Session
 =========================
 
-Pending at the time of writing.
+The route step of this commit was run by hand on run 3's database, in a
+new session with no wire removed, as the make rule's second run would be.
+
+=======  =================================================  ==============
+Run      Router                                             Markers left
+=======  =================================================  ==============
+1        passes 0 and 1 met 112 markers (M1 34, M2 78);     stopped
+         pass 2 stopped on DRT-1231, which the step now
+         handles: ``net7453`` lost its wires, exit 2
+2        ``net7453`` routed again; 112 markers in passes    0
+         0 to 2, none after pass 3 (16 minutes on seven
+         threads, 12.0 GB)
+=======  =================================================  ==============
+
+The database of the second run, ``closing_routed`` of a flow that had
+repaired the marker in a new session, is clean by the router. It rests on
+the blockage trial's wires, so it stands only as evidence for the change
+and is not the flow's layout. The step's exit with 3 and the make rule's
+loop on it have not run, nor the whole closing stage with the change, nor
+the cluster's sign-off.
+
+5. Timing of the Trial Database
+===============================
+
+The closing stage's swap, apply and six judge steps were run by hand on
+that database (``trial_*`` in ``build/rel12/cluster``), to see how far the
+cluster on run G3's views stands from its goals. The figures are the
+flow's own, on OpenRCX parasitics, and are not a sign-off
+(``runs/excerpts/cluster_g5_trial.rpt``).
+
+=========================  ============  ===========  ==================
+Point                      Setup at SS   Hold at FF   Goal
+=========================  ============  ===========  ==================
+After the closing route    -37.2 ps      +3.9 ps      setup +27.465 ps,
+                                                      hold +5.8 ps
+After 166 swaps            +6.7 ps       +3.9 ps
+Judges                     +8.6 ps       +4.0 ps      judge margin 5 ps
+=========================  ============  ===========  ==================
+
+The worst setup paths after the swaps all start at ``in_data[3]`` and pass
+the four hold buffers ``hold9415``, ``hold9046``, ``hold9299`` and
+``hold4507`` on the input's shared net before it fans out to the
+dispatcher's slot state registers. The swaps had already taken all four
+to SLVT, so the swap step has nothing left on them. This is the cause run
+G2's cluster showed on ``in_data[2]``: hold repair put the buffers on the
+shared net, so every register behind it pays their delay on its setup
+path. The 8 hold endpoints
+under 5 ps at FF are registers of ``u_axi_regs`` and one release queue
+entry, at 4.0 ps, and were the same before the swaps. Both goals are
+missed by this layout, so a clean closing route is not enough to close the
+cluster on run G3's views. The change to try next is to put the input
+hold buffers on each register's own branch of the net, so that a register
+whose setup path is short of time does not carry another's hold delay.
+
