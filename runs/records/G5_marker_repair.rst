@@ -128,11 +128,19 @@ dispatcher's slot state registers. The swaps had already taken all four
 to SLVT, so the swap step has nothing left on them. This is the cause run
 G2's cluster showed on ``in_data[2]``: hold repair put the buffers on the
 shared net, so every register behind it pays their delay on its setup
-path. The 8 hold endpoints
+path. The flow's databases show where each came from: ``hold4507`` from
+the tree stage's functional hold repair, ``hold9046`` from its shift-mode
+repair at FF, ``hold9299`` from the closing stage's functional repair and
+``hold9415`` from its shift-mode repair at FF. In shift mode the scan
+enable is held at 1, so every scan flop captures its scan input and the
+hold check at its D pin guards no captured value, yet the flow repairs it
+on the functional inputs' paths. The 8 hold endpoints
 under 5 ps at FF are registers of ``u_axi_regs`` and one release queue
 entry, at 4.0 ps, and were the same before the swaps. Both goals are
 missed by this layout, so a clean closing route is not enough to close the
-cluster on run G3's views. The change to try next is to put the input
-hold buffers on each register's own branch of the net, so that a register
-whose setup path is short of time does not carry another's hold delay.
+cluster on run G3's views. The changes to try next are to leave the D
+pins' hold out of the shift-mode repair, with that reason written where
+it is constrained, and to put the input hold buffers on each register's
+own branch of the net, so that a register whose setup path is short of
+time does not carry another's hold delay.
 

@@ -165,8 +165,9 @@ the move, which has not yet run in the whole closing stage; by hand, on
 the last database of run G5, it ended with no marker. The closing stage's
 swaps and judges on that trial database gave setup +8.6 ps at SS and hold
 +4.0 ps at FF, short of the +27.465 ps and +5.8 ps goals: four hold
-buffers on the shared net of `in_data[3]`, already SLVT, lie on the setup
-path of every dispatcher slot register behind it. A
+buffers on the shared net of `in_data[3]`, already SLVT and two of them put
+in by the shift-mode hold repair, lie on the setup path of every
+dispatcher slot register behind it. A
 first cluster on run G2's first views missed setup by 82.2 ps at SS after
 its closing stage, because the top's spare flops, put on the clock before
 the tree, were clocked 90 to 187 ps after the mean; they now join the
