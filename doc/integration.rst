@@ -418,8 +418,9 @@ Length                      At least 8 ``clk`` cycles low for either reset (4 ``
                             cycles for ``axi_rst_n``), with ``clk`` and ``axi_phase``
                             running
 Power-up                    Both asserted together for at least that length
-Order of release            None. The engines leave reset at the fourth ``clk`` edge
-                            after ``rst_n`` rises, and ``in_ready`` rises no earlier
+Order of release            None. ``in_ready`` rises at the fourth ``clk`` edge after
+                            ``rst_n`` rises, once the engines are out of reset
+                            (Interface Specification, section 3.3)
 Either reset alone          Allowed. The AXI port works during a core reset alone, and
                             the streams during an AXI reset alone
 Handshake                   ``in_ready`` and the AXI ready outputs are 0 while the logic
@@ -773,6 +774,7 @@ checked.
   command compares each configuration's pins with the layout it starts from
   (section 3).
 * The cluster's outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are tied
-  low and have no arc in its timing views, so timing at the chip sees them as
-  unclocked.
+  low in the netlist (in RTL simulation they are unknown until the first
+  response, Interface Specification, section 3.3) and have no arc in its
+  timing views, so timing at the chip sees them as unclocked.
 * Every SRAM timing and power figure rests on typical-only views.

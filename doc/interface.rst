@@ -111,8 +111,9 @@ Each reset enters a reset synchronizer. Assertion is asynchronous and takes
 effect at the synchronizer output at once. Deassertion is synchronized by two
 flops of the domain's clock. Every other control flop has a synchronous reset
 from the synchronized reset or from a registered copy of it. Data registers
-that a valid flag qualifies (beat payloads, FIFO words, read data) have no
-reset, so their outputs may be unknown until the first transfer writes them.
+that a valid flag qualifies (beat payloads, FIFO words, read data and
+responses) have no reset, so their outputs may be unknown until the first
+transfer writes them.
 Every handshake output
 (``in_ready``, ``out_valid``, and the AXI ready and valid outputs) is gated by
 its domain's synchronized reset, so no transfer completes at or after the edge
@@ -135,12 +136,15 @@ Reset          Effect                                               Minimum leng
                affected and ``axi_clk`` keeps running.
 ``axi_rst_n``  The AXI4-Lite interface, its transfer state and       8 ``clk``
                ``SCRATCH`` return to their reset state. A transfer   cycles (4
-               in progress is abandoned. The core is not affected.   ``axi_clk``)
+               in progress is abandoned. A write takes effect at     ``axi_clk``)
+               the ``axi_clk`` edge that raises ``s_axi_bvalid``,
+               so a write abandoned before that edge changes
+               nothing. The core is not affected.
 =============  ===================================================  ===============
 
-``in_ready`` rises no earlier than the first cycle after ``rst_n`` ends in
-which the whole ingress path, engines included, is out of reset, so a beat
-taken in that cycle reaches its SRAM. The AXI ready outputs rise no earlier
+``in_ready`` rises at the fourth ``clk`` edge after ``rst_n`` rises, when the
+whole ingress path, engines included, is out of reset, so a beat taken in the
+next cycle reaches its SRAM. The AXI ready outputs rise no earlier
 than the first ``axi_clk`` edge after the AXI domain is out of reset.
 During a core reset alone the AXI port keeps working. Reads of registers in the
 core domain then return their reset values, and a write to ``CONTROL`` has no
@@ -229,7 +233,8 @@ has finished (engine ``status[1]``). Each engine has a command queue of four
 entries. The dispatcher counts free entries for each engine, takes one when it
 sends a COMPUTE and returns it when that COMPUTE finishes.
 
-The ingress stalls (``in_ready`` low) in two cases only.
+The ingress stalls (``in_ready`` low) in two cases only, both for a header
+that is not malformed (section 4.6).
 
 * A LOAD header names a slot in Release pending. The header is taken, and
   ``in_ready`` stays low until the slot is Empty. The value beats then follow.
@@ -239,8 +244,10 @@ The ingress stalls (``in_ready`` low) in two cases only.
 
 The decision for the beat after a header is made from the header while it is
 on the port, so ``in_ready`` is 0 in the cycle after a header that must wait.
-A state change caused by the engine (an entry or a slot freed) is seen by the
-decision one cycle after it reaches the dispatcher.
+A retire (engine ``status[1]``) frees its slots and its command entry in the
+dispatcher two ``clk`` cycles later, at the second edge after ``status[1]``
+rises. ``SLOT_A``, ``SLOT_B`` and ``DISPATCH`` show the change from that edge,
+and an ``in_ready`` that waits for it rises one cycle later.
 
 4.5 Output tiles and k-tiles
 ----------------------------
@@ -277,7 +284,8 @@ For a LOAD with a length error the value beats taken before the error have
 been written into the slot's SRAM rows. The slot nevertheless stays Empty.
 Where the sixteenth value beat lacks ``in_last``, the packet ends in the
 length class there, and the beats after it up to ``in_last`` are dropped with
-it. Slot errors of a LOAD are found at the header, so its length is not
+it. A LOAD header with ``in_last`` set is a length error. Slot errors of other
+LOADs are found at the header, so the length of their value beats is not
 checked.
 
 5. Egress Packets
@@ -300,8 +308,9 @@ Value beat ``2r + h`` (counting from 0) holds row ``r``, columns ``8h`` to
 ``32j+31:32j``. ``out_last`` is 1 on value beat 31 only. The beats of one
 packet are contiguous on the egress stream. Packets of one engine leave in the
 order their tiles closed. When several engines have a packet waiting, the
-collector grants them in turn, starting after the engine granted last.
-``out_valid`` does not fall while ``out_ready`` is low, except by core reset.
+collector grants them in turn, starting after the engine granted last. After
+a core reset the turn starts at engine 0. ``out_valid``, ``out_data`` and
+``out_last`` hold while ``out_ready`` is low, except by core reset.
 
 6. Latency and Throughput
 =========================
@@ -312,7 +321,10 @@ every LOAD taken before it.
 
 On dense tiles an engine completes one product per lane per cycle, and a dense
 tile pair takes 1,024 cycles. A row step with no products takes one cycle.
-Loads into free slots during a pair cost no cycle.
+Loads into free slots cost no cycle during a dense pair. In a pair with
+shorter row steps, a LOAD into the same engine can delay the pair by up to the
+16 cycles of its writes, because ingress writes go first on the single-port
+SRAMs (section 9).
 
 7. Numerics
 ===========
@@ -519,8 +531,7 @@ AXI read and write          At the same time                          Both are s
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It takes one
 write and one read at a time. Write address and data may arrive in either
-order. The registers are listed below. Registers marked core are held in the
-``clk`` domain and read as levels.
+order. The registers are listed below, and bits not listed read zero.
 
 ========  =================  ======  ======  ====================================================
 Offset    Name               Access  Domain  Fields
@@ -533,9 +544,11 @@ Offset    Name               Access  Domain  Fields
                                              ``e``: 0 Empty, 1 Loaded, 2 Release pending
 0x010     ``SLOT_B``         RO      core    The same for B slots
 0x014     ``DISPATCH``       RO      core    [4e+2:4e] free command entries of engine ``e``;
-                                             [16+e] tile open in engine ``e``; [20] ``in_ready``;
-                                             [21] waiting for a slot; [22] waiting for a command
-                                             entry; [23] dropping a packet
+                                             [16+e] tile open in engine ``e``, updated when a
+                                             COMPUTE header is taken, also one that then waits
+                                             for an entry; [20] ``in_ready``; [21] waiting for a
+                                             slot; [22] waiting for a command entry; [23]
+                                             dropping a packet
 0x018     ``ERRORS``         RO      core    [7:0] opcode, [15:8] length, [23:16] slot,
                                              [31:24] sequence: packets dropped, each count
                                              saturating at 255
@@ -544,6 +557,32 @@ Offset    Name               Access  Domain  Fields
 0x020     ``CONTROL``        WO      core    [0] write 1: clear ``ERRORS`` and ``PACKETS``
 0x024     ``SCRATCH``        RW      AXI     Any value, reset to 0 by ``axi_rst_n``
 ========  =================  ======  ======  ====================================================
+
+Registers marked core are held in the ``clk`` domain and read as levels. A
+read takes its data at the ``axi_clk`` edge after the AR handshake, which is
+the edge that raises ``s_axi_rvalid``. The ``clk`` edge at which each core
+register follows its events is given below, counted from the edge of the
+event (edge 0).
+
+======================================  ==========================================  ==============
+Register                                Event at edge 0                             Change
+======================================  ==========================================  ==============
+``SLOT_A``, ``SLOT_B``, ``DISPATCH``    A beat taken, a COMPUTE sent or a retire    Edge 0
+                                        reaching the dispatcher (section 4.4)
+                                        that changes the state shown
+``ENGINE_STATUS``                       A change of the engine's status port        Edge 1
+``ERRORS``                              The beat at which a dropped packet's        Edge 1
+                                        class is found is taken (the header, or
+                                        the value beat of a length error), not
+                                        the beat with ``in_last``
+``PACKETS[15:0]``                       The last beat of a packet without error     Edge 1
+                                        is taken (the header of a COMPUTE, also
+                                        one that then waits)
+``PACKETS[31:16]``                      The beat with ``out_last`` is taken on      Edge 1
+                                        the egress
+``ERRORS``, ``PACKETS``                 ``s_axi_bvalid`` rises for a write of 1     Edge 2, cleared
+                                        to ``CONTROL[0]``
+======================================  ==========================================  ==============
 
 A write to ``CONTROL`` produces a strobe of exactly one ``clk`` cycle in the
 core domain. ``wstrb`` selects the bytes written to ``SCRATCH``, and bit 0 of

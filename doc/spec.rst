@@ -167,7 +167,7 @@ flop behind ``rst_n`` is inside an engine, behind the top's registered copy
 and the engine's pin register, and is reset at the third ``clk`` edge of the
 reset. At deassertion the engines leave reset at the fourth ``clk`` edge after
 ``rst_n`` rises (two synchronizer stages, the copy and the pin register), and
-``in_ready`` rises no earlier. An AXI-domain flop is reset at the first
+``in_ready`` rises at the same edge. An AXI-domain flop is reset at the first
 ``axi_clk`` edge of the reset, which comes within two ``clk`` cycles. The
 eight ``clk`` cycles of each minimum length cover these chains with margin.
 
@@ -438,11 +438,10 @@ Edge   Stage
 1      Decode register
 2      Spine register of the engine
 3      Engine pin register
-4      Engine write stage (mask word formed)
-5      SRAM write
+4      SRAM write (mask word formed from the pin register)
 =====  ==========================================================
 
-The bound is six cycles, so one cycle is left as margin.
+The bound is six cycles, so two cycles are left as margin.
 
 5.3 Collector and credits
 -------------------------
@@ -1227,8 +1226,8 @@ the spine and bands of about 11,400 um2.
 
 A dense tile pair has 16 nonzeros in every row and column, so each of the 64
 row steps lasts 16 cycles and a pair takes 64 x 16 = 1,024 cycles per engine,
-one product per lane per cycle. Loads into free slots during a pair cost no
-cycle (section 4.5), and a dense row step never stalls for a drain (section
+one product per lane per cycle. Loads into free slots during a dense pair cost
+no cycle (section 4.5), and a dense row step never stalls for a drain (section
 4.7). With K = 1 each engine sends 33 egress beats per 1,024 cycles, and the
 four engines use 4 x 33 / 1,024 = 13% of the egress stream. A pair with two
 fresh tiles takes 2 x 17 + 1 = 35 ingress beats, 14% of the ingress stream
